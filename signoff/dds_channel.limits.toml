@@ -1,0 +1,33 @@
+kind = "block"
+kit = "asap7"
+cells = 140000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 2.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "bench_pairs_per_lane_cycle"
+min = 1.0
+
+[[goal]]
+figure = "channel_gsps"
+value = "bench_pairs_per_cycle / period_core_clk_ns"
+min = 8.8
