@@ -1,0 +1,191 @@
+..
+   ===========================================================================
+   interface.rst : ports, registers and ordering rules
+   ===========================================================================
+
+=========================
+Dunefield-DDS interface
+=========================
+
+1. Top-level ports
+==================
+
+All ports of ``dds_top`` are listed below. Arithmetic, pipeline and hop
+latency are specified in *Dunefield-DDS specification*.
+
+=====================  =====  ======  =====================  =================================================
+Port                   Dir    Width   Clock                  Description
+=====================  =====  ======  =====================  =================================================
+``core_clk``           in     1       ``core_clk``           core clock, 1.1 GHz
+``core_rst_n``         in     1       asynchronous           core reset, active low
+``hop_strobe``         in     1       ``core_clk``           hop request, one cycle
+``hop_profile``        in     8       ``core_clk``           profile index of the hop
+``hop_phase_reset``    in     1       ``core_clk``           hop also clears the phase
+``hop_ack``            out    1       ``core_clk``           first sample at the new profile is on the buses
+``fabric_clk``         in     1       ``fabric_clk``         AHB clock, 250 MHz
+``ahb_hresetn``        in     1       ``fabric_clk``         AHB reset, active low
+``ahb_hsel``           in     1       ``fabric_clk``         slave select
+``ahb_haddr``          in     16      ``fabric_clk``         byte address
+``ahb_htrans``         in     2       ``fabric_clk``         transfer type
+``ahb_hwrite``         in     1       ``fabric_clk``         write
+``ahb_hsize``          in     3       ``fabric_clk``         transfer size
+``ahb_hwdata``         in     32      ``fabric_clk``         write data
+``ahb_hready``         in     1       ``fabric_clk``         bus ready
+``ahb_hrdata``         out    32      ``fabric_clk``         read data
+``ahb_hreadyout``      out    1       ``fabric_clk``         slave ready
+``ahb_hresp``          out    1       ``fabric_clk``         ERROR response
+``mixC_data``          out    256     ``core_clk``           samples of channel C (C = 0 to 3)
+``mixC_valid``         out    1       ``core_clk``           samples of channel C are valid
+``scan_en``            in     1       both                   scan shift enable
+``scan_in``            in     72      both                   scan chain inputs
+``scan_out``           out    72      both                   scan chain outputs
+=====================  =====  ======  =====================  =================================================
+
+Chains 0 to 7 belong to the top and are split between the core and fabric
+domains in proportion to their flip-flop counts. Chain ``8 + 16*C + J`` is
+chain ``J`` of channel ``C``.
+
+2. Partition ports
+==================
+
+``dds_channel`` has the ports below, all on its south edge. All are on
+``core_clk`` and registered next to their pins.
+
+==========================  =====  ==========  ==================================================
+Port                        Dir    Width       Description
+==========================  =====  ==========  ==================================================
+``core_clk``                in     1           core clock
+``rst_n``                   in     1           synchronous reset, active low
+``prof_load``               in     1           load the profile on the profile inputs
+``prof_phase_reset``        in     1           the load also clears the phase
+``prof_ftw``                in     48          frequency word
+``prof_num``                in     32          fractional numerator
+``prof_mod``                in     32          fractional modulus
+``prof_pow``                in     16          phase offset
+``coef_we``                 in     1           write one table word in every lane
+``coef_addr``               in     7           table segment
+``coef_data``               in     64          table word
+``ctl_run``                 in     1           run the channel
+``sts_fraction_error``      out    1           a profile with ``N >= M`` was loaded (sticky)
+``smp_data``                out    LANES*32    samples (bit order in the specification, section 3.6)
+``smp_valid``               out    1           samples are valid
+``scan_en``                 in     1           scan shift enable
+``scan_in``                 in     16          scan chain inputs
+``scan_out``                out    16          scan chain outputs
+==========================  =====  ==========  ==================================================
+
+The profile inputs are sampled only in the cycle in which ``prof_load`` is
+registered. The partition's ``LANES`` parameter is 8 and the top does not
+override it.
+
+3. AHB-Lite slave
+=================
+
+3.1 Transfers
+-------------
+
+The slave takes 32-bit transfers (``ahb_hsize`` = 2) to word-aligned
+addresses. A transfer of another size, to an unaligned or unmapped address,
+or a write to a read-only register, gets an ERROR response and has no
+effect. ERROR is the usual two-cycle response: ``ahb_hreadyout`` low with
+``ahb_hresp`` high, then high with ``ahb_hresp`` high. IDLE and BUSY
+transfers get a zero-wait OKAY. Fabric-side registers answer with no wait
+state. A write to a command register or to ``CTRL`` holds ``ahb_hreadyout``
+low until the core domain has answered, for at most 16 fabric cycles.
+
+3.2 Register map
+----------------
+
+The registers are listed below. Reset values are those after ``ahb_hresetn``.
+
+==========  ================  ======  ==========  ==========================================================
+Offset      Name              Access  Reset       Content
+==========  ================  ======  ==========  ==========================================================
+``0x0000``  ``ID``            RO      0x44445331  identification
+``0x0004``  ``CTRL``          RW      0           ``[3:0]`` run bit of each channel
+``0x0008``  ``STATUS``        RO      0           see below
+``0x0010``  ``COEF_LO``       RW      0           table word bits ``[31:0]``
+``0x0014``  ``COEF_HI``       RW      0           table word bits ``[63:32]``
+``0x0018``  ``COEF_CMD``      WO      0           ``[6:0]`` segment: writes the table word to every lane
+``0x0020``  ``PROF_W0``       RW      0           profile bits ``[31:0]``
+``0x0024``  ``PROF_W1``       RW      0           profile bits ``[63:32]``
+``0x0028``  ``PROF_W2``       RW      0           profile bits ``[95:64]``
+``0x002C``  ``PROF_W3``       RW      0           profile bits ``[127:96]``
+``0x0030``  ``PROF_CMD``      WO      0           ``[7:0]`` index, ``[9:8]`` channel: writes the profile
+==========  ================  ======  ==========  ==========================================================
+
+Reads of ``COEF_CMD`` and ``PROF_CMD`` return zero. The ``STATUS`` bits are
+synchronized copies of core-domain flags, so a change reaches ``STATUS``
+within three fabric cycles.
+
+==========  ======================================================================
+Bits        Content
+==========  ======================================================================
+``[3:0]``   fraction error of each channel (sticky until a core reset)
+``[4]``     hop overrun (sticky until a core reset)
+``[5]``     core ready: the ERROR window of a core reset is closed
+``[11:8]``  run word applied in the core domain
+==========  ======================================================================
+
+3.3 Commands
+------------
+
+A write to ``CTRL`` sends the run word, a write to ``COEF_CMD`` sends the
+staged table word, and a write to ``PROF_CMD`` sends the staged profile to the
+core domain. One command is in flight at a time. The core answers each
+command as below, and the AHB response follows the answer.
+
+=================  ====================================================  ==================
+Command            Core action                                           Response
+=================  ====================================================  ==================
+``CTRL``           applies the run word to all channels at one edge      OKAY
+``COEF_CMD``       writes every lane SRAM, if every channel has been     OKAY
+                   stopped for at least 16 core cycles
+``COEF_CMD``       otherwise nothing                                     ERROR
+``PROF_CMD``       writes the profile SRAM of the channel at the index   OKAY
+=================  ====================================================  ==================
+
+4. Requests that meet
+=====================
+
+The outcome of every case in which two requests meet on one address or
+resource is given below.
+
+===================================================  ===========================================================
+Case                                                 Outcome
+===================================================  ===========================================================
+Hop and profile write in the same cycle              the hop reads first, the write takes the next free cycle
+Hop strobes in two consecutive cycles                the first is accepted, the second is ignored, gets no
+                                                     ``hop_ack`` and sets the overrun flag
+Hop strobe every second cycle                        every hop is accepted, pending writes use the free cycles
+Hop after a profile write to its index completed     the hop loads the new profile
+Hop while every channel is stopped                   the profile is loaded in every channel, ``hop_ack`` comes
+                                                     at the fixed latency
+Hop with ``hop_phase_reset``                         the phase is set to zero at the load, so lane ``k``
+                                                     starts at ``OFF[k]``
+Table write while any channel runs or has been       ERROR, no effect
+stopped for under 16 core cycles
+``CTRL``, ``COEF_CMD`` or ``PROF_CMD`` while the     ERROR, no effect
+core-reset ERROR window is open
+Command that reached the core before the window      completes, with its true response
+opened
+Fabric reset while a command is in flight            the command completes in the core with its full data, no
+                                                     response is given on the bus
+Hop strobe during a core reset                       ignored, no ``hop_ack``
+===================================================  ===========================================================
+
+5. Reset timing
+===============
+
+The figures below are counted in core cycles for an ideal release, with
+``E`` the first core edge that registers ``core_rst_n`` high.
+
+========================================================  ==============
+Event                                                     Edge
+========================================================  ==============
+First hop strobe that can be accepted is registered at    ``E + 6``
+First AHB transfer accepted after ``ahb_hresetn`` rises   first fabric edge after the release
+========================================================  ==============
+
+A fabric reset stops every channel. The stop reaches ``mixC_valid`` at most 22
+core cycles after the first core edge at which ``ahb_hresetn`` is low.

@@ -1,0 +1,352 @@
+..
+   ===========================================================================
+   plan.rst : Dunefield-DDS specification and implementation plan
+   ===========================================================================
+
+=============================
+Dunefield-DDS specification
+=============================
+
+1. Design
+=========
+
+Dunefield-DDS is the four-channel polynomial sine and cosine synthesizer of a
+direct-RF DAC. Each channel is one hardened partition, ``dds_channel``, placed
+four times (``u_channel0`` to ``u_channel3``) in the top level ``dds_top``.
+A channel produces one 16-bit cosine and sine pair per lane in every cycle of
+the 1.1 GHz core clock. With eight lanes a channel delivers 8.8 GS/s.
+
+The design is implemented on ASAP7 with RVT and LVT cells only. The product
+drops the SLVT implant mask, so no netlist, DEF or GDS of the design may
+contain an SLVT cell or an SLVT-layer shape.
+
+The top level contains a 32-bit AHB-Lite slave on the fabric clock with the
+register file and the table loader, the hop sequencer with one profile SRAM
+per channel, and the output alignment registers that drive the four mixers.
+Ports and registers are listed in the interface specification
+(*Dunefield-DDS interface*).
+
+2. Levels, clocks and modes
+===========================
+
+The names below are used by the constraints, the flow and the sign-off
+configuration.
+
+============================  =====================  ===========================================
+Item                          Name                   Value
+============================  =====================  ===========================================
+Partition level               ``dds_channel``        instances ``u_channel0`` to ``u_channel3``
+Top level                     ``dds_top``            the delivered block
+Core clock                    ``core_clk``           0.909 ns in ``func``, 10 ns in ``shift``
+Fabric clock                  ``fabric_clk``         4.0 ns in ``func``, 10 ns in ``shift``
+Functional mode               ``func``               ``scan_en`` held at 0
+Scan shift mode               ``shift``              ``scan_en`` held at 1
+============================  =====================  ===========================================
+
+The two clocks are asynchronous. Uncertainty is 30 ps (setup) and 8 ps (hold)
+on ``core_clk``, and 120 ps and 8 ps on ``fabric_clk``, in both modes. Setup
+is closed at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation on
+cells and nets. The SRAM views are typical only, so their arcs carry a 10%
+derate and every figure that depends on them is an estimate.
+
+3. Arithmetic
+=============
+
+3.1 Profile
+-----------
+
+A profile holds four fields. The same layout is used in the profile SRAM
+word, in the AHB staging registers and at the partition's profile port.
+
+=========  =========  =============  ===============================================
+Field      Width      Word bits      Meaning
+=========  =========  =============  ===============================================
+``FTW``    48         ``[47:0]``     frequency word, turns per sample x 2^48
+``N``      32         ``[79:48]``    fractional numerator
+``M``      32         ``[111:80]``   fractional modulus
+``POW``    16         ``[127:112]``  phase offset, turns x 2^16
+=========  =========  =============  ===============================================
+
+The output frequency of a channel is ``(FTW + N/M) / 2^48`` times the sample
+rate (8.8 GS/s). The fraction is enabled only when ``M != 0`` and ``N < M``.
+A profile with ``M != 0`` and ``N >= M`` runs without the fraction and sets
+the sticky ``sts_fraction_error`` flag of its channel.
+
+3.2 Phase accumulator
+---------------------
+
+``L`` is the lane count (``LANES``, 8). The accumulator holds the phase
+``P`` (48 bits) and the residue ``R`` (32 bits). When a profile is loaded, the
+channel computes
+
+* ``INC = (L * FTW) mod 2^48``,
+* ``OFF[k] = (k * FTW + POW * 2^32) mod 2^48`` for each lane ``k``,
+* ``Q = floor(L * N / M)`` and ``S = (L * N) mod M`` (zero while the fraction
+  is disabled).
+
+``Q`` and ``S`` come from three restoring division steps, which take two
+register stages, so the fraction joins the loop two cycles after the load.
+While the channel runs, every core cycle updates
+
+* ``W = 1`` if ``R + S >= M``, else ``0``,
+* ``R' = R + S - W * M``,
+* ``P' = (P + INC + Q + W) mod 2^48``.
+
+In the first two updates after a load, and whenever the fraction is disabled,
+``Q``, ``S`` and ``W`` are zero. The phase then falls short of the exact value
+by less than ``2 * L`` units of 2^-48 turn, and the shortfall does not grow.
+Every profile load clears ``R``, so ``R < M`` holds in every cycle even when
+the new modulus is smaller than the old residue. A load with the phase-reset
+flag also sets ``P`` to zero.
+
+Lane ``k`` takes the phase ``PHI[k] = (P + OFF[k]) mod 2^48``. The residue is
+not added per lane, so a lane's phase can lie below the exact value by less
+than ``L`` units of 2^-48 turn, without accumulating.
+
+3.3 Quadrant folding
+--------------------
+
+Only ``PHI[47:23]`` is used. For the sine, the quadrant is ``QS = PHI[47:46]``
+and the in-quadrant offset ``U = PHI[45:23]`` (23 bits). In the second and
+fourth quadrants (``QS`` odd) the offset is mirrored by its ones' complement,
+``U = ~U``, which evaluates the table one step of 2^-25 turn short of the
+exact mirror point. The segment is ``SEG = U[22:16]`` and the in-segment
+offset ``X = U[15:0]``. The result is negated in the third and fourth
+quadrants (``QS >= 2``).
+
+The cosine is the sine of ``PHI + 2^46``. Its quadrant is ``QC = QS + 1
+(mod 4)``. Its offset is mirrored when ``QC`` is odd, and its result is negated
+when ``QC >= 2``. The cosine therefore reads a different table entry from the
+sine in every cycle, so each lane has two SRAMs with the same contents.
+
+3.4 Coefficient table
+---------------------
+
+The table holds 128 segments of a quarter sine wave of amplitude
+``A = 32767``. Segment ``SEG`` covers the angles ``(SEG + x) * pi / 256`` for
+``x`` in ``[0, 1)``, and holds four signed integer coefficients in one 64-bit
+word.
+
+==========  =========  ===========  =======  =====================================
+Field       Bits       Format       Scale    Approximate range in the table
+==========  =========  ===========  =======  =====================================
+``C0``      ``[18:0]``   unsigned     2^4      0 to 524,232
+``C1``      ``[39:19]``  signed       2^11     0 to 823,000
+``C2``      ``[53:40]``  signed       2^11     -5,100 to 0
+``C3``      ``[63:54]``  signed       2^15     -340 to 0
+==========  =========  ===========  =======  =====================================
+
+The table generator (``model/gen_table.py``) fits a cubic in ``x`` to each
+segment and rounds the coefficients to the scales above. Its output,
+``tests/cases/sine_table.hex``, is committed with the generator. Any word in
+the table is evaluated by the same arithmetic, so a testbench may load other
+coefficients.
+
+3.5 Horner evaluation
+---------------------
+
+With ``XH = X >> 8`` (8 bits) and ``XM = X >> 4`` (12 bits), each function is
+evaluated in integers, where ``>>`` is an arithmetic shift that rounds towards
+minus infinity:
+
+* ``S1 = C2 + ((C3 * XH) >> 12)``, scale 2^11,
+* ``S2 = C1 + ((S1 * XM) >> 12)``, scale 2^11,
+* ``V = C0 * 2^23 + S2 * X``, scale 2^27,
+* ``MAG = min(max((V + 2^26) >> 27, 0), 32767)``.
+
+The sample is ``MAG`` or ``-MAG`` by the sign rule of section 3.3, as a
+16-bit two's complement number. The products are exact, so ``V`` does not
+depend on how the multiplications are split into register stages.
+
+The error of every sample against ``A * sin(2 * pi * PHI / 2^48)`` (and the
+cosine alike) is below 0.6 LSB over the whole circle with the generated
+table. The reference model measures it over every segment.
+
+3.6 Sample bus
+--------------
+
+Lane ``k`` of a channel drives 32 bits of the sample bus. The same order is
+used on ``smp_data`` of the partition and on ``mixC_data`` of the top.
+
+==================  =====================================
+Bits                Content
+==================  =====================================
+``[32k+15:32k]``     cosine of lane ``k`` (I)
+``[32k+31:32k+16]``  sine of lane ``k`` (Q)
+==================  =====================================
+
+While a channel is stopped, its samples are not valid, and the sample bus and
+the valid bit are zero.
+
+4. Partition pipeline
+=====================
+
+Every port of the partition is registered next to its pin. The stages below
+are counted from the edge that registers the inputs (``E0``).
+
+=======  ==========================================================
+Edge     Stage
+=======  ==========================================================
+E0       input registers (profile, coefficient write, run, reset)
+E1       accumulator update or load, offsets, run flag
+E2       lane phase sum ``P + OFF[k]``
+E3       lane phase copy in the lane's column
+E4       quadrant fold, SRAM address and offset registers
+E5       coefficient SRAM read (the SRAM registers the address)
+E6-E11   Horner evaluation, two stages per multiply-add
+E12      sign, zeroing of stopped samples, output registers
+=======  ==========================================================
+
+A profile whose ``prof_load`` is registered at ``E0`` is loaded at ``E1``,
+whether or not the channel runs. The first sample that uses it (phase
+``P + OFF[k]`` with the new offsets) leaves the partition at ``E12``.
+``ctl_run`` is registered at ``E0`` into the run flag at ``E1``. The phase
+advances at an edge only if the run flag was set before it, so the first valid
+sample after a start uses the phase that was held while stopped, and phase is
+continuous across a stop and start. ``smp_valid`` follows ``ctl_run`` by 13
+edges, like the samples.
+
+A coefficient write registered at ``E0`` is distributed to the lane columns at
+``E1`` and written into both SRAMs of every lane at ``E2``. A read in the
+cycle of a write returns the old word of the written address. Writes are made
+only while the channel has been stopped long enough for its pipeline to
+drain, which the top enforces (section 6.4).
+
+``sts_fraction_error`` is set when a profile with ``M != 0`` and ``N >= M`` is
+loaded, and is cleared only by ``rst_n``. ``rst_n`` is synchronous and active
+low. It clears the phase, residue, profile, offset, run and valid registers
+and the output registers. The coefficient SRAMs keep their contents.
+
+5. Hop latency
+==============
+
+A hop loads, in all four channels, the profile at the index ``hop_profile``
+of each channel's own profile SRAM. The latency is counted in core cycles
+from the cycle in which ``hop_strobe`` is presented (ending with the edge
+``H`` that registers it) to the cycle in which the first sample at the new
+profile is present on ``mixC_data``, inclusive. The table gives the register
+stages on the way.
+
+==================================================  =========  ========
+Stage                                                Level      Cycles
+==================================================  =========  ========
+Hop input registers at the pins (edge ``H``)         top        1
+Hop distribution along the spine                     top        2
+Profile SRAM read, address registered by the SRAM    top        1
+Profile input registers (``E0``)                     partition  1
+Accumulator load (``E1``)                            partition  1
+Lane phase sum and copy                              partition  2
+Quadrant fold and SRAM address                       partition  1
+Coefficient SRAM read                                partition  1
+Horner evaluation                                    partition  6
+Sign, zeroing and output registers                   partition  1
+Output alignment registers at the south edge         top        1
+Total                                                           18
+==================================================  =========  ========
+
+The hop latency is exactly 18 cycles on every channel and lane, within the
+specified 19. The first sample at the new profile is launched by edge
+``H + 17``, and ``hop_ack`` is high in the same cycle, for one cycle.
+
+6. Top level
+============
+
+6.1 Hop acceptance and profile writes
+-------------------------------------
+
+Each profile SRAM has a single port, so a hop is accepted at most once in two
+core cycles. A strobe registered in the cycle after an accepted hop is
+ignored, gets no ``hop_ack``, and sets the sticky overrun flag. Every
+accepted hop is loaded in all channels and acknowledged at the fixed latency,
+whether or not any channel runs. A profile write waits for a cycle in which
+no hop reads the SRAM, so it waits at most two core cycles, and never changes
+the latency of a hop. A hop that reads an index in the cycle after a write to
+that index has completed sees the new profile.
+
+6.2 Run control
+---------------
+
+The four run bits of the control register cross to the core domain together
+as one word by a request and acknowledge handshake, are applied at one core
+edge, and reach the four partitions through register stages of equal depth.
+Every channel therefore starts and stops in the same cycle.
+
+6.3 Resets
+----------
+
+Each clock domain has its own reset, and both clocks run during reset.
+
+``ahb_hresetn`` is the bus's HRESETn. Its release is synchronous to
+``fabric_clk``, and it is timed like the other AHB inputs. Its assertion may
+be asynchronous, so the fabric domain's internal reset is asserted by a
+two-flop synchronized copy of the pin and released by the pin itself. The
+slave accepts a transfer in the first fabric cycle after the release.
+
+``core_rst_n`` is asynchronous. It passes through a two-flop synchronizer.
+After the synchronized assertion, the core completes every request from the
+fabric that it has received, for a drain time of 128 core cycles, and then
+its internal reset is asserted. The internal reset reaches the four partitions
+and the spine through register stages of equal depth, so every channel leaves
+reset on the same edge. Hop strobes are ignored from the synchronized
+assertion until the release.
+
+The minimum reset lengths are given below.
+
+=================  ==================  =========================================
+Reset              Minimum low time    Reason
+=================  ==================  =========================================
+``core_rst_n``     160 core cycles     synchronizer, 128-cycle drain, reset
+``ahb_hresetn``    8 fabric cycles     handshakes in flight settle
+=================  ==================  =========================================
+
+A reset of one domain alone leaves the other consistent:
+
+* A fabric reset clears the register file, including the run bits. The core
+  domain sees the reset through a synchronizer and clears its run word, so
+  every channel stops. The table contents and profiles are kept. A table or
+  profile write whose request has reached the core domain completes with its
+  full data, because the crossing's address and data registers are not reset
+  and stay unchanged until the core has finished with them.
+* A core reset opens an ERROR window on the fabric side before the core's
+  registers enter reset. The window closes only after the core's release has
+  crossed back. While it is open, every access to a core resource (control,
+  coefficient and profile command registers) gets an ERROR response and has no
+  effect. An access that reached the core before the window opened completes
+  and gets its true response. When the window opens, the fabric side clears
+  its run bits, so every channel stays stopped until software sets them
+  again.
+
+6.4 Coefficient table writes
+----------------------------
+
+A coefficient write is broadcast to both SRAMs of every lane of every channel.
+It is accepted only when every channel has been stopped for at least 16 core
+cycles, long enough for every sample in the pipeline to have read its table
+entry. Otherwise it gets an ERROR response and has no effect.
+
+7. Floorplan and clocking
+=========================
+
+The die is a rectangle of about 4:1. The four partitions sit in a row along
+the north edge, in channel order from west to east, separated by 12 um
+routing channels that hold no cells. The south spine holds the top logic and
+the four profile SRAMs, one under the centre of each partition. The hop logic
+and the ``core_clk`` pin lie in the south-west corner. The AHB pins are on the
+north edge above the middle channel, and ``fabric_clk`` enters on the south
+edge under it, beside the AHB slave. The output alignment registers lie in a
+row along the south edge, each sample bus under its own channel.
+
+In the partition, the lanes form eight regular columns, lane 0 in the west.
+Each column holds its two SRAMs stacked against the north edge, pins facing a
+logic strip with the address and write registers, and the lane's Horner logic
+below them. The accumulator and the lane phase generator sit at the centre of
+the south side beside the profile pins, and each lane's 32 sample pins lie on
+the south edge under its own column.
+
+The outline follows from the first synthesis at full size and the starting
+utilization of 63%. The derivation is kept in section 8.
+
+8. Sizes
+========
+
+The sizes are filled in from the first synthesis at ``LANES = 8``.
