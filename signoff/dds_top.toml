@@ -1,0 +1,35 @@
+# ============================================================================
+# dds_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/dds_top.limits.toml"
+design  = "designs/dds_top.json"
+
+[files]
+synth = "build/dds_top/synth/dds_top.v"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dds_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dds_top/shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "dds_channel"
+lef  = "build/dds_channel/views/dds_channel.lef"
+gds  = "build/dds_channel/views/dds_channel.gds"
+lib  = { slow = "build/dds_channel/views/dds_channel_SS.lib", fast = "build/dds_channel/views/dds_channel_FF.lib", typical = "build/dds_channel/views/dds_channel_TT.lib" }
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
