@@ -1,0 +1,139 @@
+..
+   ===========================================================================
+   design_review.rst : review findings and the runs that cover them
+   ===========================================================================
+
+=============================
+Dunefield-DDS design review
+=============================
+
+1. Findings
+===========
+
+The findings below were raised against the plan before design work, R1 to
+R10 in a first review and S1 to S5 in a second, each with a failing case, and
+each was accepted. The table gives the case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named as
+``bench:run``, with ``channel`` for the partition's testbench and ``top`` for
+the top's.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight lanes synthesize to about 80,000 cells and seven to about 71,300,
+       so a rule of "nearest to 70,000 cells" picks seven lanes. Throughput
+       drops to 7.70 GS/s and 32 bits of each sample bus have no source.
+     - blocker
+     - ``LANES = 8``. It is lowered only if a partition exceeds what one
+       sign-off level holds (about 110,000 cells), and the planned size is
+       corrected to the measured count.
+     - first synthesis count in the run records; ``channel:workload`` and
+       ``top:workload`` print 8 pairs a cycle and 1 pair a lane-cycle
+   * - R2
+     - Three serial 33-bit compare-and-subtract steps for ``Q`` and ``S`` take
+       about 900 ps at SS against about 745 ps available.
+     - blocker
+     - The division runs over two register stages beside the load, and the
+       fraction joins the loop at the third update. The hop latency stays 18.
+     - placed SS timing of the fraction stages; ``channel:fraction_q7`` and
+       ``top:fraction_q7`` (``N`` = 2,999,999,999, ``M`` = 3,000,000,000)
+   * - R3
+     - With hops in every cycle, a pending profile write either never lands
+       or delays one channel's profile read by a cycle, so that channel's
+       latency differs.
+     - major
+     - A hop is accepted at most once in two cycles. A strobe in the cycle
+       after an accepted hop is ignored and sets the overrun flag. Writes take
+       the free cycle.
+     - ``top:hop_write_stream``
+   * - R4
+     - Four separate run-bit synchronizers can start channel 3 one cycle after
+       channel 0, which no zero-delay simulation shows.
+     - major
+     - The run bits cross as one word by handshake and are applied at one
+       edge. Resets and run bits reach the partitions through equal depths.
+     - crossings check (run word as a qualified crossing);
+       ``top:start_stop_phases`` and ``top:core_reset_alone``
+   * - R5
+     - A synchronizer on the fabric reset releases the slave one cycle after
+       the master's first transfer, which is lost while OKAY is returned.
+     - major
+     - ``ahb_hresetn`` releases the fabric domain directly. The first accepted
+       hop after a core reset and the stop latency after a fabric reset are
+       specified.
+     - ``top:fabric_reset_alone``, ``top:core_reset_alone``
+   * - R6
+     - The fabric side learns of a core reset after the core is already in
+       reset, so a profile write is forwarded into a core that never answers.
+     - major
+     - The ERROR window opens before the core's registers enter reset, and
+       closes after the release has crossed back.
+     - ``top:core_reset_alone``
+   * - R7
+     - ``fabric_clk`` entering on the north edge runs 106 um through the empty
+       middle channel, which gives 144 ps of clock slew at SS.
+     - major
+     - ``fabric_clk`` enters on the south edge beside the AHB slave.
+     - sign-off clock slew at every corner on the routed top
+   * - R8
+     - A residue near 2.9e9 carried into a modulus of 3 wraps for about 2.9e9
+       cycles.
+     - minor
+     - Every profile load clears ``R``.
+     - ``channel:residue_shrink``
+   * - R9
+     - A throughput window that includes the pipeline fill reads 7.986 pairs a
+       cycle, below the goal.
+     - minor
+     - Pairs are counted from each channel's first valid sample, and the top
+       reports the channel with the fewest.
+     - ``channel:workload``, ``top:workload``
+   * - R10
+     - The top's 8 chains can't balance within one flop across two clock
+       domains without mixing them.
+     - minor
+     - Chains are balanced within each domain, split in proportion to the
+       flop counts.
+     - floorplan and scan target check on the placed top
+   * - S1
+     - A fabric reset while a profile write crosses clears the crossing's
+       address and data, so the core writes a mixed word, possibly to entry 0.
+     - major
+     - The crossing's address and data registers are not reset, stay stable
+       until the core has finished, and the reset's minimum length covers it.
+     - ``top:fabric_reset_alone``
+   * - S2
+     - ``ahb_hresetn`` may fall asynchronously, and some fabric registers see
+       it a cycle before others.
+     - major
+     - The fabric reset is asserted by a synchronized copy of the pin and
+       released by the pin.
+     - ``top:fabric_reset_alone`` (asynchronous assertion)
+   * - S3
+     - A write withdrawn by a core reset answers ERROR after it has already
+       taken effect.
+     - major
+     - Nothing is withdrawn. The core drains every received request for 128
+       cycles before its reset, and each gets its true response.
+     - ``top:core_reset_alone``
+   * - S4
+     - After a core reset alone, the fabric's run bits and the core's run word
+       disagree.
+     - major
+     - The fabric clears its run bits when the ERROR window opens. Software
+       sets them again.
+     - ``top:core_reset_alone``
+   * - S5
+     - A hop to stopped channels has no defined load or acknowledge, so a
+       controller waiting for ``hop_ack`` can hang.
+     - major
+     - Every accepted hop loads its profile and is acknowledged at the fixed
+       latency, running or not, except during a core reset.
+     - ``top:hop_while_stopped``
