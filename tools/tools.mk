@@ -1,0 +1,84 @@
+# tools/tools.mk -- the tools of Dunefield-DDS and the rules that call them.
+#
+# This is the only place that names the synthesis, place-and-route (and timing), simulation and
+# equivalence tools, or holds their commands and options. The Makefile at the root includes it
+# after it has set the levels' inputs (RTL_F_<level>, SDC_<level>, SS_LIBS, ...).
+#
+# Every stage is redone when the content of its inputs changes, not their dates: a stage's
+# inputs.sha256 (scripts/stamp.py) is rewritten only when the sum of its inputs and its command
+# differs, and the stage's outputs depend on it.
+
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+STA_SCRIPT   := tools/sta.tcl
+# The SDC sources signoff's helper (at_mean_arrival); gatesyn lets an SDC read only named folders.
+SDC_HELPER     := /opt/signoff/sdc.tcl
+SYNTH_SDC_DIR  := $(dir $(SDC_HELPER))
+
+# Versions go into the stamps, so a new tool redoes its stages.
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+
+# $(call tools_synth_level,LEVEL): synth-LEVEL and sta-LEVEL.
+#   synth-LEVEL  gatesyn tools/synth.tcl -> build/LEVEL/synth/LEVEL.v, synth.log, cell and area
+#                reports, and gatesyn's own estimate of the paths.
+#   sta-LEVEL    laypnr tools/sta.tcl on that netlist, once for each mode (func, shift), at the
+#                SS corner with ideal clocks and no wires: check_setup and the worst paths
+#                (build/LEVEL/synth/sta_MODE.*.rpt).
+define tools_synth_level
+$(1)_SYNTH_DIR := $$(BUILD)/$(1)/synth
+$(1)_NETLIST   := $$($(1)_SYNTH_DIR)/$(1).v
+$(1)_SYNTH_ARGS = top=$(1) rtl=$$(RTL_F_$(1)) out=$$($(1)_SYNTH_DIR) netlist=$(1).v \
+    "libs=$$(strip $$(SS_LIBS))" "macro_libs=$$(strip $$(MACRO_LIBS_$(1)))" \
+    "lefs=$$(strip $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))" \
+    "macros=$$(strip $$(MACROS_$(1)))" "blackbox=$$(strip $$(BLACKBOX_$(1)))" \
+    "resets=$$(strip $$(RESETS_$(1)))" sdc=$$(SDC_func_$(1)) sdc_dir=$$(SYNTH_SDC_DIR) threads=$$(THREADS)
+
+$$($(1)_SYNTH_DIR)/inputs.sha256: FORCE $$(PLATFORM_STAMP)
+	@mkdir -p $$(@D)
+	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(SYNTH_VERSION) $$(SYNTH) $$(SYNTH_SCRIPT) $$($(1)_SYNTH_ARGS)' \
+	    --files $$(SYNTH_SCRIPT) $$(SDC_FILES_$(1)) $$(SDC_HELPER) $$(SS_LIBS) $$(MACRO_LIBS_$(1)) \
+	            $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)) \
+	    --filelist $$(RTL_F_$(1))
+
+$$($(1)_NETLIST): $$($(1)_SYNTH_DIR)/inputs.sha256
+	@echo "synth $(1): $$(SYNTH) $$(SYNTH_SCRIPT) (log in $$($(1)_SYNTH_DIR)/synth.log)"
+	@$$(SYNTH) $$(SYNTH_SCRIPT) $$($(1)_SYNTH_ARGS) > $$($(1)_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $$($(1)_SYNTH_DIR)/synth.log; echo "synth $(1): FAILED"; exit 1; }
+	@grep -h "FLOW-040" $$($(1)_SYNTH_DIR)/synth.log || true
+	@touch $$@
+
+.PHONY: synth-$(1) sta-$(1)
+synth-$(1): $$($(1)_NETLIST)
+
+$(1)_STA_LIBS = $$(SS_LIBS) $$(MACRO_LIBS_$(1))
+
+$$($(1)_SYNTH_DIR)/sta.sha256: FORCE $$($(1)_NETLIST)
+	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(PNR_VERSION) $$(PNR) $$(STA_SCRIPT) $$(MODES)' \
+	    --files $$(STA_SCRIPT) $$($(1)_NETLIST) $$(SDC_FILES_$(1)) $$(SDC_HELPER) $$($(1)_STA_LIBS)
+
+$$($(1)_SYNTH_DIR)/sta.done: $$($(1)_SYNTH_DIR)/sta.sha256
+	@set -e; for mode in $$(MODES); do \
+	    echo "sta $(1) $$$$mode: $$(PNR) -exit $$(STA_SCRIPT) (reports $$($(1)_SYNTH_DIR)/sta_$$$$mode.*)"; \
+	    STA_TOP=$(1) STA_NETLIST=$$($(1)_NETLIST) STA_LIBS="$$(strip $$($(1)_STA_LIBS))" \
+	    STA_SDC=constraints/$(1)/$$$$mode.sdc STA_OUT=$$($(1)_SYNTH_DIR)/sta_$$$$mode \
+	        $$(PNR) -threads $$(THREADS) -exit $$(STA_SCRIPT) > $$($(1)_SYNTH_DIR)/sta_$$$$mode.log 2>&1 \
+	        || { tail -n 30 $$($(1)_SYNTH_DIR)/sta_$$$$mode.log; exit 1; }; \
+	    cat $$($(1)_SYNTH_DIR)/sta_$$$$mode.summary.rpt; \
+	    if [ -s $$($(1)_SYNTH_DIR)/sta_$$$$mode.check_setup.rpt ]; then \
+	        echo "sta $(1) $$$$mode: check_setup is not clean:"; head -n 40 $$($(1)_SYNTH_DIR)/sta_$$$$mode.check_setup.rpt; \
+	    else echo "sta $(1) $$$$mode: check_setup clean"; fi; \
+	done
+	@touch $$@
+
+sta-$(1): $$($(1)_SYNTH_DIR)/sta.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call tools_synth_level,$(level))))
+
+.PHONY: FORCE
+FORCE:
