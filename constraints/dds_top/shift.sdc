@@ -1,0 +1,4 @@
+# constraints/dds_top/shift.sdc -- dds_top, scan shift mode: scan_en held at 1.
+# Units: ps and fF (ASAP7 Liberty). Read from the repository's root.
+set dds_mode shift
+source [file join [file dirname [info script]] common.sdc]
