@@ -92,16 +92,22 @@ While the channel runs, every core cycle updates
 * ``R' = R + S - W * M``,
 * ``P' = (P + INC + Q + W) mod 2^48``.
 
-In the first two updates after a load, and whenever the fraction is disabled,
-``Q``, ``S`` and ``W`` are zero. The phase then falls short of the exact value
-by less than ``2 * L`` units of 2^-48 turn, and the shortfall does not grow.
+At the load edge the old profile makes its last update. At the next two
+edges, and whenever the fraction is disabled, ``Q``, ``S`` and ``W`` are
+zero. The fraction pipeline counts edges, not updates, so a profile loaded
+while the channel is stopped has its fraction from the first update after
+the start. The exact phase is ``P + R/M``. It falls short of the ideal
+accumulation by less than ``2 * L`` units of 2^-48 turn, and the shortfall
+does not grow, so ``P`` alone lies below the ideal value by less than
+``2 * L + 1`` units.
 Every profile load clears ``R``, so ``R < M`` holds in every cycle even when
 the new modulus is smaller than the old residue. A load with the phase-reset
 flag also sets ``P`` to zero.
 
-Lane ``k`` takes the phase ``PHI[k] = (P + OFF[k]) mod 2^48``. The residue is
-not added per lane, so a lane's phase can lie below the exact value by less
-than ``L`` units of 2^-48 turn, without accumulating.
+Lane ``k`` takes the phase ``PHI[k] = (P + OFF[k]) mod 2^48``. The residue
+and ``k * N/M`` are not added per lane, so a lane's phase lies below the
+ideal value by less than ``3 * L + 1`` units of 2^-48 turn, without
+accumulating.
 
 3.3 Quadrant folding
 --------------------
@@ -130,10 +136,10 @@ word.
 ==========  =========  ===========  =======  =====================================
 Field       Bits       Format       Scale    Approximate range in the table
 ==========  =========  ===========  =======  =====================================
-``C0``      ``[18:0]``   unsigned     2^4      0 to 524,232
-``C1``      ``[39:19]``  signed       2^11     0 to 823,000
-``C2``      ``[53:40]``  signed       2^11     -5,100 to 0
-``C3``      ``[63:54]``  signed       2^15     -340 to 0
+``C0``      ``[18:0]``   unsigned     2^4      0 to 524,233
+``C1``      ``[39:19]``  signed       2^11     10,106 to 823,525
+``C2``      ``[53:40]``  signed       2^11     -5,053 to 0
+``C3``      ``[63:54]``  signed       2^15     -331 to -2
 ==========  =========  ===========  =======  =====================================
 
 The table generator (``model/gen_table.py``) fits a cubic in ``x`` to each
@@ -160,7 +166,8 @@ depend on how the multiplications are split into register stages.
 
 The error of every sample against ``A * sin(2 * pi * PHI / 2^48)`` (and the
 cosine alike) is below 0.6 LSB over the whole circle with the generated
-table. The reference model measures it over every segment.
+table. The reference model checks every value of ``PHI[47:23]`` and finds a
+worst case of 0.534 LSB for both functions.
 
 3.6 Sample bus
 --------------
@@ -212,20 +219,25 @@ cycle of a write returns the old word of the written address. Writes are made
 only while the channel has been stopped long enough for its pipeline to
 drain, which the top enforces (section 6.4).
 
-``sts_fraction_error`` is set when a profile with ``M != 0`` and ``N >= M`` is
-loaded, and is cleared only by ``rst_n``. ``rst_n`` is synchronous and active
-low. It clears the phase, residue, profile, offset, run and valid registers
-and the output registers. The coefficient SRAMs keep their contents.
+``sts_fraction_error`` is the output register of a sticky flag, set at the
+``E1`` edge that loads a profile with ``M != 0`` and ``N >= M``, and cleared
+only by ``rst_n``. ``rst_n`` is synchronous and active low, registered at
+``E0`` like every input, and acts at ``E1``. One cycle low is enough. It
+clears the phase, residue, loaded profile, offset, run and valid registers,
+the flag and the output registers. The input registers and the coefficient
+write stages are not reset, so inputs driven in the cycle in which ``rst_n``
+returns high take effect, and a write presented during reset completes. The
+coefficient SRAMs keep their contents.
 
 5. Hop latency
 ==============
 
 A hop loads, in all four channels, the profile at the index ``hop_profile``
-of each channel's own profile SRAM. The latency is counted in core cycles
+of each channel's own profile SRAM. The latency is the number of core cycles
 from the cycle in which ``hop_strobe`` is presented (ending with the edge
 ``H`` that registers it) to the cycle in which the first sample at the new
-profile is present on ``mixC_data``, inclusive. The table gives the register
-stages on the way.
+profile is present on ``mixC_data``. A strobe in cycle ``c`` gives that
+sample in cycle ``c + 18``. The table gives the register stages on the way.
 
 ==================================================  =========  ========
 Stage                                                Level      Cycles
