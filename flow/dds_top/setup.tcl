@@ -1,0 +1,73 @@
+# ============================================================================
+# setup.tcl : libraries, design and constraints of the top
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+set stage_start [clock milliseconds]
+set_thread_count 4
+
+set platform    [flow_setting PLATFORM_DIR build/platform/asap7]
+set run_dir     [flow_setting RUN_DIR build/pnr_top]
+set netlist     [flow_setting NETLIST build/dds_top/synth/dds_top.v]
+set sdc         [flow_setting SDC constraints/dds_top/func.sdc]
+set channel_lef [flow_setting CHANNEL_LEF build/dds_channel/views/dds_channel.lef]
+set channel_lib [flow_setting CHANNEL_LIB build/dds_channel/views/dds_channel_SS.lib]
+file mkdir $run_dir/reports
+
+# ----------------------------------------------------------------------------
+# Libraries at SS 0.63 V 100 C
+# ----------------------------------------------------------------------------
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT} {
+  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                 SEQ_${vt}_SS_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$lib
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+if {$channel_lib ne "" && [file exists $channel_lib]} {
+  read_liberty $channel_lib
+} else {
+  puts "setup: no timing view of dds_channel, paths at the partitions are not timed"
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {[info exists from_stage]} {
+  read_db $run_dir/$from_stage.odb
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $channel_lef
+  read_verilog $netlist
+  link_design dds_top
+}
+
+read_sdc $sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics and layers
+# ----------------------------------------------------------------------------
+source $platform/setRC.tcl
+# The platform's clock wire value (51 ohm/um) is far above M5's; the trees
+# are routed on M5 to M7, so they are estimated with M5.
+set_wire_rc -clock -layer M5
+
+# Layers need the tracks of a floorplan, so the first stage sets them later.
+set signal_layers M2-M7
+set clock_layers  M4-M7
+if {[info exists from_stage]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# No SLVT view is loaded. Flops with a plain Q output or an asynchronous
+# set/clear have no scan twin, so repair never picks them.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
