@@ -28,7 +28,8 @@ PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -n 1)
 #                reports, and gatesyn's own estimate of the paths.
 #   sta-LEVEL    laypnr tools/sta.tcl on that netlist, once for each mode (func, shift), at the
 #                SS corner with ideal clocks and no wires: check_setup and the worst paths
-#                (build/LEVEL/synth/sta_MODE.*.rpt).
+#                (build/LEVEL/synth/sta_MODE.*.rpt). STA_EXTRA_LIBS_LEVEL adds Liberty for
+#                the timing alone (the top's stand-in view of the partition).
 define tools_synth_level
 $(1)_SYNTH_DIR := $$(BUILD)/$(1)/synth
 $(1)_NETLIST   := $$($(1)_SYNTH_DIR)/$(1).v
@@ -41,7 +42,7 @@ $(1)_SYNTH_ARGS = top=$(1) rtl=$$(RTL_F_$(1)) out=$$($(1)_SYNTH_DIR) netlist=$(1
 $$($(1)_SYNTH_DIR)/inputs.sha256: FORCE $$(PLATFORM_STAMP)
 	@mkdir -p $$(@D)
 	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(SYNTH_VERSION) $$(SYNTH) $$(SYNTH_SCRIPT) $$($(1)_SYNTH_ARGS)' \
-	    --files $$(SYNTH_SCRIPT) $$(SDC_FILES_$(1)) $$(SDC_HELPER) $$(SS_LIBS) $$(MACRO_LIBS_$(1)) \
+	    --files $$(SYNTH_SCRIPT) tools/cell_summary.awk $$(SDC_FILES_$(1)) $$(SDC_HELPER) $$(SS_LIBS) $$(MACRO_LIBS_$(1)) \
 	            $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)) \
 	    --filelist $$(RTL_F_$(1))
 
@@ -50,14 +51,16 @@ $$($(1)_NETLIST): $$($(1)_SYNTH_DIR)/inputs.sha256
 	@$$(SYNTH) $$(SYNTH_SCRIPT) $$($(1)_SYNTH_ARGS) > $$($(1)_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 40 $$($(1)_SYNTH_DIR)/synth.log; echo "synth $(1): FAILED"; exit 1; }
 	@grep -h "FLOW-040" $$($(1)_SYNTH_DIR)/synth.log || true
+	@awk -f tools/cell_summary.awk $$($(1)_SYNTH_DIR)/cell_usage_flat.rpt > $$($(1)_SYNTH_DIR)/summary.rpt
+	@sed 's/^/synth $(1): /' $$($(1)_SYNTH_DIR)/summary.rpt
 	@touch $$@
 
 .PHONY: synth-$(1) sta-$(1)
 synth-$(1): $$($(1)_NETLIST)
 
-$(1)_STA_LIBS = $$(SS_LIBS) $$(MACRO_LIBS_$(1))
+$(1)_STA_LIBS = $$(SS_LIBS) $$(MACRO_LIBS_$(1)) $$(STA_EXTRA_LIBS_$(1))
 
-$$($(1)_SYNTH_DIR)/sta.sha256: FORCE $$($(1)_NETLIST)
+$$($(1)_SYNTH_DIR)/sta.sha256: FORCE $$($(1)_NETLIST) $$(STA_EXTRA_LIBS_$(1))
 	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(PNR_VERSION) $$(PNR) $$(STA_SCRIPT) $$(MODES)' \
 	    --files $$(STA_SCRIPT) $$($(1)_NETLIST) $$(SDC_FILES_$(1)) $$(SDC_HELPER) $$($(1)_STA_LIBS)
 
