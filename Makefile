@@ -5,7 +5,7 @@
 #   make synth-dds_channel   synthesis of the partition          -> build/dds_channel/synth/
 #   make synth-dds_top       synthesis of the top, dds_channel a black box -> build/dds_top/synth/
 #   make sta-dds_channel     timing of the netlist with the SDC of each mode (SS, ideal clocks)
-#   make sta-dds_top
+#   make sta-dds_top         (the partition seen through a budget view of its port budgets)
 #   make test-vt             scripts/check_vt.py must fail on the bad cases of tests/cases/vt
 #   make vt-LEVEL            scripts/check_vt.py on the level's netlist
 #
@@ -72,6 +72,13 @@ $(foreach level,$(LEVELS),\
 MACRO_LIBS_dds_top += $(CHANNEL_LIB)
 MACRO_LEFS_dds_top += $(CHANNEL_LEF)
 
+# Until the partition's own views exist, the top's timing (sta-dds_top) sees dds_channel through
+# a budget view: scripts/budget_lib.py turns the partition's port budgets (the numbers of
+# constraints/dds_channel/common.sdc, func) into setup and clock-to-output arcs at its pins.
+CHANNEL_BUDGET_LIB  := $(BUILD)/dds_channel/budget/dds_channel_budget.lib
+CHANNEL_BUDGET_ARGS := --top dds_channel --clock core_clk --period 909 --uncertainty 30 --input 450 --output 450
+STA_EXTRA_LIBS_dds_top := $(or $(CHANNEL_LIB),$(CHANNEL_BUDGET_LIB))
+
 # ---------------------------------------------------------------------------------------------
 # Includes: the tools' rules first; later includes (flow/flow.mk and the like) go below it, added
 # through the Makefile's owner, and may use PLATFORM_DIR, PLATFORM_STAMP, SS_LIBS, LEVELS, MODES,
@@ -92,6 +99,13 @@ platform: $(PLATFORM_STAMP)
 # changed, and only then rewrites the stamp.
 $(PLATFORM_STAMP): FORCE
 	@$(PYTHON_KLAYOUT) scripts/platform.py --src $(PLATFORM_SRC) --out $(PLATFORM_DIR)
+
+$(CHANNEL_BUDGET_LIB).sha256: FORCE $(dds_channel_NETLIST)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ --text '$(CHANNEL_BUDGET_ARGS)' --files scripts/budget_lib.py $(dds_channel_NETLIST)
+
+$(CHANNEL_BUDGET_LIB): $(CHANNEL_BUDGET_LIB).sha256
+	@$(PYTHON) scripts/budget_lib.py $(dds_channel_NETLIST) $(CHANNEL_BUDGET_ARGS) -o $@
 
 # scripts/check_vt.py on a level's netlist.
 $(foreach level,$(LEVELS),$(eval vt-$(level): $$($(level)_NETLIST) ; $$(PYTHON_KLAYOUT) scripts/check_vt.py $$<))

@@ -76,8 +76,11 @@ if {$dds_mode eq "func"} {
     # The specification's budgets (signoff/dds_top.limits.toml): hop_* in and out 590 ps and
     # mix* out 410 ps on core_clk; ahb_* in and out 2000 ps on fabric_clk; holds at 0 ps.
     set hop_max 590; set mix_max 410; set ahb_max 2000
-    # Scan ports are idle in func but stay constrained: the partitions' port budget.
-    set scan_max 450
+    # Scan ports are idle in func but stay constrained. Chains 8 to 71 pass the top as wire
+    # between a port and a partition's pin, where the partition keeps 450 ps outside for itself
+    # (constraints/dds_channel/common.sdc); about 250 ps of spine wire and repeaters leave the
+    # top's ports 200 ps.
+    set scan_max 200
 } else {
     # Shift at 10000 ps: the project's scan budget of 2000 ps for every port, scan or not.
     set hop_max 2000; set mix_max 2000; set ahb_max 2000
@@ -123,6 +126,12 @@ set_input_delay {*}$at_core 0 $async_reset
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_reset
 # core_rst_n is asynchronous: no hold check against core_clk, the bound above stands.
 set_false_path -hold -from $async_reset
+
+# ahb_hresetn also enters the core domain, through a two-flop synchronizer on core_clk (the core
+# sees the fabric reset and stops every channel, doc/plan.rst 6.3). That path is asynchronous to
+# core_clk. It starts at the pin's AHB budget after fabric_clk, and its wire to the first stage
+# must settle within one core period after that: budget + bound.
+set_max_delay [expr {$ahb_max + $crossing_bound}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 
 # fabric_clk -> core_clk crossings (commands, staged table words and profiles, fabric reset):
 # asynchronous, synchronized in the core domain; bounded to one core period.
