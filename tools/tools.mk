@@ -13,6 +13,10 @@ PNR   ?= laypnr
 SIM   ?= poppy
 EQUIV ?= eqcheck
 
+# Command lines for the other make files: a place-and-route stage is '$(PNR_RUN) SCRIPT.tcl'
+# (laypnr takes OpenROAD's command line and Tcl), with the pinned thread count.
+PNR_RUN = $(PNR) -threads $(THREADS) -exit
+
 SYNTH_SCRIPT := tools/synth.tcl
 STA_SCRIPT   := tools/sta.tcl
 # The SDC sources signoff's helper (at_mean_arrival); gatesyn lets an SDC read only named folders.
