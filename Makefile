@@ -8,6 +8,7 @@
 #   make sta-dds_top         (the partition seen through a budget view of its port budgets)
 #   make test-vt             scripts/check_vt.py must fail on the bad cases of tests/cases/vt
 #   make vt-LEVEL            scripts/check_vt.py on the level's netlist
+#   make ci                  every step of CI_STEPS, counted (scripts/ci.sh; .ci/run calls it)
 #
 # A stage is redone when the content of its inputs changes, not their dates (content stamps,
 # *.sha256 beside the outputs). The tools and their options live in tools/tools.mk.
@@ -79,6 +80,10 @@ CHANNEL_BUDGET_LIB  := $(BUILD)/dds_channel/budget/dds_channel_budget.lib
 CHANNEL_BUDGET_ARGS := --top dds_channel --clock core_clk --period 909 --uncertainty 30 --input 450 --output 450
 STA_EXTRA_LIBS_dds_top := $(or $(CHANNEL_LIB),$(CHANNEL_BUDGET_LIB))
 
+# CI: .ci/run calls 'make ci', and scripts/ci.sh runs each target that 'make -s ci-steps' lists.
+# Included make files add theirs with CI_STEPS += TARGET.
+CI_STEPS := test-vt
+
 # ---------------------------------------------------------------------------------------------
 # Includes: the tools' rules first; later includes (flow/flow.mk and the like) go below it, added
 # through the Makefile's owner, and may use PLATFORM_DIR, PLATFORM_STAMP, SS_LIBS, LEVELS, MODES,
@@ -87,7 +92,13 @@ include tools/tools.mk
 # include flow/flow.mk
 
 # ---------------------------------------------------------------------------------------------
-.PHONY: all platform synth test-vt $(addprefix vt-,$(LEVELS)) clean-synth
+.PHONY: all platform synth test-vt $(addprefix vt-,$(LEVELS)) clean-synth ci ci-steps
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci:
+	@bash scripts/ci.sh
 
 all: synth
 
