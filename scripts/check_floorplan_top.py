@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from check_floorplan import Checks, layer_number, read_def, read_lef_sizes, trace
+from check_floorplan import Checks, layer_number, read_def, read_lef_sizes
 
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.2
@@ -27,7 +27,7 @@ CLOCKS = ("core_clk", "fabric_clk")
 ASYNC_PORTS = ("core_rst_n", "ahb_hresetn")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
-PASS_CELL = re.compile(r"^(BUF|HB|INV)")
+PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
@@ -368,17 +368,36 @@ def check_pin_registers(checks, design, netlist, directions, sizes):
                   f"{len(mix) - len(off)} of {len(mix)} in the {MIX_ROWS} south rows under their pins {off[:3]}")
 
 
+def scan_successors(design, netlist, net):
+    """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
+    found, frontier, seen = [], [net], set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append(pin)
+            elif pin == "SI" and SCAN_FLOP.match(netlist.master(inst)):
+                found.append(inst)
+            elif pin == "A" and PASS_CELL.match(netlist.master(inst)):
+                frontier.append(netlist.net_of.get((inst, "Y")))
+    return found
+
+
 def follow_chain(design, netlist, start, limit):
     net = netlist.net_of.get(("PIN", start))
     path = []
     for _ in range(limit):
-        step = trace(design, net, netlist.net_of)
+        step = scan_successors(design, netlist, net)
         if len(step) != 1:
             return path, False
-        path.append(step[0][0])
-        if step[0][0].startswith("scan_out["):
+        path.append(step[0])
+        if step[0].startswith("scan_out["):
             return path, True
-        net = netlist.net_of.get((step[0][0], "QN"))
+        net = netlist.net_of.get((step[0], "QN"))
     return path, False
 
 

@@ -209,9 +209,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   dict incr failing $group
 }
 set out [open $run_dir/reports/place.clocks w]
-puts $out [format "%-11s  %10s  %12s  %8s" group "wns (ps)" "tns (ps)" failing]
+puts $out [format "%-11s  %12s  %10s  %12s  %8s" group "worst (ps)" "wns (ps)" "tns (ps)" failing]
 dict for {group slack} $worst {
-  puts $out [format "%-11s  %10.1f  %12.1f  %8d" $group [expr {min(0.0, $slack)}] \
+  puts $out [format "%-11s  %12.1f  %10.1f  %12.1f  %8d" $group $slack [expr {min(0.0, $slack)}] \
     [value_or $total $group 0.0] [value_or $failing $group 0]]
 }
 close $out

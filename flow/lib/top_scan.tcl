@@ -2,7 +2,7 @@
 # top_scan.tcl : scan chains of the top, split by clock domain
 # ============================================================================
 
-# Needs scan.tcl, whose band order, dead-cell sweep and net lookup it uses.
+# Needs scan.tcl, whose dead-cell sweep and net lookups it uses.
 
 # ----------------------------------------------------------------------------
 # Clock domains
@@ -49,7 +49,7 @@ proc top_data_source {net} {
     if {$driver eq ""} { return "" }
     set master [$driver getMaster]
     if {[$master isSequential]} { return $driver }
-    if {![regexp {^(BUF|HB|INV)} [$master getName]]} { return "" }
+    if {![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [$master getName]]} { return "" }
     set net [term_net $driver A]
   }
   return ""
@@ -71,12 +71,41 @@ proc top_sync_first_stage {flop root async_ports} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
+# One path through a domain's flops that leaves the east edge along the
+# lower half and comes back along the upper half, snaking across each slice
+# of slice_width um. Dealing it out in turn gives every chain both ends at
+# the east edge, next to the scan ports, and neighbours a few flops apart.
+proc top_chain_order {flops slice_width} {
+  set width [expr {round($slice_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set points {}
+  foreach flop $flops {
+    lassign [inst_centre $flop] x y
+    lappend points [list $flop $x $y]
+  }
+  set points [lsort -integer -index 2 $points]
+  set half [expr {[llength $points] / 2}]
+  set order {}
+  foreach leg [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] \
+          direction {-1 1} {
+    set keyed {}
+    foreach point $leg {
+      lassign $point flop x y
+      set slice [expr {$direction * ($x / $width)}]
+      lappend keyed [list $flop $slice [expr {($slice % 2) ? -$y : $y}]]
+    }
+    foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      lappend order [lindex $item 0]
+    }
+  }
+  return $order
+}
+
 # Splits the top's scan flops by clock domain, gives each domain a share of
 # the chains in proportion to its flops, and stitches each domain's chains
 # by location with equal lengths within one flop. Chains take the ports
 # scan_in[j] and scan_out[j], the first domain named the lowest j. Returns a
 # list of {domain flops} per chain.
-proc top_scan_stitch {chains clocks async_ports} {
+proc top_scan_stitch {chains clocks async_ports {slice_width 20.0}} {
   set block [ord::get_db_block]
 
   set members [dict create]
@@ -111,33 +140,24 @@ proc top_scan_stitch {chains clocks async_ports} {
     incr left -$share
   }
 
-  set slice [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set chain_lists {}
   foreach clock $clocks share $shares {
     set flops [dict get $members $clock]
     set count [llength $flops]
     if {$count < $share} { error "scan stitch: $count flops on $clock for $share chains" }
-    set by_x {}
-    foreach flop $flops { lappend by_x [list $flop [lindex [inst_centre $flop] 0]] }
-    set by_x [lsort -integer -index 1 $by_x]
-    set start 0
+    set order [top_chain_order $flops $slice_width]
     for {set j 0} {$j < $share} {incr j} {
-      set size [expr {$count / $share + ($j < $count % $share ? 1 : 0)}]
-      set band {}
-      foreach item [lrange $by_x $start [expr {$start + $size - 1}]] {
-        lappend band [lindex $item 0]
-      }
-      incr start $size
-      set order [scan_band_order $band $slice]
+      set chain {}
+      for {set k $j} {$k < $count} {incr k $share} { lappend chain [lindex $order $k] }
       # No chain may end on a synchronizer's first stage.
-      for {set k [expr {[llength $order] - 1}]} {$k > 0} {incr k -1} {
-        if {![top_sync_first_stage [lindex $order $k] $clock $async_ports]} { break }
+      for {set k [expr {[llength $chain] - 1}]} {$k > 0} {incr k -1} {
+        if {![top_sync_first_stage [lindex $chain $k] $clock $async_ports]} { break }
       }
-      if {$k != [llength $order] - 1} {
-        set last [lindex $order $k]
-        set order [concat [lreplace $order $k $k] [list $last]]
+      if {$k != [llength $chain] - 1} {
+        set last [lindex $chain $k]
+        set chain [concat [lreplace $chain $k $k] [list $last]]
       }
-      lappend chain_lists [list $clock $order]
+      lappend chain_lists [list $clock $chain]
     }
     puts [format "scan stitch: %d flops on %s in %d chains" $count $clock $share]
   }
