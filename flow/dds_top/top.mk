@@ -9,8 +9,11 @@ OPENROAD  ?= openroad
 MAGICK    ?= magick
 
 # The partition's own views once they exist, else a placeholder abstract and
-# the budget view of its ports
+# the budget view of its ports. The placeholder takes the partition's outline
+# and pins from its floorplan when there is one, which is read as it stands
+# and never rebuilt from here.
 top_placeholder_lef := $(top_dir)/dds_channel_placeholder.lef
+top_partition_def   := $(wildcard $(BUILD)/dds_channel/floorplan.def)
 top_channel_lef := $(or $(CHANNEL_LEF),$(wildcard $(top_views)/dds_channel.lef),$(top_placeholder_lef))
 top_channel_lib := $(or $(CHANNEL_LIB),$(wildcard $(top_views)/dds_channel_SS.lib),$(CHANNEL_BUDGET_LIB))
 top_lefs := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(top_channel_lef)
@@ -41,9 +44,12 @@ define top_stage
 	@cat $(top_dir)/reports/$(1).runtime
 endef
 
-$(top_placeholder_lef): $(top_flow)/placeholder_lef.py
+$(top_placeholder_lef).sha256: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) $< $@
+	@$(PYTHON) scripts/stamp.py $@ --files $(top_flow)/placeholder_lef.py $(top_partition_def)
+
+$(top_placeholder_lef): $(top_placeholder_lef).sha256
+	@$(PYTHON) $(top_flow)/placeholder_lef.py $@ $(if $(top_partition_def),--def $(top_partition_def))
 
 $(top_dir)/floorplan.sha256: FORCE $(dds_top_NETLIST) $(PLATFORM_STAMP) $(top_channel_lef) $(top_channel_lib)
 	@mkdir -p $(@D)
