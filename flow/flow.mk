@@ -65,6 +65,8 @@ picture-dds_channel: $(channel_dir)/place.png
 channel_check = $(PYTHON) scripts/check_floorplan.py --flow $(channel_flow) \
                 $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_dds_channel),--lef $(lef))
 
+CI_STEPS += test-floorplan
+
 .PHONY: check-floorplan-dds_channel test-floorplan
 check-floorplan-dds_channel: $(channel_dir)/place.def $(channel_dir)/floorplan.def $(channel_dir)/scan_chains.json
 	$(channel_check) --def $(channel_dir)/place.def --floorplan $(channel_dir)/floorplan.def \
