@@ -6,7 +6,7 @@
 #
 # STA_LIBS lists Liberty files, the macros' last; STA_OUT is the prefix of the reports:
 # PREFIX.check_setup.rpt, PREFIX.max.rpt (report_checks -path_delay max -group_count 20),
-# PREFIX.min.rpt, PREFIX.summary.rpt.
+# PREFIX.max_end.rpt (the same, one line an endpoint), PREFIX.min.rpt, PREFIX.summary.rpt.
 
 foreach key {STA_TOP STA_NETLIST STA_LIBS STA_SDC STA_OUT} {
     if {![info exists ::env($key)] || $::env($key) eq ""} { error "sta.tcl: $key is not set" }
@@ -22,6 +22,7 @@ read_sdc $::env(STA_SDC)
 check_setup -verbose > $out.check_setup.rpt
 report_checks -path_delay max -group_count 20 -fields {slew cap input_pins fanout} -digits 1 > $out.max.rpt
 report_checks -path_delay min -group_count 20 -digits 1 > $out.min.rpt
+report_checks -path_delay max -group_count 20 -format end -digits 1 > $out.max_end.rpt
 
 set f [open $out.summary.rpt w]
 puts $f "design $::env(STA_TOP) netlist $::env(STA_NETLIST) sdc $::env(STA_SDC)"

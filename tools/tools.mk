@@ -78,6 +78,7 @@ $$($(1)_SYNTH_DIR)/sta.done: $$($(1)_SYNTH_DIR)/sta.sha256
 	    cat $$($(1)_SYNTH_DIR)/sta_$$$$mode.summary.rpt; \
 	    if [ -s $$($(1)_SYNTH_DIR)/sta_$$$$mode.check_setup.rpt ]; then \
 	        echo "sta $(1) $$$$mode: check_setup is not clean:"; head -n 40 $$($(1)_SYNTH_DIR)/sta_$$$$mode.check_setup.rpt; \
+	        exit 1; \
 	    else echo "sta $(1) $$$$mode: check_setup clean"; fi; \
 	done
 	@touch $$@
