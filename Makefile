@@ -82,7 +82,7 @@ STA_EXTRA_LIBS_dds_top := $(or $(CHANNEL_LIB),$(CHANNEL_BUDGET_LIB))
 
 # CI: .ci/run calls 'make ci', and scripts/ci.sh runs each target that 'make -s ci-steps' lists.
 # Included make files add theirs with CI_STEPS += TARGET.
-CI_STEPS := test-vt
+CI_STEPS := test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEVELS))
 
 # ---------------------------------------------------------------------------------------------
 # Includes: the tools' rules first; later includes (flow/flow.mk and the like) go below it, added
