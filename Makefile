@@ -89,7 +89,7 @@ CI_STEPS := test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEVELS))
 # through the Makefile's owner, and may use PLATFORM_DIR, PLATFORM_STAMP, SS_LIBS, LEVELS, MODES,
 # SDC_<mode>_<level> and <level>_NETLIST.
 include tools/tools.mk
-# include flow/flow.mk
+include flow/flow.mk
 
 # ---------------------------------------------------------------------------------------------
 .PHONY: all platform synth test-vt $(addprefix vt-,$(LEVELS)) clean-synth ci ci-steps
