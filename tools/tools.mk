@@ -13,9 +13,18 @@ PNR   ?= laypnr
 SIM   ?= poppy
 EQUIV ?= eqcheck
 
+# OpenROAD itself, only to draw pictures of a layout (laypnr draws none): pass DEF files to it.
+OPENROAD := openroad
+
 # Command lines for the other make files: a place-and-route stage is '$(PNR_RUN) SCRIPT.tcl'
 # (laypnr takes OpenROAD's command line and Tcl), with the pinned thread count.
 PNR_RUN = $(PNR) -threads $(THREADS) -exit
+
+# Synthesis and its timing keep the thread count that the Makefile pins, also where a later make
+# file sets THREADS for its own targets (target variables pass to prerequisites): the stamps and
+# the runs then stay the same whoever asks for them.
+SYNTH_THREADS := $(THREADS)
+STA_THREADS   := $(THREADS)
 
 SYNTH_SCRIPT := tools/synth.tcl
 STA_SCRIPT   := tools/sta.tcl
@@ -41,7 +50,7 @@ $(1)_SYNTH_ARGS = top=$(1) rtl=$$(RTL_F_$(1)) out=$$($(1)_SYNTH_DIR) netlist=$(1
     "libs=$$(strip $$(SS_LIBS))" "macro_libs=$$(strip $$(MACRO_LIBS_$(1)))" \
     "lefs=$$(strip $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))" \
     "macros=$$(strip $$(MACROS_$(1)))" "blackbox=$$(strip $$(BLACKBOX_$(1)))" \
-    "resets=$$(strip $$(RESETS_$(1)))" sdc=$$(SDC_func_$(1)) sdc_dir=$$(SYNTH_SDC_DIR) threads=$$(THREADS)
+    "resets=$$(strip $$(RESETS_$(1)))" sdc=$$(SDC_func_$(1)) sdc_dir=$$(SYNTH_SDC_DIR) threads=$$(SYNTH_THREADS)
 
 $$($(1)_SYNTH_DIR)/inputs.sha256: FORCE $$(PLATFORM_STAMP)
 	@mkdir -p $$(@D)
@@ -73,7 +82,7 @@ $$($(1)_SYNTH_DIR)/sta.done: $$($(1)_SYNTH_DIR)/sta.sha256
 	    echo "sta $(1) $$$$mode: $$(PNR) -exit $$(STA_SCRIPT) (reports $$($(1)_SYNTH_DIR)/sta_$$$$mode.*)"; \
 	    STA_TOP=$(1) STA_NETLIST=$$($(1)_NETLIST) STA_LIBS="$$(strip $$($(1)_STA_LIBS))" \
 	    STA_SDC=constraints/$(1)/$$$$mode.sdc STA_OUT=$$($(1)_SYNTH_DIR)/sta_$$$$mode \
-	        $$(PNR) -threads $$(THREADS) -exit $$(STA_SCRIPT) > $$($(1)_SYNTH_DIR)/sta_$$$$mode.log 2>&1 \
+	        $$(PNR) -threads $$(STA_THREADS) -exit $$(STA_SCRIPT) > $$($(1)_SYNTH_DIR)/sta_$$$$mode.log 2>&1 \
 	        || { tail -n 30 $$($(1)_SYNTH_DIR)/sta_$$$$mode.log; exit 1; }; \
 	    cat $$($(1)_SYNTH_DIR)/sta_$$$$mode.summary.rpt; \
 	    if [ -s $$($(1)_SYNTH_DIR)/sta_$$$$mode.check_setup.rpt ]; then \
