@@ -90,6 +90,7 @@ CI_STEPS := test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEVELS))
 # SDC_<mode>_<level> and <level>_NETLIST.
 include tools/tools.mk
 include flow/flow.mk
+include flow/dds_top/top.mk
 
 # ---------------------------------------------------------------------------------------------
 .PHONY: all platform synth test-vt $(addprefix vt-,$(LEVELS)) clean-synth ci ci-steps
