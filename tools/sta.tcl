@@ -22,7 +22,7 @@ read_sdc $::env(STA_SDC)
 check_setup -verbose > $out.check_setup.rpt
 report_checks -path_delay max -group_count 20 -fields {slew cap input_pins fanout} -digits 1 > $out.max.rpt
 report_checks -path_delay min -group_count 20 -digits 1 > $out.min.rpt
-report_checks -path_delay max -group_count 20 -format end -digits 1 > $out.max_end.rpt
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out.max_end.rpt
 
 set f [open $out.summary.rpt w]
 puts $f "design $::env(STA_TOP) netlist $::env(STA_NETLIST) sdc $::env(STA_SDC)"
