@@ -57,10 +57,10 @@ set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set async_reset [get_ports core_rst_n]
 
 # Scan chains: 0 to 7 belong to the top and are split between the two domains; chain 8+16*C+J is
-# chain J of channel C, on core_clk (doc/interface.rst). The chains of the top that run on
-# fabric_clk are fixed when the chains are stitched: list them here then. Until then the RTL
-# leaves scan_in unread and ties scan_out low, and the list is empty.
-set fabric_chains {}
+# chain J of channel C, on core_clk (doc/interface.rst). The top's layout (flow/dds_top/place.tcl)
+# gives core_clk the lower numbers and fabric_clk the rest, in proportion to their flip-flops:
+# chains 6 and 7 (build/pnr_top/reports/scan_domains.json). This list must follow that split.
+set fabric_chains {6 7}
 set scan_core_in {}; set scan_core_out {}; set scan_fabric_in {}; set scan_fabric_out {}
 for {set i 0} {$i < 72} {incr i} {
     if {$i in $fabric_chains} {
