@@ -57,6 +57,10 @@ source $platform/setRC.tcl
 # The platform's clock wire value (51 ohm/um) is far above M5's; the trees
 # are routed on M5 to M7, so they are estimated with M5.
 set_wire_rc -clock -layer M5
+# The platform gives M8 and M9 no resistance, which stops any analysis of
+# the grid: take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Layers need the tracks of a floorplan, so the first stage sets them later.
 set signal_layers M2-M7
