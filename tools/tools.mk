@@ -64,6 +64,7 @@ $$($(1)_NETLIST): $$($(1)_SYNTH_DIR)/inputs.sha256
 	@$$(SYNTH) $$(SYNTH_SCRIPT) $$($(1)_SYNTH_ARGS) > $$($(1)_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 40 $$($(1)_SYNTH_DIR)/synth.log; echo "synth $(1): FAILED"; exit 1; }
 	@grep -h "FLOW-040" $$($(1)_SYNTH_DIR)/synth.log || true
+	@grep -h "^Warning" $$($(1)_SYNTH_DIR)/synth.log | head -n 20 || true
 	@awk -f tools/cell_summary.awk $$($(1)_SYNTH_DIR)/cell_usage_flat.rpt > $$($(1)_SYNTH_DIR)/summary.rpt
 	@sed 's/^/synth $(1): /' $$($(1)_SYNTH_DIR)/summary.rpt
 	@touch $$@
