@@ -77,7 +77,9 @@ MACRO_LEFS_dds_top += $(CHANNEL_LEF)
 # a budget view: scripts/budget_lib.py turns the partition's port budgets (the numbers of
 # constraints/dds_channel/common.sdc, func) into setup and clock-to-output arcs at its pins.
 CHANNEL_BUDGET_LIB  := $(BUILD)/dds_channel/budget/dds_channel_budget.lib
-CHANNEL_BUDGET_ARGS := --top dds_channel --clock core_clk --period 909 --uncertainty 30 --input 450 --output 450
+# scan_in and scan_en reach only the scan muxes, which scan_en = 0 holds off in func: no arc.
+CHANNEL_BUDGET_ARGS := --top dds_channel --clock core_clk --period 909 --uncertainty 30 --input 450 --output 450 \
+                       --untimed scan_in --untimed scan_en
 STA_EXTRA_LIBS_dds_top := $(or $(CHANNEL_LIB),$(CHANNEL_BUDGET_LIB))
 
 # CI: .ci/run calls 'make ci', and scripts/ci.sh runs each target that 'make -s ci-steps' lists.

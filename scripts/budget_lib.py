@@ -7,7 +7,8 @@
 Until the partition's own views come out of layout, the top is timed against this stand-in:
 every input pin must arrive where the partition's SDC assumes (its input budget), so its setup
 at the pin is period - uncertainty - input; every output pin comes out where the partition's
-SDC lets it (period - uncertainty - output after the clock). Holds are 0 at the pins. The pins
+SDC lets it (period - uncertainty - output after the clock). Holds are 0 at the pins. Ports
+named by --untimed get no arc (the scan inputs, which in func reach only scan muxes held off). The pins
 and buses are read from the partition's synthesized netlist (its module header), so the view
 has exactly its ports. Units: ps and fF, as the ASAP7 Liberty.
 """
@@ -49,6 +50,9 @@ def main():
     ap.add_argument("--transition", type=float, default=20.0)
     ap.add_argument("--pin-cap", type=float, default=1.0)
     ap.add_argument("--area", type=float, default=0.0)
+    ap.add_argument("--untimed", action="append", default=[],
+                    help="a port with no arc (repeat): e.g. scan_in, which only scan muxes read, "
+                         "cut in func by scan_en = 0")
     ap.add_argument("-o", "--out", required=True)
     a = ap.parse_args()
 
@@ -119,7 +123,9 @@ def main():
         head = f"    bus ({name}) {{ bus_type : bus{abs(rng[0] - rng[1]) + 1};" if rng else f"    pin ({name}) {{"
         w(head)
         w(f"      direction : {direction};")
-        if direction == "input":
+        if name in a.untimed:
+            w(f"      capacitance : {a.pin_cap:g};" if direction == "input" else "      max_capacitance : 100;")
+        elif direction == "input":
             w(f"      capacitance : {a.pin_cap:g};")
             L.extend(timing_in())
         else:

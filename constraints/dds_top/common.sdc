@@ -76,10 +76,10 @@ if {$dds_mode eq "func"} {
     # The specification's budgets (signoff/dds_top.limits.toml): hop_* in and out 590 ps and
     # mix* out 410 ps on core_clk; ahb_* in and out 2000 ps on fabric_clk; holds at 0 ps.
     set hop_max 590; set mix_max 410; set ahb_max 2000
-    # Scan ports are idle in func but stay constrained. Chains 8 to 71 pass the top as wire
-    # between a port and a partition's pin, where the partition keeps 450 ps outside for itself
-    # (constraints/dds_channel/common.sdc); about 250 ps of spine wire and repeaters leave the
-    # top's ports 200 ps.
+    # Scan ports are idle in func but stay constrained: scan_in reaches only scan muxes that
+    # scan_en = 0 holds off, and scan_out keeps its hold check (its setup is cut below, as
+    # nothing samples it in func). 200 ps, the share that the partitions' 450 ps outside budget
+    # leaves to the top's ports beside about 250 ps of spine.
     set scan_max 200
 } else {
     # Shift at 10000 ps: the project's scan budget of 2000 ps for every port, scan or not.
@@ -117,6 +117,14 @@ if {[llength $fabric_chains]} {
 # word that is held while its request crosses is stable before the request arrives. Clock
 # latency is left out (-ignore_clock_latency), so the bound is the wire and logic delay alone.
 set crossing_bound 909
+
+if {$dds_mode eq "func"} {
+    # In func (scan_en = 0) nothing samples scan_out: the tester strobes it only while shifting,
+    # also the first bit after a capture edge, and shift.sdc times those paths at the shift
+    # clock. The chains' ends reach the east edge over up to 700 um of spine, which one core
+    # period can't hold. The hold check at these ports stays.
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # core_rst_n is asynchronous (doc/plan.rst 6.3) and goes only to a two-flop synchronizer on
 # core_clk. It gets a start on core_clk (0 ps, so that the timer starts its paths), and the bound
