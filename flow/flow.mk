@@ -6,7 +6,6 @@ channel_dir   := $(BUILD)/dds_channel
 channel_flow  := flow/dds_channel
 channel_cases := tests/cases/floorplan
 channel_lefs  := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dds_channel)
-OPENROAD      ?= openroad
 
 # Settings handed to the stage scripts
 channel_env := RUN_DIR=$(channel_dir) NETLIST=$(dds_channel_NETLIST) \
