@@ -1,11 +1,35 @@
 {
   "top": "dds_channel",
-  "files": [],
+  "files": ["rtl/common/dds_clock_gate.sv",
+            "rtl/common/dds_sram_128x64.sv",
+            "rtl/channel/dds_prefix_adder.sv",
+            "rtl/channel/dds_carry_save_tree.sv",
+            "rtl/channel/dds_carry_save_multiplier.sv",
+            "rtl/channel/dds_phase_accumulator.sv",
+            "rtl/channel/dds_lane_phase.sv",
+            "rtl/channel/dds_horner.sv",
+            "rtl/channel/dds_lane.sv",
+            "rtl/channel/dds_channel.sv"],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "dds_channel_tb", "files": ["tb/models/fakeram7_128x64.sv", "tb/dds_channel_tb.sv"], "inc": [],
-            "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload"]},
+  "bench": {"top": "dds_channel_tb",
+            "files": ["tb/models/fakeram7_128x64.sv",
+                      "tb/dds_channel_tb_model.sv",
+                      "tb/dds_channel_tb.sv"],
+            "inc": [], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 2,
+            "plusargs": ["+test=workload",
+                         "+test=fraction_q7",
+                         "+test=residue_shrink",
+                         "+test=fraction_error",
+                         "+test=phase_reset",
+                         "+test=start_stop",
+                         "+test=reset_mid_traffic",
+                         "+test=random_table",
+                         "+test=back_to_back_loads",
+                         "+test=table_write",
+                         "+test=random +seed=1",
+                         "+test=random +seed=2"]},
   "spec": "doc/plan.rst",
   "model": "model/dds_model.py",
   "macros": ["fakeram7_128x64"],
