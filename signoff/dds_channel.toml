@@ -27,3 +27,12 @@ input_ns  = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# Shift mode, 10 ns period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
