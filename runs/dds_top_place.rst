@@ -10,39 +10,43 @@ dds_top placement run
 1. Design
 =========
 
-This run takes the top level ``dds_top`` from its synthesized netlist (4,186
-cells, 1,964 flops, RTL of commit 9a6a505) through floorplan, supply grid,
-scan insertion and placement, and times the result at SS (0.63 V, 100 C) with
-the functional constraints and ideal clocks. It is made by
-``make place-dds_top`` (rules in ``flow/dds_top/top.mk``) on four threads.
+This run takes the top level ``dds_top`` from its synthesized netlist (4,228
+standard cells, 1,966 flops, 8 clock gates, top RTL of commit 9a6a505)
+through floorplan, supply grid, scan insertion and placement. The result is
+timed at SS (0.63 V, 100 C) with the functional constraints and ideal clocks.
+It is made by ``make place-dds_top`` (rules in ``flow/dds_top/top.mk``) on
+four threads.
 
 The partition ``dds_channel`` had no views yet. Its abstract is the
-placeholder written from the partition's floorplan of the same day (206.928 x
-117.720 um, pins on M5 along the south edge, supply straps on M6), and its
+placeholder written from the partition's floorplan of the same day (201.960 x
+113.400 um, pins on M5 along the south edge, supply straps on M6), and its
 timing is the budget view of its ports (450 ps outside the partition on every
-port). Every figure below rests on these two stand-ins.
+port but the scan inputs, which it leaves without arcs). Every figure below
+rests on these two stand-ins.
 
 2. Floorplan
 ============
 
 The outline follows from the partition's size. The die is four partitions,
-three 12 um channels and two 2.16 um margins wide. It is as tall as a
-partition, the 92.34 um spine (342 rows) and two margins. The spine holds the
-84 um profile SRAM, 4.32 um below it for the three rows of alignment
-registers and the SRAM halo, and 4.02 um above it under the partitions.
+three channels and two 2.16 um margins wide. It is as tall as a partition,
+the 92.34 um spine (342 rows) and two margins. The partitions step by 12 um
+more than their width, rounded up to the 48 nm pitch of M5 on which their
+pins lie, so the channels are 12.024 um wide. The spine holds the 84 um
+profile SRAM, 4.32 um below it for the three rows of alignment registers and
+the SRAM halo, and 4.02 um above it under the partitions.
 
 The resulting sizes are listed below.
 
 ================================  ==============================================================
 Item                              Value
 ================================  ==============================================================
-Die                               868.050 x 214.380 um (4.05 : 1)
-Core                              863.730 x 210.060 um
-Partition step                    218.928 um (channel 12.000 um)
-Partitions, south-west corners    (2.160, 94.500), (221.088, 94.500), (440.016, 94.500),
-                                  (658.944, 94.500)
-Profile SRAMs                     (97.254, 6.480) MY, (316.170, 6.480) MY, (535.140, 6.480) R0,
-                                  (754.056, 6.480) R0
+Die                               848.232 x 210.060 um (4.04 : 1)
+Core                              843.912 x 205.740 um
+Partition step                    213.984 um (channel 12.024 um)
+Partitions, south-west corners    (2.160, 94.500), (216.144, 94.500), (430.128, 94.500),
+                                  (644.112, 94.500)
+Profile SRAMs                     (94.770, 6.480) MY, (308.772, 6.480) MY, (522.774, 6.480) R0,
+                                  (736.722, 6.480) R0
 Rows                              spine only, none under the partitions or in the channels
 Supply                            M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 0.544 um at
                                   10.8 um, M8 1.6 um at 10.8 um, M9 1.6 um at 21.6 um, pins on M9
@@ -61,69 +65,69 @@ counts cells, taps and macros over the core, so the partitions dominate it.
 ================================  ==============
 Figure                            Value
 ================================  ==============
-Standard cells (no taps)          6,166
-Taps and end caps                 7,863
-Standard-cell area                1,240.9 um2
-Macro area                        103,056.2 um2
-Utilization                       57.5 %
-Cell density in the spine rows    8.8 %
-Largest legalization move         11.1 um
+Standard cells (no taps)          5,821
+Taps and end caps                 7,858
+Standard-cell area                1,219.3 um2
+Macro area                        97,227.0 um2
+Utilization                       56.7 %
+Cell density in the spine rows    9.0 %
+Largest legalization move         11.2 um
 ================================  ==============
 
 The placed timing at SS is listed below by the clock that captures. The
-crossings bounded by ``set_max_delay`` form their own group.
+crossings bounded by ``set_max_delay`` form their own group. No endpoint
+fails.
 
 ============  ==================  ============  =========
 Group         Worst slack (ps)    TNS (ps)      Failing
 ============  ==================  ============  =========
-core_clk      -461.5              -26,652.8     102
-fabric_clk    +1045.2             0             0
-max_delay     +13.3               0             0
+core_clk      +119.5              0             0
+fabric_clk    +1077.9             0             0
+max_delay     +404.0              0             0
 ============  ==================  ============  =========
 
-Of the 102 failing core endpoints, 96 are scan paths through the top to the
-partitions (48 ``scan_out`` ports and 16 ``scan_in`` pins of each of
-``u_channel0`` to ``u_channel2``, TNS -26,452.9 ps, worst -461.5 ps at
-``u_channel1/scan_in[15]``). The other six are the profile SRAM address of
-slices 2 and 3 (TNS -198.9 ps, worst -56.0 ps at
-``u_slice3.ram_address[1]``). The port paths meet with room, as below.
+The worst core path ends at ``u_slice3.ram_write``, and the next ones at the
+profile SRAM address of slice 0 (+134.1 ps). The port paths are listed below.
 
-====================================  ==========
-Path                                  Slack (ps)
-====================================  ==========
-``hop_strobe`` to its pin register    +216.0
-``hop_profile`` to its pin registers  +244.8
-``hop_ack`` register to the port      +143.0
-``mix*`` registers to the ports       +152.7
-``ahb_hrdata`` to the ports           +1045.2
-Partition samples to ``mix_valid``    +287.8
-====================================  ==========
+=======================================  ==========
+Path                                     Slack (ps)
+=======================================  ==========
+``hop_strobe`` to its pin register       +215.9
+``hop_profile`` to its pin registers     +244.8
+``hop_ack`` register to the port         +144.0
+``mix*`` registers to the ports          +154.9
+Registers to ``ahb_hrdata``              +1077.9
+Top registers to the partitions' inputs  +170.2
+Partition samples to ``mix_valid``       +290.4
+=======================================  ==========
 
-The chains are listed below. The core takes six chains and the fabric domain
-two, in proportion to their 1,587 and 377 flops.
+The top's chains are listed below. The core takes six chains and the fabric
+domain two, in proportion to their 1,589 and 377 flops. Chains 8 to 71 pass
+the top as wire between the port and the partition's pin.
 
-=========  ===========  ======  ==============================
+=========  ===========  ======  ============
 Chains     Clock        Flops   Lengths
-=========  ===========  ======  ==============================
-0 to 5     core_clk     1,587   264 to 265
+=========  ===========  ======  ============
+0 to 5     core_clk     1,589   264 to 265
 6 and 7    fabric_clk   377     188 to 189
-8 to 71    partitions   -       wire from the port to the pin
-=========  ===========  ======  ==============================
+=========  ===========  ======  ============
 
 The stage times and the peak memory of the placement are given below.
 
-==========  ========
-Stage       Wall (s)
-==========  ========
-floorplan   0.9
-pdn         1.4
-place       6.4 (550 MB)
-==========  ========
+==========  ======================
+Stage       Wall time
+==========  ======================
+floorplan   0.9 s
+pdn         1.6 s
+place       7.5 s (550 MB peak)
+==========  ======================
 
 ``make check-floorplan-dds_top`` passes all 17 checks, and
 ``make test-floorplan-dds_top`` fails a spoiled copy of the DEF on exactly the
-seven checks that its changes break. The picture is
-``runs/dds_top_placed.png``.
+seven checks that its changes break. The picture
+(``runs/dds_top_placed.png``) was drawn by ``make picture-dds_top`` at 0.14 um
+a pixel, the coarsest at which cells still show, and scaled down to 1800
+pixels wide.
 
 4. Cause and fix
 ================
@@ -156,22 +160,22 @@ Alignment registers off the south rows    52 of 1,028           0
 5. Open points
 ==============
 
-The scan paths to and from the partitions cannot meet the functional budgets
-from the east edge. The partition keeps 450 ps of the period outside itself
-and the top's ports take 200 ps, which leaves about 230 ps for up to 700 um of
-spine wire. A setup repair in a scratch session left all 96 endpoints
-failing. Either these paths get a budget of their own in functional mode,
-where ``scan_en`` is held at 0, or the scan pins of the partitions move
-nearer to them.
+The partitions' scan inputs are not timed here, because the budget view has
+no arcs on them and the functional constraints cut the setup at
+``scan_out``. Their wires, repaired for slew only, reach ``u_channel0`` at
+1,254.8 ps after the clock and ``u_channel3`` at 335.8 ps, the 200 ps port
+delay included. Once the partition's own view times those pins against its
+input budget of 450 ps, chains 8 to 55 are likely to fail in functional mode
+(250 ps are left for the wire) unless those paths are cut there too or get a
+budget of their own.
 
-Synthesis shares one address multiplexer (``hop_read`` between the hop index
-and the profile index) among the four slices, so its output crosses the
-spine in one cycle. A setup repair in a scratch session closed these six
-endpoints (worst +0.3 ps), which leaves no margin for the clock tree.
+An earlier netlist shared one profile address multiplexer among the four
+slices and missed by 56 ps on slices 2 and 3. A setup repair in a scratch
+session closed it (worst +0.3 ps). The present netlist meets with 119.5 ps.
 
 Not judged in this run: hold (SS only, with ideal clocks), the clock tree,
-routing, IR drop and the real partition views. The early sign-off run on this
-DEF passed the tap rule and the exceptions, and failed ``sdc`` and
-``constrained`` on items outside the layout (no port budget for the scan
-ports in the configuration, and the partitions' scan inputs cut while they
-have no Liberty).
+routing, IR drop and the real partition views. An early sign-off run on an
+earlier DEF of this flow passed the tap rule and the exceptions, and failed
+``sdc`` and ``constrained`` on items outside the layout (no port budget for
+the scan ports in the configuration then, and the partitions' scan inputs
+cut while they have no Liberty).

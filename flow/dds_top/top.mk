@@ -5,8 +5,6 @@
 top_dir   := $(BUILD)/pnr_top
 top_flow  := flow/dds_top
 top_views := $(BUILD)/dds_channel/views
-OPENROAD  ?= openroad
-MAGICK    ?= magick
 
 # The partition's own views once they exist, else a placeholder abstract and
 # the budget view of its ports. The placeholder takes the partition's outline
@@ -77,20 +75,15 @@ $(top_dir)/place.odb $(top_dir)/place.def &: $(top_dir)/place.sha256
 	@cat $(top_dir)/reports/place.clocks
 	@cat $(top_dir)/reports/place.design
 
-# The full picture is several megapixels: a copy 1800 pixels wide goes with
-# the run record.
 $(top_dir)/place.png: $(top_dir)/place.def flow/lib/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) DEF=$< \
 	    IMAGE=$@ $(OPENROAD) -exit flow/lib/top_picture.tcl > $(top_dir)/logs/picture.log 2>&1
-
-$(top_dir)/place_small.png: $(top_dir)/place.png
-	$(MAGICK) $< -resize 1800x $@
 
 .PHONY: floorplan-dds_top pdn-dds_top place-dds_top picture-dds_top
 floorplan-dds_top: $(top_dir)/floorplan.odb
 pdn-dds_top: $(top_dir)/pdn.odb
 place-dds_top: $(top_dir)/place.odb
-picture-dds_top: $(top_dir)/place_small.png
+picture-dds_top: $(top_dir)/place.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check
