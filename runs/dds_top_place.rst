@@ -173,9 +173,8 @@ An earlier netlist shared one profile address multiplexer among the four
 slices and missed by 56 ps on slices 2 and 3. A setup repair in a scratch
 session closed it (worst +0.3 ps). The present netlist meets with 119.5 ps.
 
-Not judged in this run: hold (SS only, with ideal clocks), the clock tree,
-routing, IR drop and the real partition views. An early sign-off run on an
-earlier DEF of this flow passed the tap rule and the exceptions, and failed
-``sdc`` and ``constrained`` on items outside the layout (no port budget for
-the scan ports in the configuration then, and the partitions' scan inputs
-cut while they have no Liberty).
+The early sign-off run on this DEF passed all five of its checks (lock,
+placement taps, exceptions, constrained, sdc), the best verdict it gives
+(SIGNOFF PARTIAL). It could not judge paths at the partitions, which have no
+Liberty there yet. Not judged in this run at all: hold (SS only, with ideal
+clocks), the clock tree, routing, IR drop and the real partition views.
