@@ -8,7 +8,6 @@ source flow/lib/scan.tcl
 source flow/lib/top_scan.tcl
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -51,7 +50,7 @@ proc port_flop {bterm} {
   return ""
 }
 
-# Row pieces whose span holds y, and the cells already placed in them.
+# Row piece that holds the point
 proc row_at {x y} {
   foreach row [$::block getRows] {
     set box [$row getBBox]
@@ -62,6 +61,7 @@ proc row_at {x y} {
   return ""
 }
 
+# Spans of the cells already placed in a row, kept as anchoring goes on
 proc row_cells {row} {
   set name [$row getName]
   if {[info exists ::row_taken($name)]} { return $::row_taken($name) }
