@@ -1,6 +1,8 @@
-# tools/cell_summary.awk -- a summary of gatesyn's report_cell_usage -flat (cell_usage_flat.rpt):
-# cells (standard and macros), flip-flops, latches, clock gates, buffers, inverters, area, and
-# the RVT/LVT split. Lines are "COUNT AREA CELL".
+# ============================================================================
+# cell_summary.awk : cell counts, area and VT split of a netlist
+# ============================================================================
+
+# Lines of report_cell_usage -flat hold count, area and cell
 $3 ~ /_ASAP7_75t_|^fakeram|^dds_/ {
     c = $1; a = $2; n = $3; tot += c; area += a
     if (n !~ /_ASAP7_75t_/) { mac += c; maca += a; next }
@@ -11,6 +13,8 @@ $3 ~ /_ASAP7_75t_|^fakeram|^dds_/ {
     else if (n ~ /^(INV|CKINV)/) inv += c
     if (n ~ /_R$/) r += c; else if (n ~ /_L$/) l += c; else other += c
 }
+
+# Summary
 END {
     printf "cells %d (standard %d, macros %d)\n", tot, tot - mac, mac
     printf "flops %d, latches %d, clock gates %d\n", ff, lat, icg

@@ -1,13 +1,10 @@
-# tools/sta.tcl -- static timing of a synthesized netlist in laypnr (OpenROAD's Tcl and
-# OpenSTA's commands), one mode and one corner per run, with ideal clocks and no wires: a check
-# of the constraints against the netlist and a first look at the worst paths.
-#
-#   STA_TOP=.. STA_NETLIST=.. STA_LIBS=".." STA_SDC=.. STA_OUT=.. laypnr -exit tools/sta.tcl
-#
-# STA_LIBS lists Liberty files, the macros' last; STA_OUT is the prefix of the reports:
-# PREFIX.check_setup.rpt, PREFIX.max.rpt (report_checks -path_delay max -group_count 20),
-# PREFIX.max_end.rpt (the same, one line an endpoint), PREFIX.min.rpt, PREFIX.summary.rpt.
+# ============================================================================
+# sta.tcl : timing of a synthesized netlist in one mode
+# ============================================================================
 
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
 foreach key {STA_TOP STA_NETLIST STA_LIBS STA_SDC STA_OUT} {
     if {![info exists ::env($key)] || $::env($key) eq ""} { error "sta.tcl: $key is not set" }
 }
@@ -17,13 +14,15 @@ read_verilog $::env(STA_NETLIST)
 link_design $::env(STA_TOP)
 read_sdc $::env(STA_SDC)
 
-# check_setup: unclocked registers, unconstrained endpoints, ports without delay, loops, and
-# clocks or exceptions that match nothing.
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
 check_setup -verbose > $out.check_setup.rpt
 report_checks -path_delay max -group_count 20 -fields {slew cap input_pins fanout} -digits 1 > $out.max.rpt
 report_checks -path_delay min -group_count 20 -digits 1 > $out.min.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out.max_end.rpt
 
+# Summary
 set f [open $out.summary.rpt w]
 puts $f "design $::env(STA_TOP) netlist $::env(STA_NETLIST) sdc $::env(STA_SDC)"
 puts $f "units: [sta::unit_scale_abbreviation time]s"

@@ -1,48 +1,40 @@
-# tools/tools.mk -- the tools of Dunefield-DDS and the rules that call them.
-#
-# This is the only place that names the synthesis, place-and-route (and timing), simulation and
-# equivalence tools, or holds their commands and options. The Makefile at the root includes it
-# after it has set the levels' inputs (RTL_F_<level>, SDC_<level>, SS_LIBS, ...).
-#
-# Every stage is redone when the content of its inputs changes, not their dates: a stage's
-# inputs.sha256 (scripts/stamp.py) is rewritten only when the sum of its inputs and its command
-# differs, and the stage's outputs depend on it.
+# ============================================================================
+# tools.mk : tool commands and the synthesis and timing rules
+# ============================================================================
 
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
 SYNTH ?= gatesyn
 PNR   ?= laypnr
 SIM   ?= poppy
 EQUIV ?= eqcheck
 
-# OpenROAD itself, only to draw pictures of a layout (laypnr draws none): pass DEF files to it.
+# OpenROAD draws the layout pictures, because laypnr draws none.
 OPENROAD := openroad
 
-# Command lines for the other make files: a place-and-route stage is '$(PNR_RUN) SCRIPT.tcl'
-# (laypnr takes OpenROAD's command line and Tcl), with the pinned thread count.
+# Command line of a layout stage
 PNR_RUN = $(PNR) -threads $(THREADS) -exit
 
-# Synthesis and its timing keep the thread count that the Makefile pins, also where a later make
-# file sets THREADS for its own targets (target variables pass to prerequisites): the stamps and
-# the runs then stay the same whoever asks for them.
+# Synthesis and its timing keep the Makefile's pinned thread count even where
+# a later make file sets THREADS for its own targets, so their stamps match.
 SYNTH_THREADS := $(THREADS)
 STA_THREADS   := $(THREADS)
 
-SYNTH_SCRIPT := tools/synth.tcl
-STA_SCRIPT   := tools/sta.tcl
-# The SDC sources signoff's helper (at_mean_arrival); gatesyn lets an SDC read only named folders.
-SDC_HELPER     := /opt/signoff/sdc.tcl
-SYNTH_SDC_DIR  := $(dir $(SDC_HELPER))
+SYNTH_SCRIPT  := tools/synth.tcl
+STA_SCRIPT    := tools/sta.tcl
+# The SDCs source at_mean_arrival from the sign-off installation, and gatesyn
+# lets an SDC read only from the folders it is given.
+SDC_HELPER    := /opt/signoff/sdc.tcl
+SYNTH_SDC_DIR := $(dir $(SDC_HELPER))
 
-# Versions go into the stamps, so a new tool redoes its stages.
+# Version lines enter the stamps, so a new tool redoes its stages.
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -n 1)
 
-# $(call tools_synth_level,LEVEL): synth-LEVEL and sta-LEVEL.
-#   synth-LEVEL  gatesyn tools/synth.tcl -> build/LEVEL/synth/LEVEL.v, synth.log, cell and area
-#                reports, and gatesyn's own estimate of the paths.
-#   sta-LEVEL    laypnr tools/sta.tcl on that netlist, once for each mode (func, shift), at the
-#                SS corner with ideal clocks and no wires: check_setup and the worst paths
-#                (build/LEVEL/synth/sta_MODE.*.rpt). STA_EXTRA_LIBS_LEVEL adds Liberty for
-#                the timing alone (the top's stand-in view of the partition).
+# ----------------------------------------------------------------------------
+# Synthesis and netlist timing of one level
+# ----------------------------------------------------------------------------
 define tools_synth_level
 $(1)_SYNTH_DIR := $$(BUILD)/$(1)/synth
 $(1)_NETLIST   := $$($(1)_SYNTH_DIR)/$(1).v
@@ -96,6 +88,7 @@ $$($(1)_SYNTH_DIR)/sta.done: $$($(1)_SYNTH_DIR)/sta.sha256
 sta-$(1): $$($(1)_SYNTH_DIR)/sta.done
 endef
 
+# Rules of every level
 $(foreach level,$(LEVELS),$(eval $(call tools_synth_level,$(level))))
 
 .PHONY: FORCE
