@@ -1,23 +1,14 @@
 #!/usr/bin/env python3
-"""Write a budget view (Liberty) of a hardened partition from its port budgets.
-
-    scripts/budget_lib.py NETLIST.v --top dds_channel --clock core_clk --period 909 \
-        --uncertainty 30 --input 450 --output 450 [--area A] -o OUT.lib
-
-Until the partition's own views come out of layout, the top is timed against this stand-in:
-every input pin must arrive where the partition's SDC assumes (its input budget), so its setup
-at the pin is period - uncertainty - input; every output pin comes out where the partition's
-SDC lets it (period - uncertainty - output after the clock). Holds are 0 at the pins. Ports
-named by --untimed get no arc (the scan inputs, which in func reach only scan muxes held off). The pins
-and buses are read from the partition's synthesized netlist (its module header), so the view
-has exactly its ports. Units: ps and fF, as the ASAP7 Liberty.
-"""
+# ============================================================================
+# budget_lib.py : budget view of a partition from its port budgets
+# ============================================================================
 
 import argparse
 import re
 import sys
 
 
+# Ports of the partition's netlist
 def ports(netlist, top):
     text = open(netlist).read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -56,6 +47,8 @@ def main():
     ap.add_argument("-o", "--out", required=True)
     a = ap.parse_args()
 
+    # Inputs are due where the partition's SDC assumes them, and outputs leave
+    # when its SDC lets them. Holds are 0 at the pins.
     setup = a.period - a.uncertainty - a.input
     clk_to_out = a.period - a.uncertainty - a.output
     if setup < 0 or clk_to_out < 0:
@@ -63,6 +56,7 @@ def main():
 
     plist = ports(a.netlist, a.top)
     widths = sorted({abs(r[0] - r[1]) + 1 for _, _, r in plist if r})
+    # Library header, units ps and fF as in the ASAP7 Liberty
     L = []
     w = L.append
     w(f"/* Budget view of {a.top}, written by scripts/budget_lib.py from {a.netlist}.")
@@ -116,6 +110,7 @@ def main():
             "      }",
         ]
 
+    # Pins and buses
     for name, direction, rng in plist:
         if name == a.clock:
             w(f"    pin ({name}) {{ direction : input; clock : true; capacitance : {a.pin_cap:g}; }}")

@@ -1,18 +1,7 @@
 #!/usr/bin/env python3
-"""Count SLVT cells and SLVT-layer shapes; fail on any.
-
-    scripts/check_vt.py FILE..      netlists (.v, .vg, .sv), DEF (.def) and GDS (.gds, .gds2, .oas), plain or .gz
-
-* netlist: instances whose cell name ends in _SL or contains SLVT;
-* DEF: COMPONENTS whose cell name ends in _SL or contains SLVT;
-* GDS: shapes on the SLVT layer 97/0 (in every cell of the file), and
-  cells whose name ends in _SL or contains SLVT.
-
-Exit 0 only if every file was read and holds none; 1 if any SLVT was found;
-2 if a file can't be read (missing, unreadable, of an unknown kind, or with
-nothing of its kind in it).  The GDS needs the klayout module: this runs
-under $PYTHON_EXE, or python3 where 'import klayout' works.
-"""
+# ============================================================================
+# check_vt.py : SLVT cells and SLVT-layer shapes in design files
+# ============================================================================
 
 import gzip
 import os
@@ -72,7 +61,7 @@ def count_netlist(path):
         cell = m.group(1)
         if cell in KEYWORDS or cell.startswith("`"):
             continue
-        # 'module NAME (' itself: the keyword ended the previous match
+        # Module header
         if re.match(r"^\s*(module|macromodule)\b", stmt):
             continue
         total += 1
@@ -135,9 +124,25 @@ def kind(path):
     return None, None
 
 
+USAGE = """Count SLVT cells and SLVT-layer shapes; fail on any.
+
+    scripts/check_vt.py FILE..      netlists (.v, .vg, .sv), DEF (.def) and GDS (.gds, .gds2, .oas), plain or .gz
+
+* netlist: instances whose cell name ends in _SL or contains SLVT;
+* DEF: COMPONENTS whose cell name ends in _SL or contains SLVT;
+* GDS: shapes on the SLVT layer 97/0 (in every cell of the file), and
+  cells whose name ends in _SL or contains SLVT.
+
+Exit 0 only if every file was read and holds none; 1 if any SLVT was found;
+2 if a file can't be read (missing, unreadable, of an unknown kind, or with
+nothing of its kind in it).  The GDS needs the klayout module: this runs
+under $PYTHON_EXE, or python3 where 'import klayout' works.
+"""
+
+
 def main(argv):
     if not argv or argv[0] in ("-h", "--help"):
-        print(__doc__)
+        print(USAGE)
         return 2 if not argv else 0
     worst = 0
     for path in argv:

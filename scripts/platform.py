@@ -1,29 +1,7 @@
 #!/usr/bin/env python3
-"""Build the run-time copy of the ASAP7 platform without any SLVT view.
-
-    scripts/platform.py [--src $FLOW_HOME/platforms/asap7] [--out build/platform/asap7]
-
-The product drops the SLVT implant mask (doc/plan.rst, section 1), so every
-later step reads this copy and never $FLOW_HOME.  What is left out:
-
-* every file whose name carries SLVT or _SL (Liberty at all corners, LEF, GDS,
-  CDL, Yosys maps ...), e.g. asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz,
-  asap7sc7p5t_28_SL_1x_220121a.lef, cells_adders_SL.v;
-* inside the files that merge several flavours (the multi-bit and DFHV2X
-  LEFs, and any Liberty, Verilog, CDL or GDS that should hold one): every
-  cell whose name ends in _SL or contains SLVT.
-
-Technology data that only names the SLVT layer (the technology LEF's SLVTN
-and SLVTP layers, KLayout's layer properties, the DRC deck) stays: it
-describes the process, not a cell, and the DRC deck's VT rules must still
-see the layer.
-
-The stage is redone only when the content of its inputs changes (the
-platform's files and this script), never for their dates: the stamp
-<out>.sha256 holds the sha256 of the inputs and of the copy, and is written
-only when the copy is rebuilt, so make rules that depend on it see a new date
-only on a change of content.  A copy that was edited by hand is rebuilt too.
-"""
+# ============================================================================
+# platform.py : run-time copy of the ASAP7 platform without SLVT
+# ============================================================================
 
 import argparse
 import gzip
@@ -34,14 +12,18 @@ import re
 import shutil
 import sys
 
-# A cell of the SLVT flavour (ASAP7 names them *_ASAP7_75t_SL).
+# The product has no SLVT implant mask (the specification, section 1), so
+# every later step reads this copy and never $FLOW_HOME. Technology data that
+# only names the SLVT layer stays, because the DRC deck must still see it.
 SL_CELL = re.compile(r"(_SL$|SLVT)")
-# A file of the SLVT flavour.
 SL_FILE = re.compile(r"(SLVT|_SL_|_SL\.|_SL$)")
 
 STAMP_VERSION = "platform-v1"
 
 
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
 def sha256_file(path):
     h = hashlib.sha256()
     with open(path, "rb") as f:
@@ -77,7 +59,9 @@ def input_hash(src):
 
 
 # ----------------------------------------------------------------------------
-# Filters for files that merge flavours.  Each returns (text, removed names).
+# Filters for files that merge flavours
+# ----------------------------------------------------------------------------
+# Each returns the text and the names of the cells removed.
 
 def filter_lef(text):
     removed = []
@@ -139,7 +123,6 @@ def filter_liberty(text):
         if not SL_CELL.search(name):
             continue
         end = _group_end(text, m.end() - 1)
-        # take the rest of the line too
         if text.startswith("\n", end):
             end += 1
         out.append(text[pos:m.start()])
@@ -223,8 +206,8 @@ def copy_text(src, dst, flt):
 
 
 def copy_gds(src, dst):
-    """Cells of the SLVT flavour are deleted; any other shape on the SLVT
-    layer (97/0) stops the build, since it can't be dropped silently."""
+    """SLVT cells are deleted. Any other shape on the SLVT layer (97/0) stops
+    the build, because it can't be dropped silently."""
     import klayout.db as db  # only needed here
 
     layout = db.Layout()
@@ -245,6 +228,9 @@ def copy_gds(src, dst):
     return removed
 
 
+# ----------------------------------------------------------------------------
+# Copy and check
+# ----------------------------------------------------------------------------
 def build(src, tmp, log):
     removed_files = []
     removed_cells = {}
@@ -300,7 +286,7 @@ def verify(root):
 
 
 def main():
-    ap = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    ap = argparse.ArgumentParser(description="Build the run-time copy of the ASAP7 platform without any SLVT view.")
     flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     ap.add_argument("--src", default=os.path.join(flow, "platforms", "asap7"))
     ap.add_argument("--out", default="build/platform/asap7")
@@ -314,6 +300,9 @@ def main():
     if not os.path.isdir(src):
         sys.exit(f"platform: no platform at {src}")
 
+    # The stamp holds the hashes of the inputs and of the copy. It is rewritten
+    # only on a rebuild, so its date moves only with a change of content, and
+    # a copy edited by hand is rebuilt too.
     want = input_hash(src)
     if not a.force and os.path.isdir(out) and os.path.exists(stamp):
         have = open(stamp).read().split()

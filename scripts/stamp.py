@@ -1,16 +1,7 @@
 #!/usr/bin/env python3
-"""Content stamp of a stage's inputs, so that make redoes a stage when the
-content of its inputs changes, never for their dates alone.
-
-    scripts/stamp.py STAMP [--text WORDS] [--files F..] [--filelist LIST.f..]
-
-STAMP gets the sha256 of the text (the stage's command line), of each file
-named, and of each source that a file list names (-f/-F lists inside it, and
-every file below a folder of -I, +incdir+, -y); the lists count as files too.
-STAMP is rewritten only when that sum differs from what it holds, so its date
-moves only with a change of content, and the stage's output depends on it.
-A missing input is an error, so that make stops there.
-"""
+# ============================================================================
+# stamp.py : content stamp of a stage's inputs
+# ============================================================================
 
 import argparse
 import hashlib
@@ -38,8 +29,8 @@ def folder_files(d):
 
 
 def expand(listfile, seen):
-    """Files that a file list brings in, the list first; paths count from the
-    current folder (-f) or from the list's folder (-F), as gatesyn reads them."""
+    """Files that a file list brings in, the list first. Paths count from the
+    current folder (-f) or from the list's folder (-F), as synthesis reads them."""
     if listfile in seen:
         return []
     seen.add(listfile)
@@ -66,7 +57,7 @@ def expand(listfile, seen):
         elif w.startswith("-I") and len(w) > 2:
             files += folder_files(w[2:])
         elif w.startswith(("+", "-")):
-            continue  # defines and other options: the list's own text counts them
+            continue  # the list's own text covers defines and other options
         else:
             files.append(w)
     return files
@@ -93,6 +84,8 @@ def main():
             sys.exit(f"stamp: input {path} is missing")
         h.update(path.encode() + b"\0" + digest(path).encode() + b"\n")
     new = h.hexdigest() + "\n"
+
+    # Rewrite only on a change, so the stamp's date moves with content alone.
     old = open(a.stamp).read() if os.path.exists(a.stamp) else ""
     if old == new:
         return 0

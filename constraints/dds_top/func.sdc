@@ -1,4 +1,6 @@
-# constraints/dds_top/func.sdc -- dds_top, functional mode: scan_en held at 0.
-# Units: ps and fF (ASAP7 Liberty). Read from the repository's root.
+# ============================================================================
+# func.sdc : top constraints in functional mode
+# ============================================================================
+
 set dds_mode func
 source [file join [file dirname [info script]] common.sdc]

@@ -1,4 +1,6 @@
-# constraints/dds_top/shift.sdc -- dds_top, scan shift mode: scan_en held at 1.
-# Units: ps and fF (ASAP7 Liberty). Read from the repository's root.
+# ============================================================================
+# shift.sdc : top constraints in scan shift mode
+# ============================================================================
+
 set dds_mode shift
 source [file join [file dirname [info script]] common.sdc]
