@@ -19,7 +19,7 @@ module dds_command (
     output logic         coef_write_stage1,
     output logic [6:0]   coef_address,
     output logic [63:0]  coef_data,
-    output logic [3:0]   profile_write,
+    output logic [3:0]   profile_request,
     output logic [7:0]   profile_index,
     output logic [127:0] profile_data
 );
@@ -35,11 +35,11 @@ module dds_command (
     logic         busy;
     logic         capture_clock;
     logic [1:0]   captured_type;
-    logic [9:0]   captured_address;
+    logic [7:0]   captured_address;
     logic [127:0] captured_data;
+    logic [3:0]   profile_pending;
     logic [4:0]   idle_count;
     logic         table_idle;
-    logic         profile_slot;
 
     dds_sync2 u_request_sync (
         .clock    (clock),
@@ -72,7 +72,7 @@ module dds_command (
     // until the acknowledge returns.
     always_ff @(posedge capture_clock) begin
         captured_type <= command_type;
-        captured_address <= command_address;
+        captured_address <= command_address[7:0];
         captured_data <= command_data;
     end
 
@@ -80,9 +80,9 @@ module dds_command (
     // Execution and answer
     // ------------------------------------------------------------------------
 
-    // Profile writes wait for a cycle in which no hop reads the SRAMs.
-    assign profile_slot = busy && captured_type == PROFILE && !hop_read;
-    assign finish = busy && (captured_type != PROFILE || !hop_read);
+    // A profile write waits for a cycle in which no hop reads the SRAMs. The
+    // slices take the same decision from the same hop_read.
+    assign finish = busy && !(profile_pending != '0 && hop_read);
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -151,9 +151,21 @@ module dds_command (
     assign coef_address = captured_address[6:0];
     assign coef_data = captured_data[63:0];
 
-    for (genvar channel = 0; channel < 4; channel++) begin : g_profile_write
-        assign profile_write[channel] = profile_slot && captured_address[9:8] == channel;
+    // The request of each slice comes straight from a register, because it
+    // crosses the spine.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            profile_pending <= '0;
+        end else if (start) begin
+            for (int channel = 0; channel < 4; channel++) begin
+                profile_pending[channel] <= command_type == PROFILE && command_address[9:8] == 2'(channel);
+            end
+        end else if (finish) begin
+            profile_pending <= '0;
+        end
     end
+
+    assign profile_request = profile_pending;
 
     assign profile_index = captured_address[7:0];
     assign profile_data = captured_data;

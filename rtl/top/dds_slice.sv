@@ -12,7 +12,7 @@ module dds_slice (
     input  logic         hop_read,
     input  logic [7:0]   read_index,
     input  logic         read_phase_reset,
-    input  logic         profile_write,
+    input  logic         profile_request,
     input  logic [7:0]   profile_index,
     input  logic [127:0] profile_data,
     input  logic [255:0] sample_data,
@@ -29,6 +29,7 @@ module dds_slice (
     output logic         mix_valid
 );
 
+    logic       profile_write;
     logic       ram_enable;
     logic       ram_write;
     logic [7:0] ram_address;
@@ -47,14 +48,18 @@ module dds_slice (
     end
 
     // SRAM port (H+2): a hop read wins over a write
+    assign profile_write = profile_request && !hop_read;
+
+    // The address select is this channel's own write, so that synthesis
+    // cannot share one multiplexer among the slices across the spine.
     always_ff @(posedge clock) begin
-        ram_enable <= hop_read || profile_write;
-        ram_write <= !hop_read && profile_write;
+        ram_enable <= hop_read || profile_request;
+        ram_write <= profile_write;
         phase_reset_stage2 <= read_phase_reset;
-        if (hop_read) begin
-            ram_address <= read_index;
-        end else begin
+        if (profile_write) begin
             ram_address <= profile_index;
+        end else begin
+            ram_address <= read_index;
         end
     end
 

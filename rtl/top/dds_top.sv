@@ -52,7 +52,7 @@ module dds_top (
     logic              coef_write_stage1;
     logic [6:0]        coef_address;
     logic [63:0]       coef_data;
-    logic [3:0]        profile_write;
+    logic [3:0]        profile_request;
     logic [7:0]        profile_index;
     logic [127:0]      profile_data;
     logic [3:0]        channel_reset_n;
@@ -129,7 +129,7 @@ module dds_top (
         .coef_write_stage1 (coef_write_stage1),
         .coef_address      (coef_address),
         .coef_data         (coef_data),
-        .profile_write     (profile_write),
+        .profile_request   (profile_request),
         .profile_index     (profile_index),
         .profile_data      (profile_data)
     );
@@ -162,7 +162,7 @@ module dds_top (
         .hop_read            (hop_read),
         .read_index          (read_index),
         .read_phase_reset    (read_phase_reset),
-        .profile_write       (profile_write[0]),
+        .profile_request     (profile_request[0]),
         .profile_index       (profile_index),
         .profile_data        (profile_data),
         .sample_data         (sample_data[0]),
@@ -210,7 +210,7 @@ module dds_top (
         .hop_read            (hop_read),
         .read_index          (read_index),
         .read_phase_reset    (read_phase_reset),
-        .profile_write       (profile_write[1]),
+        .profile_request     (profile_request[1]),
         .profile_index       (profile_index),
         .profile_data        (profile_data),
         .sample_data         (sample_data[1]),
@@ -258,7 +258,7 @@ module dds_top (
         .hop_read            (hop_read),
         .read_index          (read_index),
         .read_phase_reset    (read_phase_reset),
-        .profile_write       (profile_write[2]),
+        .profile_request     (profile_request[2]),
         .profile_index       (profile_index),
         .profile_data        (profile_data),
         .sample_data         (sample_data[2]),
@@ -306,7 +306,7 @@ module dds_top (
         .hop_read            (hop_read),
         .read_index          (read_index),
         .read_phase_reset    (read_phase_reset),
-        .profile_write       (profile_write[3]),
+        .profile_request     (profile_request[3]),
         .profile_index       (profile_index),
         .profile_data        (profile_data),
         .sample_data         (sample_data[3]),
