@@ -1,13 +1,46 @@
 {
   "top": "dds_top",
-  "files": [],
+  "files": ["rtl/common/dds_clock_gate.sv",
+            "rtl/common/dds_sync2.sv",
+            "rtl/common/dds_sram_128x64.sv",
+            "rtl/common/dds_sram_256x128.sv",
+            "rtl/channel/dds_prefix_adder.sv",
+            "rtl/channel/dds_carry_save_tree.sv",
+            "rtl/channel/dds_carry_save_multiplier.sv",
+            "rtl/channel/dds_phase_accumulator.sv",
+            "rtl/channel/dds_lane_phase.sv",
+            "rtl/channel/dds_horner.sv",
+            "rtl/channel/dds_lane.sv",
+            "rtl/channel/dds_channel.sv",
+            "rtl/top/dds_core_reset.sv",
+            "rtl/top/dds_command.sv",
+            "rtl/top/dds_hop.sv",
+            "rtl/top/dds_slice.sv",
+            "rtl/top/dds_ahb_slave.sv",
+            "rtl/top/dds_top.sv"],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
              {"port": "fabric_clk", "period_ns": 4.0, "target_ns": 4.0}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
-  "bench": {"top": "dds_top_tb", "files": ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x128.sv", "tb/dds_top_tb.sv"], "inc": [],
-            "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload"]},
+  "bench": {"top": "dds_top_tb",
+            "files": ["tb/models/fakeram7_128x64.sv",
+                      "tb/models/fakeram_256x128.sv",
+                      "tb/dds_top_tb_pkg.sv",
+                      "tb/dds_top_tb.sv"],
+            "inc": [],
+            "data": ["tests/cases"],
+            "seconds": 40,
+            "plusargs": ["+test=workload",
+                         "+test=hop_write_stream",
+                         "+test=fraction_q7",
+                         "+test=start_stop_phases",
+                         "+test=core_reset_alone",
+                         "+test=fabric_reset_alone",
+                         "+test=both_resets",
+                         "+test=table_write_running",
+                         "+test=hop_while_stopped",
+                         "+test=ahb_protocol"]},
   "spec": "doc/plan.rst",
   "model": "model/dds_model.py",
   "macros": ["fakeram7_128x64", "fakeram_256x128", "dds_channel"],
