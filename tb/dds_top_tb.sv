@@ -152,13 +152,10 @@ module dds_top_tb;
     end
 
     initial begin
-        real half;
-        #0;
-        half = fabric_period / 2.0;
         #(1.237);
         forever begin
-            #(half) fabric_clk = 1'b1;
-            #(half + fabric_stretch) fabric_clk = 1'b0;
+            #(fabric_period / 2.0) fabric_clk = 1'b1;
+            #(fabric_period / 2.0 + fabric_stretch) fabric_clk = 1'b0;
             fabric_stretch = 0.0;
         end
     end
@@ -339,6 +336,8 @@ module dds_top_tb;
     int       acks_seen       = 0;
     bit       overrun_predicted = 0;
     bit       fault_predicted [CHANNELS];
+    int       resolved_new    = 0;
+    int       resolved_old    = 0;
     int       latency_max     = 0;
     int       latency_checked = 0;
 
@@ -674,6 +673,8 @@ module dds_top_tb;
                 fail($sformatf("bench: hop to profile %0d of stopped channel %0d cannot tell the old word from the new", index, c));
             return hop.choice0[c];
         end
+        if (match1 && !match0) resolved_new++;
+        else if (match0 && !match1) resolved_old++;
         if (match1 && !match0) begin
             if (profile_pending[c][index] || profile_aborted[c][index]) begin
                 if (profile_new[c][index] == hop.choice1[c]) begin
@@ -992,6 +993,10 @@ module dds_top_tb;
     task automatic fabric_reset_pulse(real delay_ns, int low_edges);
         @(posedge fabric_clk);
         #(delay_ns);
+        fabric_reset_now(low_edges);
+    endtask
+
+    task automatic fabric_reset_now(int low_edges);
         ahb_hresetn = 1'b0;
         ahb_hsel    = 1'b0;
         ahb_htrans  = TRANS_IDLE;
@@ -1612,7 +1617,8 @@ module dds_top_tb;
         hop_at(core_cycle + 4, any_index(), 1'b0);
         hop_at(core_cycle + 5, any_index(), 1'b0);
         wait_core(HOP_LATENCY + 8);
-        $display("longest PROF_CMD wait %0d fabric cycles", prof_waits_max);
+        $display("longest PROF_CMD wait %0d fabric cycles; hops that met a write in flight saw the new word %0d times, the old %0d",
+                 prof_waits_max, resolved_new, resolved_old);
         set_run(4'h0);
     endtask
 
@@ -1833,16 +1839,16 @@ module dds_top_tb;
         start_channels(known_indices[0]);
         for (int round = 0; round < 12; round++) fabric_reset_round(round);
         $display("fabric reset stop at the outputs after at most %0d core cycles (bound %0d)", fabric_stop_max, STOP_BOUND);
+        $display("profile writes cut by the reset: %0d entries held the new word, %0d the old one", resolved_new, resolved_old);
         set_run(4'h0);
     endtask
 
     task automatic fabric_reset_round(int round);
         logic [7:0]  target = 8'(200 + round);
         int          c = round % CHANNELS;
-        real         delay = 0.05 + 3.31 * real'(round);
+        real         offset = round % 3 == 0 ? 4.0 * real'(round / 3) : 0.4 + 2.93 * real'(round);
         longint      at_edge;
-        logic [31:0] value;
-        int          id, first_write, first_read;
+        int          id, first_write;
         int          stop_id;
 
         for (int k = 0; k < CHANNELS; k++) begin
@@ -1854,14 +1860,17 @@ module dds_top_tb;
         background(1, 3, 12);
         wait_core(40);
 
-        // stage a new word and send it, then drop the reset into the transfer
+        // stage a new word and send it
         void'(ahb_post(1'b1, ADDR_PROF_W0, 32'(rng.next())));
         void'(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
         void'(ahb_post(1'b1, ADDR_PROF_W2, 32'(rng.next())));
         void'(ahb_post(1'b1, ADDR_PROF_W3, {16'(rng.next()), 16'(rng.next() % 32'hFFFF)}));
         ahb_idle();
         id = ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(c), target});
-        while (ahb_result[id].start_core < 0) @(posedge fabric_clk);
+        do begin
+            @(posedge fabric_clk);
+            #(0.05);
+        end while (!(address_busy && address_request.id == id) && ahb_result[id].start_core < 0);
         stop_id = run_change_id + 1;
 
         // first transfers after the release are queued while the pin is low
@@ -1871,20 +1880,20 @@ module dds_top_tb;
                 @(posedge fabric_clk);
                 if (round % 2 == 0) begin
                     first_write = ahb_post(1'b1, ADDR_CTRL, 32'hF);
-                    first_read  = ahb_post(1'b0, ADDR_CTRL, '0);
+                    void'(ahb_post(1'b0, ADDR_CTRL, '0));
                 end else begin
                     first_write = ahb_post(1'b1, ADDR_PROF_W2, 32'(rng.next()));
-                    first_read  = ahb_post(1'b0, ADDR_PROF_W2, '0);
+                    void'(ahb_post(1'b0, ADDR_PROF_W2, '0));
                 end
                 void'(ahb_post(1'b0, ADDR_STATUS, '0));
                 void'(ahb_post(1'b0, ADDR_COEF_LO, '0));
             end
         join_none
-        begin
-            real inside_cycle = delay - 4.0 * $floor(delay / 4.0);
-            repeat (int'($floor(delay / 4.0))) @(posedge fabric_clk);
-            fabric_reset_pulse(inside_cycle < 0.05 ? 0.05 : inside_cycle, fabric_low_edges_for(1.0));
-        end
+
+        // The reset falls from the address phase to past the response, on
+        // an edge at the minimum of 8 low edges in every third round.
+        #(offset);
+        fabric_reset_now(round % 3 == 0 ? FABRIC_RESET_MIN : fabric_low_edges_for(1.0));
         ahb_idle();
         if (ahb_result[first_write].start_core - fabric_release_core > fabric_in_core(1.0))
             fail("first transfer after the fabric reset was not taken in the first cycle");
@@ -1957,10 +1966,7 @@ module dds_top_tb;
     // table_write_running: table writes refused while any channel runs
     // ------------------------------------------------------------------------
     task automatic test_table_write_running();
-        longint   strobe_edge;
         profile_t sweep;
-        int       first_okay = -1;
-        int       id;
         load_table();
         define_profiles(6, 0);
         sweep = random_profile(3);
@@ -1983,24 +1989,15 @@ module dds_top_tb;
         end
 
         // stops followed by a table write after a growing delay
-        for (int delay = 0; delay <= 8; delay++) begin
-            set_run(4'hF);
-            wait_core(40);
-            void'(ahb_post(1'b1, ADDR_COEF_LO, 32'(rng.next())));
-            void'(ahb_post(1'b1, ADDR_COEF_HI, 32'(rng.next())));
-            ahb_idle();
-            id = ahb_post(1'b1, ADDR_CTRL, 32'h0);
-            ahb_wait(id);
-            wait_fabric(delay);
-            id = ahb_post(1'b1, ADDR_COEF_CMD, 32'(rng.below(128)));
-            ahb_wait(id);
-            $display("table write %0d fabric cycles after the stop: %s", delay, ahb_result[id].error ? "ERROR" : "OKAY");
-            if (!ahb_result[id].error && first_okay < 0) first_okay = delay;
-            if (ahb_result[id].error && first_okay >= 0) fail("table write refused later than an accepted one");
-            set_run(4'hF);
-            hop_soon(8'd77, 1'b1, 1'b0, strobe_edge);
-            wait_core(120);
-        end
+        table_write_sweep("4.0 ns", 8);
+
+        // A faster fabric clock brings the table write within 16 core cycles
+        // of the stop, which software at 250 MHz cannot reach.
+        fabric_period = 1.5;
+        wait_fabric(4);
+        table_write_sweep("1.5 ns", 6);
+        fabric_period = 4.0;
+        wait_fabric(4);
         set_run(4'h0);
         wait_core(40);
         write_table_entry(3, random_coefficients());
@@ -2008,6 +2005,33 @@ module dds_top_tb;
         set_run(4'hF);
         wait_core(100);
         set_run(4'h0);
+    endtask
+
+    task automatic table_write_sweep(string clock, int longest);
+        int     first_okay = -1;
+        int     id;
+        longint strobe_edge;
+        for (int delay = 0; delay <= longest; delay++) begin
+            set_run(4'hF);
+            wait_core(40);
+            void'(ahb_post(1'b1, ADDR_COEF_LO, 32'(rng.next())));
+            void'(ahb_post(1'b1, ADDR_COEF_HI, 32'(rng.next())));
+            ahb_idle();
+            id = ahb_post(1'b1, ADDR_CTRL, 32'h0);
+            if (delay > 0) begin
+                ahb_wait(id);
+                wait_fabric(delay - 1);
+            end
+            id = ahb_post(1'b1, ADDR_COEF_CMD, 32'(rng.below(128)));
+            ahb_wait(id);
+            $display("fabric clock %s: table write %0d fabric cycles after the stop %s (%0d core cycles after the stopped outputs)",
+                     clock, delay, ahb_result[id].error ? "ERROR" : "OKAY", ahb_result[id].start_core - stopped_since);
+            if (!ahb_result[id].error && first_okay < 0) first_okay = delay;
+            if (ahb_result[id].error && first_okay >= 0) fail("table write refused later than an accepted one");
+            set_run(4'hF);
+            hop_soon(8'd77, 1'b1, 1'b0, strobe_edge);
+            wait_core(120);
+        end
     endtask
 
     // ------------------------------------------------------------------------
