@@ -12,10 +12,23 @@ module fakeram7_128x64 (
 );
 
     logic [63:0] memory [128];
+    logic        any_word;
+
+    // An unknown enable or address that may come with a write can hit any
+    // word, so the whole array is made unknown. Two-state simulators never
+    // see this case.
+    assign any_word = $isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)));
 
     // read before write
     always_ff @(posedge clk) begin
-        if (ce_in) begin
+        if (any_word) begin
+            if (we_in !== 1'b0) begin
+                for (int word = 0; word < 128; word++) begin
+                    memory[word] <= 'x;
+                end
+            end
+            rd_out <= 'x;
+        end else if (ce_in) begin
             if (we_in) begin
                 memory[addr_in] <= wd_in;
             end
