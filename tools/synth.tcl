@@ -12,7 +12,7 @@ foreach word $argv {
 foreach key {top rtl out netlist libs sdc} {
     if {![info exists arg($key)] || $arg($key) eq ""} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {macro_libs {} lefs {} macros {} blackbox {} resets {} sdc_dir {} threads 8} {
+foreach {key default} {macro_libs {} lefs {} macros {} blackbox {} resets {} sdc_dir {} threads 8 core_setup_uncertainty {}} {
     if {![info exists arg($key)]} { set arg($key) $default }
 }
 
@@ -107,6 +107,14 @@ if {$arg(sdc_dir) ne ""} {
     read_sdc -read_dir $arg(sdc_dir) $arg(sdc)
 } else {
     read_sdc $arg(sdc)
+}
+
+# Synthesis margin
+# The synthesizer stops at its own wire estimate and spends any further slack
+# on area. A larger setup uncertainty on core_clk keeps room for the clock
+# tree, placement and repair. The sign-off constraints keep 30 ps.
+if {$arg(core_setup_uncertainty) ne ""} {
+    set_clock_uncertainty -setup $arg(core_setup_uncertainty) [get_clocks core_clk]
 }
 synthesize
 
