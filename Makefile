@@ -10,6 +10,11 @@ SHELL := /bin/bash
 BUILD   := build
 # Pinned so that runs repeat.
 THREADS := 8
+
+# Synthesis margin on core_clk (ps)
+# Setup uncertainty seen by synthesis only, 150 ps above the sign-off 30 ps, to
+# leave room for the clock tree, wires and repair.
+SYNTH_CORE_SETUP_UNCERTAINTY := 180
 PYTHON  ?= python3
 # Python with the klayout module, for GDS
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
