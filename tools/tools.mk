@@ -92,5 +92,9 @@ endef
 # Rules of every level
 $(foreach level,$(LEVELS),$(eval $(call tools_synth_level,$(level))))
 
+# Netlist simulation and equivalence
+-include tools/sim.mk
+-include tools/equiv.mk
+
 .PHONY: FORCE
 FORCE:
