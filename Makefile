@@ -76,7 +76,8 @@ CHANNEL_BUDGET_ARGS := --top dds_channel --clock core_clk --period 909 --uncerta
 STA_EXTRA_LIBS_dds_top := $(or $(CHANNEL_LIB),$(CHANNEL_BUDGET_LIB))
 
 # CI steps, extended by the included make files
-CI_STEPS := test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEVELS))
+CI_STEPS := test-model test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEVELS)) \
+            $(addprefix bench-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Tool rules and layout stages
@@ -113,6 +114,30 @@ $(CHANNEL_BUDGET_LIB).sha256: FORCE $(dds_channel_NETLIST)
 
 $(CHANNEL_BUDGET_LIB): $(CHANNEL_BUDGET_LIB).sha256
 	@$(PYTHON) scripts/budget_lib.py $(dds_channel_NETLIST) $(CHANNEL_BUDGET_ARGS) -o $@
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+.PHONY: test-model
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+# Each run gets a folder of its own, because a run empties its folder.
+SIGNOFF_OUT := $(BUILD)/signoff_runs
+
+.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench
+
+$(addprefix mutants-,$(LEVELS)): mutants-%:
+	signoff run signoff/$*.toml --only mutants --out $(SIGNOFF_OUT)/$*.mutants
+
+# Constraints and taps on the placed design
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
+	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_OUT)/$*.early
 
 # ----------------------------------------------------------------------------
 # SLVT checks
