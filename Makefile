@@ -86,6 +86,10 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/dds_top/top.mk
 
+# Placed design held to its floorplan, scan and constraint targets
+CI_STEPS += check-floorplan-dds_channel early-dds_channel \
+            test-floorplan-dds_top check-floorplan-dds_top early-dds_top
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
