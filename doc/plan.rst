@@ -361,4 +361,47 @@ utilization of 63%. The derivation is kept in section 8.
 8. Sizes
 ========
 
-The sizes are filled in from the first synthesis at ``LANES = 8``.
+8.1 Cell count
+--------------
+
+The first synthesis at full size with ``LANES = 8`` gives the counts below
+(SS corner, RVT and LVT, registers kept). Both levels lie well below the
+plan's estimates of 70,000 and 28,000 cells, and below the 110,000 cells that
+one sign-off level holds, so ``LANES`` stays at 8. The planned sizes are
+corrected to these counts. No logic was added or removed to reach a size.
+
+==============================  ===============  ===============
+Figure                          ``dds_channel``  ``dds_top``
+==============================  ===============  ===============
+Standard cells                  55,498           4,229
+Flip-flops                      8,712            1,966
+Clock gates                     9                8
+SRAM macros                     16               4
+Standard-cell area (um2)        7,626            704
+SRAM area (um2)                 5,504            5,504
+==============================  ===============  ===============
+
+The design holds 4 x 55,514 + 4,237 = 226,293 cells with its 68 SRAMs,
+against the 308,000 first estimated. The top is small because its units are
+narrow control logic and registers, while the four profile SRAMs and the
+partitions are macros to it.
+
+8.2 Partition outline
+---------------------
+
+The core area is the standard-cell area with every flip-flop at the size of
+its scan twin (8,219 um2) plus the SRAM area with halos (5,778 um2), divided
+by the starting utilization of 63%, which gives 22,218 um2. With a width of
+1.8 times the height, so that the die comes out near 4:1, the core is
+200.016 x 111.240 um and the partition 202.176 x 113.400 um. Four lane pairs
+of 50.0 um fill the width, each with two SRAM columns of 16.72 um and a
+shared pin strip of 16.56 um.
+
+8.3 Die outline
+---------------
+
+The die is four partitions, three 12 um channels and 2.16 um margins wide,
+and a partition, the spine and the margins tall. The spine is 92.34 um, set
+by the 84 um profile SRAM, its halo and three rows of output alignment
+registers along the south edge. This gives a die of about 848 x 210 um
+(4.04:1). The exact figures of each run are in its run record.
