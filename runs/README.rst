@@ -1,0 +1,70 @@
+..
+   ===========================================================================
+   README.rst : table of layout runs
+   ===========================================================================
+
+=====================
+Dunefield-DDS runs
+=====================
+
+1. Runs
+=======
+
+Every layout run that decided something is listed below, failed ones too,
+with the stage it reached. Slacks are at SS for setup and at FF for hold, in
+ps, with ideal clocks before the clock tree. Each run has a record of its
+own in this folder.
+
+.. list-table:: Layout runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - ``dds_channel``
+     - placement, first netlist
+     - -7.3
+     - -16.9
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - ``dds_channel_place.rst``
+   * - 2
+     - ``dds_channel``
+     - placement, carry-save Horner products
+     - +16.7
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 8,477
+     - ``dds_channel_place.rst``
+   * - 3
+     - ``dds_top``
+     - placement, stand-in partition views
+     - +119.5
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1,219
+     - ``dds_top_place.rst``
+   * - 4
+     - ``dds_channel``
+     - placement, synthesis with a 150 ps setup margin
+     - +90.6
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 8,470
+     - this table (``make place-dds_channel`` at commit 0426323)
