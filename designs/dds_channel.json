@@ -5,6 +5,7 @@
             "rtl/channel/dds_prefix_adder.sv",
             "rtl/channel/dds_carry_save_tree.sv",
             "rtl/channel/dds_carry_save_multiplier.sv",
+            "rtl/channel/dds_restoring_division.sv",
             "rtl/channel/dds_phase_accumulator.sv",
             "rtl/channel/dds_lane_phase.sv",
             "rtl/channel/dds_horner.sv",
@@ -28,8 +29,8 @@
                          "+test=random_table",
                          "+test=back_to_back_loads",
                          "+test=table_write",
-                         "+test=random +seed=1",
-                         "+test=random +seed=2"]},
+                         "+test=horner_edges",
+                         "+test=random +seed=1"]},
   "spec": "doc/plan.rst",
   "model": "model/dds_model.py",
   "macros": ["fakeram7_128x64"],

@@ -457,6 +457,120 @@ module dds_channel_tb;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Rounding edges
+    // ------------------------------------------------------------------------
+
+    // An error in a low product bit reaches the sample only when the floor
+    // that follows it sits on an edge, which random coefficients almost never
+    // give. edge_word builds a word whose three floors at offset x all lie
+    // just below their next integer (up) or exactly on one (down), so that
+    // any small error of that sign changes the sample.
+
+    function automatic int edge_distance(longint value, bit up);
+        longint remainder;
+
+        remainder = value & 64'd4095;
+        return up ? int'(64'd4096 - remainder) : int'(remainder);
+    endfunction
+
+    task automatic edge_word(input logic [15:0] x, input bit up, output logic [63:0] word);
+        longint xh;
+        longint xm;
+        longint xx;
+        longint c3;
+        longint c2;
+        longint c1;
+        longint c0;
+        longint s1;
+        longint s2;
+        longint n;
+        longint remainder;
+        longint delta;
+        longint best_n;
+        longint best_delta;
+        longint level;
+        int     nearest;
+        int     distance;
+        int     count;
+        longint limit;
+
+        xh = longint'(x[15:8]);
+        xm = longint'(x[15:4]);
+        xx = longint'(x);
+
+        // C3 * XH next to a multiple of 4096
+        nearest = 4097;
+        for (longint value = -512; value < 512; value++) begin
+            distance = edge_distance(value * xh, up);
+            if (value != 0 && distance < nearest) begin
+                nearest = distance;
+            end
+        end
+        c3    = longint'($urandom_range(1023, 0)) - 512;
+        count = 0;
+        for (longint value = -512; value < 512; value++) begin
+            if (value != 0 && edge_distance(value * xh, up) <= (nearest > 24 ? nearest : 24)) begin
+                count++;
+                if ($urandom_range(count - 1, 0) == 0) begin
+                    c3 = value;
+                end
+            end
+        end
+
+        // S1 * XM next to a multiple of 4096
+        nearest = 4097;
+        s1      = 1;
+        for (int attempt = 0; attempt < 4000 && nearest > 4; attempt++) begin
+            longint value;
+
+            value    = longint'($urandom_range(16200, 0)) - 8100;
+            distance = edge_distance(value * xm, up);
+            if (value != 0 && distance < nearest) begin
+                nearest = distance;
+                s1      = value;
+            end
+        end
+        c2 = s1 - ((c3 * xh) >>> 12);
+
+        // V + 2^26 = level * 2^27 + delta, with delta small and of the chosen sign
+        limit      = xx / 16 - 1;
+        best_n     = 0;
+        best_delta = up ? -xx : 0;
+        nearest    = 1 << 30;
+        for (int attempt = 0; attempt < 2000 && limit > 0 && nearest > 2; attempt++) begin
+            n         = longint'($urandom_range(32'(2 * limit), 0)) - limit;
+            remainder = ((-(n <<< 23)) % xx + xx) % xx;
+            delta     = up ? (remainder == 0 ? -xx : remainder - xx) : remainder;
+            distance  = int'(delta < 0 ? -delta : delta);
+            if (n != 0 && distance < nearest) begin
+                nearest    = distance;
+                best_n     = n;
+                best_delta = delta;
+            end
+        end
+        n     = best_n;
+        delta = best_delta;
+        s2    = ((n <<< 23) + delta) / xx;
+        c1    = s2 - ((s1 * xm) >>> 12);
+
+        level = (n + 8 + 15) / 16;
+        if (level < 1) begin
+            level = 1;
+        end
+        level = level + longint'($urandom_range(32'((n + 8 + 524287) / 16 - level), 0));
+        if (level > 32766) begin
+            level = 32766;
+        end
+        c0 = 16 * level - 8 - n;
+
+        word = {10'(c3), 14'(c2), 21'(c1), 19'(c0)};
+        if (c2 < -8192 || c2 > 8191 || c1 < -1048576 || c1 > 1048575 || c0 < 0 || c0 > 524287 ||
+            horner_sum(word, x) + (longint'(1) <<< 26) - (level <<< 27) != delta) begin
+            fail($sformatf("bench built a wrong edge word for x %0d", x));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Common sequences
     // ------------------------------------------------------------------------
 
@@ -913,6 +1027,49 @@ module dds_channel_tb;
         idle(520);
     endtask
 
+    // Every lane is held on one offset, and the four table words that the
+    // sixteen evaluators read sit on rounding edges at that offset.
+    task automatic test_horner_edges();
+        logic [15:0] x;
+        logic [5:0]  segment;
+        logic [22:0] below;
+        logic [47:0] lane_zero;
+        logic [63:0] words [4];
+        profile_t    frozen;
+
+        use_random_table();
+        for (int count = 0; count < 160; count++) begin
+            x       = 16'($urandom_range(65534, 1));
+            segment = 6'($urandom);
+            case ($urandom_range(2, 0))
+                0:       below = 23'h7ffff8;
+                1:       below = 23'd0;
+                default: below = {20'($urandom), 3'b000};
+            endcase
+            lane_zero      = {3'($urandom), segment, x, below};
+            frozen.ftw     = {3'($urandom) | 3'd1, 45'd0};
+            frozen.num     = $urandom;
+            frozen.modulus = 32'd0;
+            frozen.pow     = 16'($urandom);
+            place_phase(lane_zero - {frozen.pow, 32'd0});
+
+            edge_word(x, 1'($urandom), words[0]);
+            edge_word(x, 1'($urandom), words[1]);
+            edge_word(~x, 1'($urandom), words[2]);
+            edge_word(~x, 1'($urandom), words[3]);
+            drain();
+            write_word({1'b0, segment}, words[0]);
+            write_word({1'b1, segment}, words[1]);
+            write_word(7'd127 - {1'b0, segment}, words[2]);
+            write_word(7'd63 - {1'b0, segment}, words[3]);
+
+            hop(frozen, 1'b0);
+            ctl_run = 1'b1;
+            idle(2);
+            ctl_run = 1'b0;
+        end
+    endtask
+
     task automatic test_random();
         use_sine_table();
         start_channel(random_profile(), 1'b1);
@@ -988,6 +1145,7 @@ module dds_channel_tb;
             "random_table":       test_random_table();
             "back_to_back_loads": test_back_to_back_loads();
             "table_write":        test_table_write();
+            "horner_edges":       test_horner_edges();
             "random":             test_random();
             default:              fail({"unknown test ", test});
         endcase

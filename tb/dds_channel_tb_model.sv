@@ -29,15 +29,13 @@ package dds_channel_tb_model;
     // Arithmetic
     // ------------------------------------------------------------------------
 
-    function automatic int horner(logic [63:0] word, logic [15:0] x);
+    function automatic longint horner_sum(logic [63:0] word, logic [15:0] x);
         longint c0;
         longint c1;
         longint c2;
         longint c3;
         longint s1;
         longint s2;
-        longint v;
-        longint rounded;
 
         c0 = longint'(word[18:0]);
         c1 = longint'($signed(word[39:19]));
@@ -46,9 +44,13 @@ package dds_channel_tb_model;
 
         s1 = c2 + ((c3 * longint'(x[15:8])) >>> 12);
         s2 = c1 + ((s1 * longint'(x[15:4])) >>> 12);
-        v  = (c0 <<< 23) + s2 * longint'(x);
+        return (c0 <<< 23) + s2 * longint'(x);
+    endfunction
 
-        rounded = (v + (longint'(1) <<< 26)) >>> 27;
+    function automatic int horner(logic [63:0] word, logic [15:0] x);
+        longint rounded;
+
+        rounded = (horner_sum(word, x) + (longint'(1) <<< 26)) >>> 27;
         if (rounded < 0) begin
             rounded = 0;
         end
