@@ -10,9 +10,9 @@ module dds_core_reset (
     output logic core_ready
 );
 
-    logic       release_sync;
-    logic [6:0] drain_count;
-    logic       reset_n_stage2;
+    logic         release_sync;
+    logic [127:0] drain_line;
+    logic         reset_n_stage2;
 
     dds_sync2 u_sync (
         .clock    (clock),
@@ -24,24 +24,17 @@ module dds_core_reset (
     // Drain and internal reset
     // ------------------------------------------------------------------------
 
-    // drain count, 128 cycles
+    // The drain is a delay line of the synchronized pin rather than a counter.
+    // A counter depends on its own state, which never leaves X in a four-state
+    // netlist simulation from power-up, while the line fills with the pin's
+    // value.
     always_ff @(posedge clock) begin
-        if (!reset_n_stage1) begin
-            drain_count <= '0;
-        end else if (!release_sync || drain_count != '0) begin
-            drain_count <= drain_count + 7'd1;
-        end
+        drain_line <= {drain_line[126:0], release_sync};
     end
 
-    // A drain that has started always ends in reset, even if the pin rises
-    // again early. The condition is written so that an unknown start state
-    // falls into reset in four-state simulation.
+    // asserted after 128 low cycles, released with the pin
     always_ff @(posedge clock) begin
-        if (reset_n_stage1 && drain_count != 7'd127) begin
-            reset_n_stage1 <= 1'b1;
-        end else begin
-            reset_n_stage1 <= !reset_n_stage1 && release_sync;
-        end
+        reset_n_stage1 <= release_sync || drain_line[127];
     end
 
     // ------------------------------------------------------------------------
