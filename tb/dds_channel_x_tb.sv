@@ -58,9 +58,11 @@ module dds_channel_x_tb;
     // Output watch
     // ------------------------------------------------------------------------
 
-    localparam int CONTROLS = 3;
+    // In functional mode scan_out is the last flop of each chain, a data
+    // value, so it is only reported here and judged by the shift check.
+    localparam int CONTROLS = 2;
     // names padded to one width for the report
-    localparam string CONTROL_NAME [CONTROLS] = '{"smp_valid         ", "sts_fraction_error", "scan_out          "};
+    localparam string CONTROL_NAME [CONTROLS] = '{"smp_valid         ", "sts_fraction_error"};
 
     bit judging;
     int judged_cycles;
@@ -75,7 +77,7 @@ module dds_channel_x_tb;
     always @(negedge core_clk) begin
         if (judging) begin
             logic [CONTROLS-1:0] unknown;
-            unknown = {$isunknown(scan_out), $isunknown(sts_fraction_error), $isunknown(smp_valid)};
+            unknown = {$isunknown(sts_fraction_error), $isunknown(smp_valid)};
             for (int output_index = 0; output_index < CONTROLS; output_index++) begin
                 if (unknown[output_index]) begin
                     if (unknown_cycles[output_index] == 0) first_unknown[output_index] = judged_cycles;
@@ -161,7 +163,7 @@ module dds_channel_x_tb;
             end
         end
         if (scan_out_unknown_bits != 0) begin
-            $display("x check: scan_out bits unknown in some cycle: %b", scan_out_unknown_bits);
+            $display("x check: scan_out bits unknown in some cycle: %b (data in functional mode, not judged)", scan_out_unknown_bits);
         end
         $display("x check: smp_data            unknown in %0d cycles (data, not judged)", data_unknown_cycles);
         if (failed) begin

@@ -92,13 +92,15 @@ module dds_top_x_tb;
     // Output watch
     // ------------------------------------------------------------------------
 
-    localparam int CONTROLS = 8;
+    // In functional mode scan_out is the last flop of each chain, a data
+    // value, so it is only reported here and judged by the shift check.
+    localparam int CONTROLS = 7;
     // names padded to one width for the report
     localparam string CONTROL_NAME [CONTROLS] = '{
         "hop_ack      ", "mix0_valid   ", "mix1_valid   ", "mix2_valid   ", "mix3_valid   ",
-        "scan_out     ", "ahb_hreadyout", "ahb_hresp    "};
+        "ahb_hreadyout", "ahb_hresp    "};
     localparam string CONTROL_CLOCK [CONTROLS] = '{
-        "core", "core", "core", "core", "core", "core", "fabric", "fabric"};
+        "core", "core", "core", "core", "core", "fabric", "fabric"};
 
     bit core_judging;
     bit fabric_judging;
@@ -131,7 +133,6 @@ module dds_top_x_tb;
             note(2, $isunknown(mix1_valid), core_cycles);
             note(3, $isunknown(mix2_valid), core_cycles);
             note(4, $isunknown(mix3_valid), core_cycles);
-            note(5, $isunknown(scan_out), core_cycles);
             for (int chain = 0; chain < 72; chain++) begin
                 if ($isunknown(scan_out[chain])) scan_out_unknown_bits[chain] = 1'b1;
             end
@@ -144,8 +145,8 @@ module dds_top_x_tb;
 
     always @(negedge fabric_clk) begin
         if (fabric_judging) begin
-            note(6, $isunknown(ahb_hreadyout), fabric_cycles);
-            note(7, $isunknown(ahb_hresp), fabric_cycles);
+            note(5, $isunknown(ahb_hreadyout), fabric_cycles);
+            note(6, $isunknown(ahb_hresp), fabric_cycles);
             if ($isunknown(ahb_hrdata)) read_data_unknown_cycles++;
             fabric_cycles++;
         end
@@ -293,7 +294,7 @@ module dds_top_x_tb;
             end
         end
         if (scan_out_unknown_bits != 0) begin
-            $display("x check: scan_out bits unknown in some cycle: %h", scan_out_unknown_bits);
+            $display("x check: scan_out bits unknown in some cycle: %h (data in functional mode, not judged)", scan_out_unknown_bits);
         end
         $display("x check: mixC_data      unknown in %0d core cycles (data, not judged)", mix_data_unknown_cycles);
         $display("x check: ahb_hrdata     unknown in %0d fabric cycles (data, not judged)", read_data_unknown_cycles);
