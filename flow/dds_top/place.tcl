@@ -6,6 +6,7 @@ set from_stage pdn
 source flow/dds_top/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/top_scan.tcl
+source flow/dds_top/report.tcl
 
 set block [ord::get_db_block]
 
@@ -184,36 +185,6 @@ report_stage_design place
 
 # Worst and total slack by the clock that captures, the bounded crossings
 # on their own
-proc path_group_of {path} {
-  if {[$path is_path_delay]} { return "max_delay" }
-  set clock [$path target_clk]
-  if {$clock eq "NULL"} { return "unclocked" }
-  return [get_name $clock]
-}
-
-proc value_or {values key default} {
-  if {[dict exists $values $key]} { return [dict get $values $key] }
-  return $default
-}
-
-set worst [dict create]
-set total [dict create]
-set failing [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-  dict set worst [path_group_of $path] [sta::time_sta_ui [$path slack]]
-}
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max 0] {
-  set group [path_group_of $path]
-  dict set total $group [expr {[value_or $total $group 0.0] + [sta::time_sta_ui [$path slack]]}]
-  dict incr failing $group
-}
-set out [open $run_dir/reports/place.clocks w]
-puts $out [format "%-11s  %12s  %10s  %12s  %8s" group "worst (ps)" "wns (ps)" "tns (ps)" failing]
-dict for {group slack} $worst {
-  puts $out [format "%-11s  %12.1f  %10.1f  %12.1f  %8d" $group $slack [expr {min(0.0, $slack)}] \
-    [value_or $total $group 0.0] [value_or $failing $group 0]]
-}
-close $out
+write_group_table $run_dir/reports/place.clocks [group_slack max]
 
 save_stage place

@@ -5,10 +5,10 @@
 source flow/lib/stage.tcl
 
 set stage_start [clock milliseconds]
-set_thread_count 4
+set_thread_count [flow_setting THREADS 4]
 
 set platform    [flow_setting PLATFORM_DIR build/platform/asap7]
-set run_dir     [flow_setting RUN_DIR build/pnr_top]
+set run_dir     [flow_setting RUN_DIR build/dds_top]
 set netlist     [flow_setting NETLIST build/dds_top/synth/dds_top.v]
 set sdc         [flow_setting SDC constraints/dds_top/func.sdc]
 set channel_lef [flow_setting CHANNEL_LEF build/dds_channel/views/dds_channel.lef]
@@ -16,21 +16,33 @@ set channel_lib [flow_setting CHANNEL_LIB build/dds_channel/views/dds_channel_SS
 file mkdir $run_dir/reports
 
 # ----------------------------------------------------------------------------
-# Libraries at SS 0.63 V 100 C
+# Libraries
 # ----------------------------------------------------------------------------
+# Up to placement only SS (0.63 V, 100 C) is read. Stages from the clock tree
+# on set corners to {ss ff}, so that hold is repaired at FF (0.77 V, 0 C).
+if {![info exists corners]} { set corners ss }
+set channel_libs [dict create ss $channel_lib ff [flow_setting CHANNEL_LIB_FF $channel_lib]]
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
-  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                 SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$lib
+if {[llength $corners] > 1} { define_corners {*}$corners }
+
+foreach corner $corners {
+  set tag [string toupper $corner]
+  set where [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT} {
+    foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                   OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                   SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty {*}$where $lib_dir/asap7sc7p5t_$lib
+    }
   }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-if {$channel_lib ne "" && [file exists $channel_lib]} {
-  read_liberty $channel_lib
-} else {
-  puts "setup: no timing view of dds_channel, paths at the partitions are not timed"
+  # The profile SRAM has only a typical view, which serves every corner.
+  read_liberty {*}$where $lib_dir/fakeram_256x128.lib
+  set view [dict get $channel_libs $corner]
+  if {$view ne "" && [file exists $view]} {
+    read_liberty {*}$where $view
+  } else {
+    puts "setup: no $tag timing view of dds_channel, paths at the partitions are not timed"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -48,7 +60,14 @@ if {[info exists from_stage]} {
   link_design dds_top
 }
 
+# The port budgets count from the tree's mean arrival once it is built.
+if {[info exists from_stage] && $from_stage ni {floorplan pdn place}} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics and layers

@@ -2,7 +2,7 @@
 # top.mk : layout stages of the top
 # ============================================================================
 
-top_dir   := $(BUILD)/pnr_top
+top_dir   := $(BUILD)/dds_top
 top_flow  := flow/dds_top
 top_views := $(BUILD)/dds_channel/views
 
@@ -14,23 +14,31 @@ top_placeholder_lef := $(top_dir)/dds_channel_placeholder.lef
 top_partition_def   := $(wildcard $(BUILD)/dds_channel/floorplan.def)
 top_channel_lef := $(or $(CHANNEL_LEF),$(wildcard $(top_views)/dds_channel.lef),$(top_placeholder_lef))
 top_channel_lib := $(or $(CHANNEL_LIB),$(wildcard $(top_views)/dds_channel_SS.lib),$(CHANNEL_BUDGET_LIB))
+top_channel_lib_ff := $(or $(CHANNEL_LIB_FF),$(wildcard $(top_views)/dds_channel_FF.lib),$(CHANNEL_BUDGET_LIB))
 top_lefs := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(top_channel_lef)
+
+# FF Liberty for hold, read from the clock tree on
+top_ff_libs := $(subst _SS_,_FF_,$(SS_LIBS))
+
+# Layout runs of the top use four threads while the partition's flow runs
+# beside them, and eight alone.
+TOP_THREADS ?= 4
 
 # Settings handed to the stage scripts
 top_env := RUN_DIR=$(top_dir) NETLIST=$(dds_top_NETLIST) SDC=$(SDC_func_dds_top) \
-           PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) CHANNEL_LIB=$(top_channel_lib)
+           PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) CHANNEL_LIB=$(top_channel_lib) \
+           CHANNEL_LIB_FF=$(top_channel_lib_ff) THREADS=$(TOP_THREADS)
 
 # Every stage reads these
-top_inputs := flow/lib/stage.tcl $(top_flow)/setup.tcl $(SS_LIBS) $(MACRO_LIBS_dds_top) \
-              $(top_channel_lib) $(top_lefs) $(SDC_FILES_dds_top) $(SDC_HELPER) \
+top_inputs := flow/lib/stage.tcl $(top_flow)/setup.tcl $(SS_LIBS) $(top_ff_libs) $(MACRO_LIBS_dds_top) \
+              $(top_channel_lib) $(top_channel_lib_ff) $(top_lefs) $(SDC_FILES_dds_top) $(SDC_HELPER) \
               $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# Layout runs of the top are held to four threads.
-top_targets := $(top_dir)/floorplan.odb $(top_dir)/pdn.odb $(top_dir)/place.odb
-$(top_targets): THREADS := 4
+top_targets := $(addprefix $(top_dir)/,floorplan.odb pdn.odb place.odb cts.odb route.odb)
+$(top_targets): THREADS := $(TOP_THREADS)
 
 # $(call top_stage,STAGE): runs the stage script, log in logs/STAGE.log
 define top_stage
@@ -49,7 +57,11 @@ $(top_placeholder_lef).sha256: FORCE
 $(top_placeholder_lef): $(top_placeholder_lef).sha256
 	@$(PYTHON) $(top_flow)/placeholder_lef.py $@ $(if $(top_partition_def),--def $(top_partition_def))
 
-$(top_dir)/floorplan.sha256: FORCE $(dds_top_NETLIST) $(PLATFORM_STAMP) $(top_channel_lef) $(top_channel_lib)
+# The partition's views are read as they stand, so that a top run never
+# starts the partition's flow. Only the stand-ins are made from here.
+top_made_views := $(filter $(top_placeholder_lef) $(CHANNEL_BUDGET_LIB),$(top_channel_lef) $(top_channel_lib) $(top_channel_lib_ff))
+
+$(top_dir)/floorplan.sha256: FORCE $(dds_top_NETLIST) $(PLATFORM_STAMP) $(top_made_views)
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(top_env)' \
 	    --files $(top_inputs) $(top_flow)/floorplan.tcl $(dds_top_NETLIST)
@@ -67,7 +79,7 @@ $(top_dir)/pdn.odb $(top_dir)/pdn.def &: $(top_dir)/pdn.sha256
 
 $(top_dir)/place.sha256: FORCE $(top_dir)/pdn.odb
 	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(top_env)' \
-	    --files $(top_inputs) flow/lib/scan.tcl flow/lib/top_scan.tcl $(top_flow)/place.tcl \
+	    --files $(top_inputs) flow/lib/scan.tcl flow/lib/top_scan.tcl $(top_flow)/report.tcl $(top_flow)/place.tcl \
 	            $(top_dir)/pdn.odb
 
 $(top_dir)/place.odb $(top_dir)/place.def &: $(top_dir)/place.sha256
@@ -75,14 +87,58 @@ $(top_dir)/place.odb $(top_dir)/place.def &: $(top_dir)/place.sha256
 	@cat $(top_dir)/reports/place.clocks
 	@cat $(top_dir)/reports/place.design
 
+$(top_dir)/cts.sha256: FORCE $(top_dir)/place.odb
+	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(top_env)' \
+	    --files $(top_inputs) $(top_flow)/report.tcl $(top_flow)/cts.tcl $(top_dir)/place.odb
+
+$(top_dir)/cts.odb $(top_dir)/cts.def &: $(top_dir)/cts.sha256
+	$(call top_stage,cts)
+	@cat $(top_dir)/reports/cts.setup $(top_dir)/reports/cts.hold $(top_dir)/reports/cts.cells
+
+$(top_dir)/route.sha256: FORCE $(top_dir)/cts.odb
+	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(top_env)' \
+	    --files $(top_inputs) $(top_flow)/report.tcl $(top_flow)/route.tcl $(top_dir)/cts.odb \
+	            $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(top_dir)/route.odb $(top_dir)/route.def &: $(top_dir)/route.sha256
+	$(call top_stage,route)
+	@cat $(top_dir)/reports/route.setup $(top_dir)/reports/route.hold $(top_dir)/reports/route.summary
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The kit's SRAMs (the profile SRAM here, the lane SRAMs inside the
+# partition) have no layout and stay empty cells, which sign-off takes as
+# black boxes. The placeholder partition has none either.
+top_channel_gds := $(wildcard $(top_views)/dds_channel.gds)
+top_cell_gds := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+top_allow_empty := fakeram_256x128|$(MACROS_dds_channel)$(if $(top_channel_gds),,|dds_channel)
+
+$(top_dir)/final.sha256: FORCE $(top_dir)/route.def
+	@$(PYTHON) scripts/stamp.py $@ --text '$(top_allow_empty)' \
+	    --files flow/lib/merge_gds.py scripts/check_vt.py $(top_dir)/route.def $(top_lefs) \
+	            $(top_cell_gds) $(top_channel_gds) $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(top_dir)/final.gds: $(top_dir)/final.sha256
+	@echo "gds dds_top: log in $(top_dir)/logs/gds.log"
+	@$(PYTHON_KLAYOUT) flow/lib/merge_gds.py --def $(top_dir)/route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(top_lefs),--lef $(lef)) $(foreach gds,$(top_cell_gds) $(top_channel_gds),--gds $(gds)) \
+	    --top dds_top --allow-empty '$(top_allow_empty)' -o $@ > $(top_dir)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(top_dir)/logs/gds.log; echo "gds dds_top: FAILED"; exit 1; }
+	@grep -v "^Warning: DEF UNITS" $(top_dir)/logs/gds.log
+	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(top_dir)/route.def $@
+
 $(top_dir)/place.png: $(top_dir)/place.def flow/lib/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) DEF=$< \
 	    IMAGE=$@ $(OPENROAD) -exit flow/lib/top_picture.tcl > $(top_dir)/logs/picture.log 2>&1
 
-.PHONY: floorplan-dds_top pdn-dds_top place-dds_top picture-dds_top
+.PHONY: floorplan-dds_top pdn-dds_top place-dds_top cts-dds_top route-dds_top gds-dds_top picture-dds_top
 floorplan-dds_top: $(top_dir)/floorplan.odb
 pdn-dds_top: $(top_dir)/pdn.odb
 place-dds_top: $(top_dir)/place.odb
+cts-dds_top: $(top_dir)/cts.odb
+route-dds_top: $(top_dir)/route.odb
+gds-dds_top: $(top_dir)/final.gds
 picture-dds_top: $(top_dir)/place.png
 
 # ----------------------------------------------------------------------------

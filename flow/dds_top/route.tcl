@@ -1,0 +1,141 @@
+# ============================================================================
+# route.tcl : global and detailed routing and fill of the top
+# ============================================================================
+
+set from_stage cts
+set corners {ss ff}
+source flow/dds_top/setup.tcl
+source flow/dds_top/report.tcl
+
+set block [ord::get_db_block]
+set views [dict create ss $channel_lib ff [dict get $channel_libs ff]]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# Signals on M2 to M7 (M1 only inside the cells), clocks on M4 to M7. M8 and
+# M9 carry the supply alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# No -allow_congestion: a route that ends with overflow stops the stage.
+global_route -congestion_report_file $run_dir/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_slack global_route
+
+# Repair on the global routes, then legalize and route the touched nets again
+# Hold is repaired without laypnr's extra padding for coupling (a margin
+# just under 0), which sign-off does not ask for and which took over a
+# thousand buffers here.
+set before_repair [instance_count]
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin -0.1
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $run_dir/reports/route_congestion_repair.rpt
+set after_repair [instance_count]
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_slack global_route_repaired
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The ASAP7 technology LEF has no antenna rules, so this is expected to
+# find nothing.
+set antennas [check_antennas -report_file $run_dir/reports/route_antenna_global.rpt]
+puts "route: $antennas antenna violations on the global routes"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $run_dir/reports/route_drc_first.rpt -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+set rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+report_corner_slack detailed_route
+set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set before_routed_repair [instance_count]
+if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  repair_routed_timing -rounds 3 -hold_margin 1 -extract_args [list -ext_model_file $rules]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+set routed_repair_cells [expr {[instance_count] - $before_routed_repair}]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Every row is filled, as the sign-off deck asks. Each gap takes fill of
+# the threshold of its neighbours, so both flavours are given. The one-site
+# filler is dont-use for repair but is needed here.
+set fillers {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Final checks of the wiring, fill included
+detailed_route -check_only -output_drc $run_dir/reports/route_drc.rpt
+set wiring_faults [check_wiring]
+set antennas_routed [check_antennas -report_file $run_dir/reports/route_antenna.rpt]
+
+# Signal and clock nets with two pins or more and no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set out [open $run_dir/reports/route.unrouted w]
+puts $out "unrouted [llength $unrouted]"
+foreach name [lrange $unrouted 0 99] { puts $out $name }
+close $out
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+save_stage route
+
+# ----------------------------------------------------------------------------
+# Routed timing at SS and FF
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rules
+report_stage_slack route
+report_corner_slack route
+report_stage_tree route $views
+report_stage_timing route
+report_stage_design route
+report_clock_skew -digits 1 > $run_dir/reports/route.skew
+report_clock_skew -hold -digits 1 >> $run_dir/reports/route.skew
+report_wire_length -summary > $run_dir/reports/route.wires
+
+set drc 0
+if {[file exists $run_dir/reports/route_drc.rpt]} {
+  set in [open $run_dir/reports/route_drc.rpt]
+  set drc [regexp -all -line {^violation type} [read $in]]
+  close $in
+}
+set out [open $run_dir/reports/route.summary w]
+puts $out [format "repair_cells      %d" [expr {$after_repair - $before_repair}]]
+puts $out [format "routed_repair     %d" $routed_repair_cells]
+puts $out [format "router_drc        %d" $drc]
+puts $out [format "wiring_faults     %d" $wiring_faults]
+puts $out [format "unrouted_nets     %d" [llength $unrouted]]
+puts $out [format "antenna_global    %d" $antennas]
+puts $out [format "antenna_routed    %d" $antennas_routed]
+close $out
