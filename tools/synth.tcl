@@ -12,7 +12,7 @@ foreach word $argv {
 foreach key {top rtl out netlist libs sdc} {
     if {![info exists arg($key)] || $arg($key) eq ""} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {macro_libs {} lefs {} macros {} blackbox {} resets {} sdc_dir {} threads 8 core_setup_uncertainty {}} {
+foreach {key default} {macro_libs {} lefs {} macros {} blackbox {} resets {} sdc_dir {} threads 8 core_setup_uncertainty {} stages {}} {
     if {![info exists arg($key)]} { set arg($key) $default }
 }
 
@@ -116,7 +116,16 @@ if {$arg(sdc_dir) ne ""} {
 if {$arg(core_setup_uncertainty) ne ""} {
     set_clock_uncertainty -setup $arg(core_setup_uncertainty) [get_clocks core_clk]
 }
-synthesize
+
+# Inner stages for eqcheck
+# They leave the netlist as it is. Stale files of an older run are removed
+# first, because eqcheck reads the whole folder as hints.
+set synth_opts {}
+if {$arg(stages) ne ""} {
+    file delete -force $arg(stages)
+    lappend synth_opts -stages $arg(stages)
+}
+synthesize {*}$synth_opts
 
 # ----------------------------------------------------------------------------
 # Reports and netlist

@@ -43,7 +43,7 @@ $(1)_SYNTH_ARGS = top=$(1) rtl=$$(RTL_F_$(1)) out=$$($(1)_SYNTH_DIR) netlist=$(1
     "lefs=$$(strip $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))" \
     "macros=$$(strip $$(MACROS_$(1)))" "blackbox=$$(strip $$(BLACKBOX_$(1)))" \
     "resets=$$(strip $$(RESETS_$(1)))" sdc=$$(SDC_func_$(1)) sdc_dir=$$(SYNTH_SDC_DIR) threads=$$(SYNTH_THREADS) \
-    core_setup_uncertainty=$$(SYNTH_CORE_SETUP_UNCERTAINTY)
+    core_setup_uncertainty=$$(SYNTH_CORE_SETUP_UNCERTAINTY) stages=$$($(1)_SYNTH_DIR)/stages
 
 $$($(1)_SYNTH_DIR)/inputs.sha256: FORCE $$(PLATFORM_STAMP)
 	@mkdir -p $$(@D)
