@@ -53,10 +53,114 @@ $(channel_dir)/place.png: $(channel_dir)/place.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ \
 	    $(OPENROAD) -exit flow/lib/picture.tcl > $(channel_dir)/logs/picture.log 2>&1
 
-.PHONY: floorplan-dds_channel place-dds_channel picture-dds_channel
+# Setup and hold are repaired at SS and FF from here on.
+channel_corner_libs := $(subst _SS_,_FF_,$(SS_LIBS))
+
+$(channel_dir)/cts.sha256: FORCE $(channel_dir)/place.odb
+	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(channel_env)' \
+	    --files $(channel_inputs) $(channel_corner_libs) $(channel_flow)/cts.tcl $(channel_dir)/place.odb
+
+$(channel_dir)/cts.odb $(channel_dir)/cts.def &: $(channel_dir)/cts.sha256
+	$(call channel_stage,cts)
+	@cat $(channel_dir)/reports/cts.corners
+	@cat $(channel_dir)/reports/cts.design
+
+$(channel_dir)/route.sha256: FORCE $(channel_dir)/cts.odb
+	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(channel_env)' \
+	    --files $(channel_inputs) $(channel_corner_libs) $(channel_flow)/route.tcl $(channel_dir)/cts.odb \
+	            $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(channel_dir)/route.odb $(channel_dir)/route.def &: $(channel_dir)/route.sha256
+	$(call channel_stage,route)
+	@cat $(channel_dir)/reports/route.corners
+	@cat $(channel_dir)/reports/route.design
+
+# ----------------------------------------------------------------------------
+# GDS and views
+# ----------------------------------------------------------------------------
+channel_gds_args := $(foreach lef,$(channel_lefs),--lef $(lef)) \
+                    $(foreach vt,R L,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                    $(foreach macro,$(MACROS_dds_channel),--empty $(macro))
+
+$(channel_dir)/final.gds.sha256: FORCE $(channel_dir)/route.def
+	@$(PYTHON) scripts/stamp.py $@ --text '$(channel_gds_args)' \
+	    --files $(channel_flow)/gds.py $(channel_dir)/route.def $(channel_lefs) \
+	            $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(channel_dir)/final.gds: $(channel_dir)/final.gds.sha256
+	@echo "gds dds_channel: log in $(channel_dir)/logs/gds.log"
+	@$(PYTHON_KLAYOUT) $(channel_flow)/gds.py --def $(channel_dir)/route.def $(channel_gds_args) --out $@ \
+	    > $(channel_dir)/logs/gds.log 2>&1 || { cat $(channel_dir)/logs/gds.log; exit 1; }
+	@tail -n 1 $(channel_dir)/logs/gds.log
+	@$(PYTHON_KLAYOUT) scripts/check_vt.py $@
+
+# The timing views read a copy of the functional constraints without
+# set_driving_cell.
+channel_views     := $(channel_dir)/views
+channel_view_sdcs := $(patsubst constraints/dds_channel/%,$(channel_views)/sdc/%,$(SDC_FILES_dds_channel))
+channel_view_libs := $(foreach corner,SS TT FF,$(channel_views)/dds_channel_$(corner).lib)
+
+$(channel_views)/sdc/%.sdc: constraints/dds_channel/%.sdc
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(channel_views)/views.sha256: FORCE $(channel_dir)/route.odb $(channel_view_sdcs)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(channel_env)' \
+	    --files $(channel_inputs) $(subst _SS_,_TT_,$(SS_LIBS)) $(channel_corner_libs) $(channel_view_sdcs) \
+	            $(channel_flow)/views.tcl $(channel_dir)/route.odb $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(channel_views)/dds_channel.lef $(channel_view_libs) &: $(channel_views)/views.sha256
+	@set -e; for corner in SS TT FF; do \
+	    echo "views dds_channel $$corner: log in $(channel_dir)/logs/views_$$corner.log"; \
+	    $(channel_env) SDC=$(channel_views)/sdc/func.sdc VIEW_CORNER=$$corner \
+	        $(PNR_RUN) $(channel_flow)/views.tcl > $(channel_dir)/logs/views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(channel_dir)/logs/views_$$corner.log; echo "views dds_channel: FAILED"; exit 1; }; \
+	    grep '^views:' $(channel_dir)/logs/views_$$corner.log; \
+	done
+
+$(channel_views)/dds_channel.gds: $(channel_dir)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Route check and picture
+# ----------------------------------------------------------------------------
+# Router violations, nets without wire and negative slack that the pending
+# list does not name fail the route.
+CI_STEPS += route-dds_channel
+
+check-route-dds_channel: $(channel_dir)/route.odb
+	@$(PYTHON) scripts/check_route.py --name dds_channel --pending signoff/pending \
+	    --drc $(channel_dir)/reports/route.drc --unrouted $(channel_dir)/reports/route.unrouted \
+	    --corners $(channel_dir)/reports/route.corners
+
+# Drawn as BMP and stored as a palette PNG, which keeps the record's
+# picture under 300 KB.
+$(channel_dir)/route.png: $(channel_dir)/route.def flow/lib/picture.tcl scripts/bmp_to_png.py
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(@:.png=.bmp) WIDTH=900 \
+	    $(OPENROAD) -exit flow/lib/picture.tcl > $(channel_dir)/logs/route_picture.log 2>&1
+	$(PYTHON_KLAYOUT) scripts/bmp_to_png.py $(@:.png=.bmp) $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run takes about 20 minutes and up to 30 GB: run nothing heavy
+# beside it.
+signoff-dds_channel: $(channel_dir)/route.def $(channel_dir)/final.gds
+	signoff run signoff/dds_channel.toml --out $(BUILD)/signoff_channel_full
+
+.PHONY: floorplan-dds_channel place-dds_channel cts-dds_channel route-dds_channel gds-dds_channel \
+        views-dds_channel check-route-dds_channel picture-dds_channel picture-route-dds_channel \
+        signoff-dds_channel
 floorplan-dds_channel: $(channel_dir)/floorplan.odb
 place-dds_channel: $(channel_dir)/place.odb
+cts-dds_channel: $(channel_dir)/cts.odb
+route-dds_channel: check-route-dds_channel
+gds-dds_channel: $(channel_dir)/final.gds
+views-dds_channel: $(channel_views)/dds_channel.lef $(channel_view_libs) $(channel_views)/dds_channel.gds
 picture-dds_channel: $(channel_dir)/place.png
+picture-route-dds_channel: $(channel_dir)/route.png
 
 # ----------------------------------------------------------------------------
 # Floorplan checks

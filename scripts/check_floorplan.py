@@ -110,7 +110,7 @@ def read_settings(flow):
     settings = {}
     for script in ("setup.tcl", "floorplan.tcl", "place.tcl"):
         for line in open(f"{flow}/{script}"):
-            found = re.match(r"\s*set\s+(utilization|aspect|halo|chains|signal_layers|clock_layers)\s+(\S+)", line)
+            found = re.match(r"\s*set\s+(utilization|aspect|halo|chains|signal_layers|clock_layers|sram_gap_y)\s+(\S+)", line)
             if found:
                 settings[found.group(1)] = found.group(2)
     return settings
@@ -179,7 +179,7 @@ def sram_list(design, sizes):
     return srams
 
 
-def check_srams(checks, design, sizes, site=0.054):
+def check_srams(checks, design, sizes, gap, site=0.054):
     srams = sram_list(design, sizes)
     x0, y0, x1, y1 = core_box(design)
     found = {(s["lane"], s["function"]) for s in srams}
@@ -192,7 +192,7 @@ def check_srams(checks, design, sizes, site=0.054):
         want = "FN" if s["lane"] % 2 == 0 else "N"
         if s["orient"] != want:
             problems.append(f"{s['name']} {s['orient']} (want {want})")
-        top = y1 if s["function"] == "sin" else y1 - (box[3] - box[1])
+        top = y1 if s["function"] == "sin" else y1 - (box[3] - box[1]) - gap
         if abs(box[3] - top) > 0.001:
             problems.append(f"{s['name']} top at {box[3]:.3f} (want {top:.3f})")
     checks.report("sram orientation", not problems, "; ".join(problems[:4]) or "mirrored pairs, sine above cosine")
@@ -344,7 +344,7 @@ def main():
         placed = read_def(args.placed)
         start = read_def(args.floorplan)
         check_utilization(checks, start, placed, sizes, settings)
-        srams = check_srams(checks, placed, sizes)
+        srams = check_srams(checks, placed, sizes, float(settings.get("sram_gap_y", 0)))
         check_halos(checks, placed, sizes, srams, float(settings.get("halo", 0)))
         check_pins(checks, placed)
         check_layers(checks, placed, settings)

@@ -78,6 +78,15 @@ puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, st
 # mirrored (pins east), the odd one is not (pins west). Odd and even lanes
 # of neighbouring pairs stand back to back, and lanes 0 and 7 are flush with
 # the core's sides.
+#
+# Abutting SRAMs break the M4 spacing of 72 nm to wide metal between their
+# obstructions, and the sine SRAM's rd_out[0] lies 48 nm above its lower
+# edge. Back-to-back columns are therefore kept four sites apart, and the
+# cosine SRAM stands three M4 tracks below the sine SRAM.
+set sram_gap_x  0.216
+set sram_gap_y  0.144
+set half_gap_x  [expr {round($sram_gap_x / 2 * $dbu)}]
+set gap_y       [expr {round($sram_gap_y * $dbu)}]
 set pair_pitch [expr {$width / 4}]
 set placed {}
 foreach sram $srams {
@@ -102,14 +111,17 @@ foreach sram $srams {
   set pair   [expr {$lane / 2}]
   if {$lane % 2 == 0} {
     set orient MY
-    set x [expr {$core_x0 + $pair * $pair_pitch}]
+    set x [expr {$core_x0 + $pair * $pair_pitch + ($pair > 0 ? $half_gap_x : 0)}]
   } else {
     set orient R0
-    set x [expr {$core_x0 + ($pair + 1) * $pair_pitch - [$master getWidth]}]
+    set x [expr {$core_x0 + ($pair + 1) * $pair_pitch - [$master getWidth] - ($pair < 3 ? $half_gap_x : 0)}]
     set x [expr {$core_x0 + (($x - $core_x0) / $site_width) * $site_width}]
   }
-  set stack [expr {$function eq "sin" ? 1 : 2}]
-  set y [expr {$core_y1 - $stack * [$master getHeight]}]
+  if {$function eq "sin"} {
+    set y [expr {$core_y1 - [$master getHeight]}]
+  } else {
+    set y [expr {$core_y1 - 2 * [$master getHeight] - $gap_y}]
+  }
   $sram setOrient $orient
   $sram setLocation $x $y
   $sram setPlacementStatus FIRM
