@@ -121,9 +121,11 @@ repair_timing -setup -setup_margin 10
 set after_setup [instance_count]
 
 # Hold is repaired with scan_en free, so that the shift paths from QN to SI
-# get their buffers too. Their hold does not depend on the period.
+# get their buffers too. Their hold does not depend on the period. The
+# 10 ps margin is for the port paths: sign-off times one corner a session
+# and picks each corner's own reference register, this session one for both.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set after_hold [instance_count]
 

@@ -157,9 +157,48 @@ global_placement -timing_driven -density $density
 # Scan chains
 # ----------------------------------------------------------------------------
 # core_clk holds most of the flops, so it takes the lower chain numbers.
-set chain_lists [top_scan_stitch 8 {core_clk fabric_clk} {core_rst_n ahb_hresetn}]
+# The split is fixed at chains 0 to 5 on core_clk and 6 and 7 on
+# fabric_clk, because the SDC times the scan ports by that list.
+set chain_lists [top_scan_stitch 8 {core_clk fabric_clk} {core_rst_n ahb_hresetn} 20.0 {6 2}]
 scan_write_chains $run_dir/reports/scan_chains.json 8
 top_scan_write_domains $run_dir/reports/scan_domains.json $chain_lists
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off asks for a buffer (or an inverter) between every switching port
+# and the logic. A port whose net meets a gate, a flop or a partition pin
+# gets a BUFx2 at its pin, fixed so that no repair takes it out. The clock
+# ports are left to the trees.
+proc repeater {iterm} {
+  return [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in {core_clk fabric_clk}} {
+    continue
+  }
+  set others [$net getITerms]
+  set bare 0
+  foreach iterm $others {
+    if {![repeater $iterm]} { set bare 1 }
+  }
+  if {!$bare} { continue }
+  if {[$bterm getIoType] eq "OUTPUT" && [llength $others] > 1} {
+    puts "place: $name also feeds logic inside, left without a port buffer"
+    continue
+  }
+  lassign [pin_centre $bterm] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+                -buffer_name port_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -26,15 +26,18 @@ estimate_parasitics -global_routing
 report_stage_slack global_route
 
 # Repair on the global routes, then legalize and route the touched nets again
-# Hold is repaired without laypnr's extra padding for coupling (a margin
-# just under 0), which sign-off does not ask for and which took over a
-# thousand buffers here.
+# Hold is repaired to a margin just under 0, which leaves out laypnr's
+# padding for coupling. Sign-off asks for none, and the padding took 1,300
+# buffers at a margin of 3 ps. The tree stage's 10 ps margin covers the
+# ports' reference registers, which sign-off picks for each corner alone.
 set before_repair [instance_count]
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
+set before_hold [instance_count]
 repair_timing -hold -hold_margin -0.1
+set hold_cells [expr {[instance_count] - $before_hold}]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $run_dir/reports/route_congestion_repair.rpt
@@ -132,6 +135,7 @@ if {[file exists $run_dir/reports/route_drc.rpt]} {
 }
 set out [open $run_dir/reports/route.summary w]
 puts $out [format "repair_cells      %d" [expr {$after_repair - $before_repair}]]
+puts $out [format "hold_cells        %d" $hold_cells]
 puts $out [format "routed_repair     %d" $routed_repair_cells]
 puts $out [format "router_drc        %d" $drc]
 puts $out [format "wiring_faults     %d" $wiring_faults]

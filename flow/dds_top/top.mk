@@ -20,6 +20,9 @@ top_lefs := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(t
 # FF Liberty for hold, read from the clock tree on
 top_ff_libs := $(subst _SS_,_FF_,$(SS_LIBS))
 
+# ImageMagick, which makes the pictures small
+IMAGE_CONVERT ?= convert
+
 # Layout runs of the top use four threads while the partition's flow runs
 # beside them, and eight alone.
 TOP_THREADS ?= 4
@@ -132,7 +135,16 @@ $(top_dir)/place.png: $(top_dir)/place.def flow/lib/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) DEF=$< \
 	    IMAGE=$@ $(OPENROAD) -exit flow/lib/top_picture.tcl > $(top_dir)/logs/picture.log 2>&1
 
-.PHONY: floorplan-dds_top pdn-dds_top place-dds_top cts-dds_top route-dds_top gds-dds_top picture-dds_top
+# The routed picture at 0.48 um a pixel (about 1800 pixels wide), cut to a
+# palette of 64 colours so that it stays small enough to commit
+$(top_dir)/route.png: $(top_dir)/route.def flow/lib/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) DEF=$< \
+	    IMAGE=$(top_dir)/route_full.png RESOLUTION=0.48 $(OPENROAD) -exit flow/lib/top_picture.tcl \
+	    > $(top_dir)/logs/route_picture.log 2>&1
+	$(IMAGE_CONVERT) $(top_dir)/route_full.png -colors 64 PNG8:$@
+
+.PHONY: floorplan-dds_top pdn-dds_top place-dds_top cts-dds_top route-dds_top gds-dds_top picture-dds_top \
+        picture-route-dds_top
 floorplan-dds_top: $(top_dir)/floorplan.odb
 pdn-dds_top: $(top_dir)/pdn.odb
 place-dds_top: $(top_dir)/place.odb
@@ -140,6 +152,7 @@ cts-dds_top: $(top_dir)/cts.odb
 route-dds_top: $(top_dir)/route.odb
 gds-dds_top: $(top_dir)/final.gds
 picture-dds_top: $(top_dir)/place.png
+picture-route-dds_top: $(top_dir)/route.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check

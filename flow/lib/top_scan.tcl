@@ -101,11 +101,11 @@ proc top_chain_order {flops slice_width} {
 }
 
 # Splits the top's scan flops by clock domain, gives each domain a share of
-# the chains in proportion to its flops, and stitches each domain's chains
-# by location with equal lengths within one flop. Chains take the ports
-# scan_in[j] and scan_out[j], the first domain named the lowest j. Returns a
-# list of {domain flops} per chain.
-proc top_scan_stitch {chains clocks async_ports {slice_width 20.0}} {
+# the chains (in proportion to its flops, or as shares gives them), and
+# stitches each domain's chains by location with equal lengths within one
+# flop. Chains take the ports scan_in[j] and scan_out[j], the first domain
+# named the lowest j. Returns a list of {domain flops} per chain.
+proc top_scan_stitch {chains clocks async_ports {slice_width 20.0} {shares {}}} {
   set block [ord::get_db_block]
 
   set members [dict create]
@@ -126,6 +126,12 @@ proc top_scan_stitch {chains clocks async_ports {slice_width 20.0}} {
   # Share of the chains
   set total 0
   foreach clock $clocks { incr total [llength [dict get $members $clock]] }
+  if {[llength $shares]} {
+    if {[llength $shares] != [llength $clocks] || [tcl::mathop::+ {*}$shares] != $chains} {
+      error "scan stitch: shares $shares do not split $chains chains among $clocks"
+    }
+    set given $shares
+  }
   set shares {}
   set left $chains
   foreach clock $clocks {
@@ -139,6 +145,8 @@ proc top_scan_stitch {chains clocks async_ports {slice_width 20.0}} {
     lappend shares $share
     incr left -$share
   }
+
+  if {[info exists given]} { set shares $given }
 
   set chain_lists {}
   foreach clock $clocks share $shares {
