@@ -5,7 +5,7 @@
 source flow/lib/stage.tcl
 
 set stage_start [clock milliseconds]
-set_thread_count [flow_setting THREADS 4]
+set_thread_count [flow_setting THREADS 8]
 
 set platform    [flow_setting PLATFORM_DIR build/platform/asap7]
 set run_dir     [flow_setting RUN_DIR build/dds_top]

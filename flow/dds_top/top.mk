@@ -6,15 +6,29 @@ top_dir   := $(BUILD)/dds_top
 top_flow  := flow/dds_top
 top_views := $(BUILD)/dds_channel/views
 
-# The partition's own views once they exist, else a placeholder abstract and
-# the budget view of its ports. The placeholder takes the partition's outline
-# and pins from its floorplan when there is one, which is read as it stands
-# and never rebuilt from here.
+# The partition's own views, made by its flow only where they are missing
+# (a new checkout). Once they exist they are read as they stand, so that a
+# top run never starts the partition's flow. TOP_PARTITION=placeholder
+# takes a placeholder abstract and the budget view of the ports in their
+# place; the placeholder takes the partition's outline and pins from its
+# floorplan when there is one.
+TOP_PARTITION ?= views
 top_placeholder_lef := $(top_dir)/dds_channel_placeholder.lef
 top_partition_def   := $(wildcard $(BUILD)/dds_channel/floorplan.def)
-top_channel_lef := $(or $(CHANNEL_LEF),$(wildcard $(top_views)/dds_channel.lef),$(top_placeholder_lef))
-top_channel_lib := $(or $(CHANNEL_LIB),$(wildcard $(top_views)/dds_channel_SS.lib),$(CHANNEL_BUDGET_LIB))
-top_channel_lib_ff := $(or $(CHANNEL_LIB_FF),$(wildcard $(top_views)/dds_channel_FF.lib),$(CHANNEL_BUDGET_LIB))
+ifeq ($(TOP_PARTITION),placeholder)
+top_channel_lef    := $(top_placeholder_lef)
+top_channel_lib    := $(CHANNEL_BUDGET_LIB)
+top_channel_lib_ff := $(CHANNEL_BUDGET_LIB)
+top_channel_gds    :=
+top_made_views     := $(top_placeholder_lef) $(CHANNEL_BUDGET_LIB)
+else
+top_channel_lef    := $(or $(CHANNEL_LEF),$(top_views)/dds_channel.lef)
+top_channel_lib    := $(or $(CHANNEL_LIB),$(top_views)/dds_channel_SS.lib)
+top_channel_lib_ff := $(or $(CHANNEL_LIB_FF),$(top_views)/dds_channel_FF.lib)
+top_channel_gds    := $(top_views)/dds_channel.gds
+top_view_files     := $(top_channel_lef) $(top_channel_lib) $(top_channel_lib_ff) $(top_channel_gds)
+top_made_views     := $(if $(filter-out $(wildcard $(top_view_files)),$(top_view_files)),views-dds_channel)
+endif
 top_lefs := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(top_channel_lef)
 
 # FF Liberty for hold, read from the clock tree on
@@ -23,9 +37,9 @@ top_ff_libs := $(subst _SS_,_FF_,$(SS_LIBS))
 # ImageMagick, which makes the pictures small
 IMAGE_CONVERT ?= convert
 
-# Layout runs of the top use four threads while the partition's flow runs
-# beside them, and eight alone.
-TOP_THREADS ?= 4
+# Layout runs of the top use eight threads, and four (TOP_THREADS=4) while
+# the partition's flow runs beside them.
+TOP_THREADS ?= 8
 
 # Settings handed to the stage scripts
 top_env := RUN_DIR=$(top_dir) NETLIST=$(dds_top_NETLIST) SDC=$(SDC_func_dds_top) \
@@ -59,10 +73,6 @@ $(top_placeholder_lef).sha256: FORCE
 
 $(top_placeholder_lef): $(top_placeholder_lef).sha256
 	@$(PYTHON) $(top_flow)/placeholder_lef.py $@ $(if $(top_partition_def),--def $(top_partition_def))
-
-# The partition's views are read as they stand, so that a top run never
-# starts the partition's flow. Only the stand-ins are made from here.
-top_made_views := $(filter $(top_placeholder_lef) $(CHANNEL_BUDGET_LIB),$(top_channel_lef) $(top_channel_lib) $(top_channel_lib_ff))
 
 $(top_dir)/floorplan.sha256: FORCE $(dds_top_NETLIST) $(PLATFORM_STAMP) $(top_made_views)
 	@mkdir -p $(@D)
@@ -113,7 +123,6 @@ $(top_dir)/route.odb $(top_dir)/route.def &: $(top_dir)/route.sha256
 # The kit's SRAMs (the profile SRAM here, the lane SRAMs inside the
 # partition) have no layout and stay empty cells, which sign-off takes as
 # black boxes. The placeholder partition has none either.
-top_channel_gds := $(wildcard $(top_views)/dds_channel.gds)
 top_cell_gds := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 top_allow_empty := fakeram_256x128|$(MACROS_dds_channel)$(if $(top_channel_gds),,|dds_channel)
 
@@ -135,6 +144,21 @@ $(top_dir)/place.png: $(top_dir)/place.def flow/lib/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) DEF=$< \
 	    IMAGE=$@ $(OPENROAD) -exit flow/lib/top_picture.tcl > $(top_dir)/logs/picture.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Route check and sign-off
+# ----------------------------------------------------------------------------
+# Router violations, nets without wire and negative slack that the pending
+# list does not name fail the route.
+check-route-dds_top: $(top_dir)/route.odb
+	@$(PYTHON) scripts/check_route.py --name dds_top --pending signoff/pending \
+	    --drc $(top_dir)/reports/route_drc.rpt --unrouted $(top_dir)/reports/route.unrouted \
+	    --corners $(top_dir)/reports/route.corners
+
+# The whole run takes up to 30 GB with the partition's: run no other sign-off
+# beside it.
+signoff-dds_top: $(top_dir)/route.def $(top_dir)/final.gds
+	signoff run signoff/dds_top.toml --out $(BUILD)/signoff_top_full
+
 # The routed picture at 0.48 um a pixel (about 1800 pixels wide), cut to a
 # palette of 64 colours so that it stays small enough to commit
 $(top_dir)/route.png: $(top_dir)/route.def flow/lib/top_picture.tcl
@@ -144,12 +168,12 @@ $(top_dir)/route.png: $(top_dir)/route.def flow/lib/top_picture.tcl
 	$(IMAGE_CONVERT) $(top_dir)/route_full.png -colors 64 PNG8:$@
 
 .PHONY: floorplan-dds_top pdn-dds_top place-dds_top cts-dds_top route-dds_top gds-dds_top picture-dds_top \
-        picture-route-dds_top
+        picture-route-dds_top check-route-dds_top signoff-dds_top
 floorplan-dds_top: $(top_dir)/floorplan.odb
 pdn-dds_top: $(top_dir)/pdn.odb
 place-dds_top: $(top_dir)/place.odb
 cts-dds_top: $(top_dir)/cts.odb
-route-dds_top: $(top_dir)/route.odb
+route-dds_top: check-route-dds_top
 gds-dds_top: $(top_dir)/final.gds
 picture-dds_top: $(top_dir)/place.png
 picture-route-dds_top: $(top_dir)/route.png
