@@ -68,3 +68,43 @@ own in this folder.
      - not run
      - 8,470
      - this table (``make place-dds_channel`` at commit 0426323)
+   * - 5
+     - ``dds_channel``
+     - clock tree, bare SRAM clock pins above the leaves
+     - +9.6
+     - 0
+     - +15.0 (5,092 hold buffers)
+     - not run
+     - not run
+     - 9,020
+     - ``dds_channel_route.rst``
+   * - 6
+     - ``dds_channel``
+     - clock tree, a buffer for each SRAM clock
+     - +69.7
+     - 0
+     - +15.0 (1,786 hold buffers)
+     - not run
+     - not run
+     - 8,716
+     - ``dds_channel_route.rst``
+   * - 7
+     - ``dds_channel``
+     - detailed route, abutting SRAMs
+     - +79.3 (global routes)
+     - 0
+     - +15.0
+     - 0
+     - 26
+     - not recorded
+     - ``dds_channel_route.rst``
+   * - 8
+     - ``dds_channel``
+     - detailed route, SRAMs apart, extracted
+     - +85.6
+     - 0
+     - +12.2 (1,972 hold buffers)
+     - 0
+     - 0
+     - 8,722
+     - ``dds_channel_route.rst``

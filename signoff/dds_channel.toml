@@ -6,6 +6,15 @@ design  = "designs/dds_channel.json"
 
 [files]
 synth = "build/dds_channel/synth/dds_channel.v"
+def   = "build/dds_channel/route.def"
+gds   = "build/dds_channel/final.gds"
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the placement stage swaps every flop for its scan twin and stitches 16 chains by location; scan_en is 0 in the functional mode"
 
 [[mode]]
 name = "func"

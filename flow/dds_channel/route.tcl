@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# A quarter of each layer is held back, as on the stock platform. The first
-# routes overflow only in the SRAM pin strips, and the rounds clear them.
+# A quarter of each layer is held back, as on the stock platform. The route
+# then ends with no overflow and no layer over 30% in use, so that nothing
+# more is held back on any layer.
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $run_dir/reports/route.congestion -verbose
 
