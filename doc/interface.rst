@@ -43,7 +43,8 @@ Port                   Dir    Width   Clock                  Description
 
 Chains 0 to 7 belong to the top and are split between the core and fabric
 domains in proportion to their flip-flop counts. Chain ``8 + 16*C + J`` is
-chain ``J`` of channel ``C``.
+chain ``J`` of channel ``C``. Every chain output is gated by ``scan_en``, so ``scan_out`` is held low in
+functional mode at both levels, as the RTL ties it.
 
 2. Partition ports
 ==================
