@@ -124,7 +124,6 @@ module dds_top_tb;
     Random  rng;
 
     int     errors         = 0;
-    bit     finished       = 0;
 
     longint core_cycle     = 0;
     longint fabric_cycle   = 0;
@@ -258,7 +257,6 @@ module dds_top_tb;
         logic [3:0]  word;
         longint      deadline;
         bit          optional;
-        bit          applied;
     } run_change_t;
 
     logic [3:0]   run_current      = '0;
@@ -266,8 +264,6 @@ module dds_top_tb;
     longint       stopped_since    = 0;
     longint       run_applied_at [int];
     int           run_change_id    = 0;
-    longint       apply_delay_min  = NEVER;
-    longint       apply_delay_max  = 0;
     longint       fabric_stop_max  = 0;
 
     function automatic int run_request(logic [3:0] word, longint deadline, bit optional);
@@ -277,7 +273,6 @@ module dds_top_tb;
         change.word     = word;
         change.deadline = deadline;
         change.optional = optional;
-        change.applied  = 0;
         run_pending.push_back(change);
         return change.id;
     endfunction
@@ -416,9 +411,11 @@ module dds_top_tb;
             reset_assert_edge = n;
             for (int b = 0; b < 5; b++) status_set(b, 0, NEVER);
             for (int b = 8; b < 12; b++) status_set(b, 0, NEVER);
-            status_set(5, 0, n + DRAIN_CYCLES + 1 + status_lag());
+            // The window opens before the drain ends and STATUS follows
+            // within three fabric cycles.
+            status_set(5, 0, n + DRAIN_CYCLES + 3 + fabric_in_core(STATUS_FABRIC_LAG));
             ctrl_other       = ctrl_value;
-            ctrl_other_until = n + DRAIN_CYCLES + 1 + status_lag();
+            ctrl_other_until = n + DRAIN_CYCLES + 3 + fabric_in_core(1.0);
             ctrl_value       = '0;
             run_software     = '0;
         end
@@ -920,9 +917,11 @@ module dds_top_tb;
                     end else begin
                         if (data_error_first) fail("ERROR response: hresp fell before the second cycle");
                         data_waits++;
-                        if (data_waits > COMMAND_WAITS + 2) begin
+                        if (data_waits == COMMAND_WAITS + 2)
                             fail($sformatf("transfer to %h: hreadyout low for %0d cycles", data_request.address, data_waits));
-                            data_waits = -1000;
+                        if (data_waits > 100) begin
+                            $display("BENCH FAIL: the slave holds hreadyout low in test %s", test_name);
+                            $finish;
                         end
                     end
                 end else begin
@@ -1476,7 +1475,6 @@ module dds_top_tb;
                  hops_accepted, hops_ignored, overrun_strobes, acks_seen, command_waits_max);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
-        finished = 1;
         $finish;
     endtask
 
@@ -1484,6 +1482,9 @@ module dds_top_tb;
     // Tests
     // ========================================================================
     task automatic run_test();
+        // Random coefficients reach multiplier and adder bits that the
+        // quarter-sine table leaves alone.
+        if (test_name inside {"hop_write_stream", "start_stop_phases", "hop_while_stopped", "both_resets"}) random_table = 1;
         case (test_name)
             "workload":           test_workload();
             "hop_write_stream":   test_hop_write_stream();
@@ -1625,11 +1626,30 @@ module dds_top_tb;
     // ------------------------------------------------------------------------
     // fraction_q7: the fractional accumulator at its limits
     // ------------------------------------------------------------------------
+    // Lanes of a profile with FTW = 2^45 - 1 lie an eighth of a turn apart,
+    // and an increment of -8 with Q = 7 holds the accumulator still, so
+    // lanes 0, 2, 4 and 6 stay a few units from a quadrant edge.
+    function automatic profile_t balanced_profile(logic [31:0] modulus, logic [31:0] numerator);
+        profile_t profile;
+        profile.ftw       = 48'h1FFF_FFFF_FFFF;
+        profile.pow       = {2'(rng.next()), 14'd0};
+        profile.modulus   = modulus;
+        profile.numerator = numerator;
+        return profile;
+    endfunction
+
     task automatic test_fraction_q7();
         longint   at_edge;
         profile_t profile;
         logic [7:0] indices [8] = '{8'd10, 8'd11, 8'd12, 8'd13, 8'd14, 8'd15, 8'd16, 8'd17};
         load_table();
+
+        // Segment 0 starts at half scale, so the samples that read it near
+        // X = 0 change sign when the phase crosses the quadrant edge, and a
+        // phase error of one unit there shows in every sample.
+        write_table_entry(0, 64'h0000_0000_0004_0000);
+        ahb_idle();
+
         known_indices.delete();
         foreach (indices[i]) known_indices.push_back(indices[i]);
         for (int c = 0; c < CHANNELS; c++) begin
@@ -1638,10 +1658,7 @@ module dds_top_tb;
             profile.numerator = 32'd2_999_999_999;
             profile.modulus   = 32'd3_000_000_000;
             post_profile(c, 8'd10, profile);
-            // an increment of -8 in the low 23 bits holds every lane just
-            // below a carry into the bits that the samples use
-            profile.ftw[22:0] = 23'h7F_FFFF;
-            post_profile(c, 8'd11, profile);
+            post_profile(c, 8'd11, balanced_profile(32'd3_000_000_000, 32'd2_999_999_999));
             profile = random_profile(0);
             profile.modulus = 32'hFFFF_FFFF;
             profile.numerator = 32'hFFFF_FFFE;
@@ -1665,13 +1682,17 @@ module dds_top_tb;
             profile.numerator = 32'h8000_0001;
             profile.modulus   = 32'h8000_0003;
             post_profile(c, 8'd17, profile);
+            // no increment and a quarter unit a cycle
+            profile = balanced_profile(32'd32, 32'd1);
+            profile.ftw = '0;
+            post_profile(c, 8'd18, profile);
         end
         ahb_idle();
 
         start_channels(8'd10);
-        wait_core(2500);
+        wait_core(2000);
         hop_soon(8'd11, 1'b1, 1'b0, at_edge);
-        wait_core(400);
+        wait_core(300);
         hop_soon(8'd12, 1'b0, 1'b0, at_edge);
         wait_core(300);
         hop_soon(8'd14, 1'b0, 1'b0, at_edge);
@@ -1697,12 +1718,85 @@ module dds_top_tb;
         wait_fabric(6);
         check_status_bits(32'h1F, 32'h4, "fraction error on channel 2 only");
 
-        // a load while stopped: the fraction is ready at the start
+        // A short run of index 18 leaves the phase a few units above a
+        // quadrant edge. Index 11, loaded while stopped, holds it there only
+        // if its fraction is ready at the start, so a fraction that waited
+        // for two updates after the start would cross the edge.
         set_run(4'h0);
-        hop_soon(8'd10, 1'b1, 1'b0, at_edge);
-        wait_core(50);
+        for (int round = 0; round < 3; round++) begin
+            hop_soon(8'd18, 1'b1, 1'b0, at_edge);
+            wait_core(HOP_LATENCY + 4);
+            void'(ahb_post(1'b1, ADDR_CTRL, 32'hF));
+            void'(ahb_post(1'b1, ADDR_CTRL, 32'h0));
+            ahb_idle();
+            wait_core(30);
+            hop_soon(8'd11, 1'b0, 1'b0, at_edge);
+            wait_core(40 + 10 * round);
+            set_run(4'hF);
+            wait_core(100);
+            set_run(4'h0);
+        end
+
+        // the same balance with other moduli, from below and from above
+        for (int round = 0; round < 12; round++) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                logic [31:0] modulus;
+                case (round % 4)
+                    0: modulus = 32'(rng.range(8, 200));
+                    1: modulus = 32'(rng.next()) | 32'h4000_0000;
+                    2: modulus = 32'(rng.next()) | 32'h8000_0000;
+                    default: modulus = 32'(rng.next()) | (32'd1 << rng.below(31)) | 32'd8;
+                endcase
+                post_profile(c, 8'(20 + round),
+                             balanced_profile(modulus, modulus - 32'd1 - 32'(rng.next() % longint'(modulus / 8))));
+            end
+            ahb_idle();
+            if (round % 2 == 0) begin
+                set_run(4'hF);
+                hop_soon(8'(20 + round), 1'b1, 1'b0, at_edge);
+            end else begin
+                hop_soon(8'd18, 1'b1, 1'b0, at_edge);
+                wait_core(HOP_LATENCY + 4);
+                void'(ahb_post(1'b1, ADDR_CTRL, 32'hF));
+                void'(ahb_post(1'b1, ADDR_CTRL, 32'h0));
+                ahb_idle();
+                hop_soon(8'(20 + round), 1'b0, 1'b0, at_edge);
+                wait_core(30);
+                set_run(4'hF);
+            end
+            wait_core(250);
+            set_run(4'h0);
+        end
+
+        // Carry probes: index 11 parks the phase 17 units below a quadrant
+        // edge, then a profile with no increment crosses it once Q + W has
+        // added up to 17, so the cycle of the sign change shows the first
+        // quotients and wraps of each division.
         set_run(4'hF);
-        wait_core(1500);
+        for (int round = 0; round < 24; round++) begin
+            logic [7:0] index = 8'(40 + round % 8);
+            if (round % 8 == 0) begin
+                for (int c = 0; c < CHANNELS; c++) begin
+                    for (int k = 0; k < 8; k++) begin
+                        logic [31:0] modulus;
+                        longint      step = k < 4 ? 2 * (k % 2 + 1) : rng.range(1, 7);
+                        if ((k + round / 8) % 2 == 0) modulus = 32'(rng.range(5, 64));
+                        else modulus = 32'(rng.next()) | 32'd3;
+                        // numerators next to a quotient step, half of them
+                        // at M / 4 and M / 2
+                        profile = balanced_profile(modulus, 32'(longint'(modulus) * step / 8 + longint'(rng.range(-2, 2))));
+                        if (profile.numerator >= profile.modulus) profile.numerator = profile.modulus - 1;
+                        profile.ftw = {3'(rng.next()), 45'd0};
+                        post_profile(c, 8'(40 + k), profile);
+                    end
+                end
+                ahb_idle();
+            end
+            hop_soon(8'd11, 1'b1, 1'b0, at_edge);
+            wait_core(16);
+            hop_soon(index, 1'b0, 1'b0, at_edge);
+            wait_core(40);
+        end
         set_run(4'h0);
     endtask
 
@@ -1746,13 +1840,14 @@ module dds_top_tb;
         load_table();
         define_profiles(12, 5);
         start_channels(known_indices[0]);
-        for (int offset = -4; offset <= 5; offset++) begin
-            core_reset_round(offset);
-        end
+        for (int offset = -4; offset <= 5; offset++) core_reset_round(offset, 0);
+        // two longer resets leave time to read STATUS inside the window
+        core_reset_round(6, 90);
+        core_reset_round(7, 90);
         set_run(4'h0);
     endtask
 
-    task automatic core_reset_round(int offset);
+    task automatic core_reset_round(int offset, int longer);
         logic [7:0]  target_a = 8'(100 + 2 * (offset + 4));
         logic [7:0]  target_b = 8'(101 + 2 * (offset + 4));
         int          channel_a = (offset + 4) % CHANNELS;
@@ -1790,7 +1885,7 @@ module dds_top_tb;
                 while (core_cycle < start_edge + 4 + offset - 1) @(posedge core_clk);
                 #(0.05);
                 core_rst_n = 1'b0;
-                repeat (CORE_RESET_MIN) @(posedge core_clk);
+                repeat (CORE_RESET_MIN + longer) @(posedge core_clk);
                 #(0.05);
                 core_rst_n = 1'b1;
                 release_edge = core_cycle + 1;
@@ -1807,9 +1902,11 @@ module dds_top_tb;
         ids.delete();
         ids.push_back(ahb_post(1'b1, ADDR_CTRL, 32'hF));
         ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(channel_a), target_b}));
+        ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
         ids.push_back(ahb_post(1'b1, ADDR_COEF_CMD, 32'd5));
         ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
         ids.push_back(ahb_post(1'b0, ADDR_CTRL, '0));
+        for (int i = 0; i < longer / 20; i++) ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
         foreach (ids[i]) ahb_wait(ids[i]);
         if (!ahb_result[ids[0]].error) fail("CTRL write inside the core reset window answered OKAY");
 
@@ -2175,7 +2272,7 @@ module dds_top_tb;
         #1;
         fork
             begin
-                #(2ms);
+                #(80us);
                 fail("watchdog: the test did not finish");
                 $display("BENCH FAIL: watchdog in test %s", test_name);
                 $finish;
