@@ -145,8 +145,8 @@ $(channel_dir)/route.png: $(channel_dir)/route.def flow/lib/picture.tcl scripts/
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole run takes about 20 minutes and up to 30 GB: run nothing heavy
-# beside it.
+# The whole run takes about 20 minutes and up to 30 GB, so nothing heavy
+# should run beside it.
 signoff-dds_channel: $(channel_dir)/route.def $(channel_dir)/final.gds
 	signoff run signoff/dds_channel.toml --out $(BUILD)/signoff_channel_full
 

@@ -10,6 +10,32 @@ source flow/dds_channel/setup.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+# Each chain leaves through an AND with scan_en in place of the stitch's
+# buffer, so that scan_out reads low in functional mode, as the RTL ties it.
+# The chain lists of the placement stay true, since shift holds scan_en at 1.
+set enable_net [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match scan_out_buffer_* [$inst getName]]} {
+    continue
+  }
+  set tail [[$inst findITerm A] getNet]
+  set port_net [[$inst findITerm Y] getNet]
+  set location [$inst getLocation]
+  set name [string map {buffer gate} [$inst getName]]
+  odb::dbInst_destroy $inst
+  set gate [odb::dbInst_create $block $gate_master $name]
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $port_net
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+}
+global_connect
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Sign-off wants a buffer between every switching port and the logic.
