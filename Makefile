@@ -95,8 +95,9 @@ CI_STEPS += check-floorplan-dds_channel early-dds_channel \
 # ----------------------------------------------------------------------------
 .PHONY: all platform synth test-vt $(addprefix vt-,$(LEVELS)) clean-synth ci ci-steps
 
+# Layout first, so that the checks of the newest netlist see the routed one
 ci-steps:
-	@echo $(CI_STEPS)
+	@echo $(filter route-%,$(CI_STEPS)) $(filter-out route-%,$(CI_STEPS))
 
 ci:
 	@bash scripts/ci.sh
@@ -134,7 +135,7 @@ SIGNOFF_OUT := $(BUILD)/signoff_runs
 
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*.bench
 
 $(addprefix mutants-,$(LEVELS)): mutants-%:
 	signoff run signoff/$*.toml --only mutants --out $(SIGNOFF_OUT)/$*.mutants
