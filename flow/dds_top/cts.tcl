@@ -13,6 +13,39 @@ source flow/dds_top/report.tcl
 set block [ord::get_db_block]
 set views [dict create ss $channel_lib ff [dict get $channel_libs ff]]
 
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+# Each of the top's chains leaves through an AND with scan_en ahead of its
+# tail buffer, so that scan_out reads low in functional mode as the
+# interface has it. The enable is taken behind scan_en's port buffer, which
+# must stay the port's only load. The partitions gate their own chains.
+set enable_port [[$block findBTerm scan_en] getNet]
+set enable_net ""
+foreach iterm [$enable_port getITerms] {
+  if {[string match port_buffer* [[$iterm getInst] getName]]} {
+    set enable_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$enable_net eq ""} { error "cts: scan_en has no port buffer" }
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+for {set j 0} {$j < 8} {incr j} {
+  set tail [$block findInst scan_out_buffer_$j]
+  if {$tail eq "NULL"} { error "cts: no tail buffer on chain $j" }
+  set chain_end [[$tail findITerm A] getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$j]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$j]
+  [$tail findITerm A] disconnect
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gated
+  [$tail findITerm A] connect $gated
+  $gate setLocation {*}[$tail getLocation]
+  $gate setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
 # Repairs leave alone the nets that neighbours could throw, over the
 # partitions above all: sign-off has no crosstalk limit, and at the top
 # these cures took thousands of buffers.
@@ -50,67 +83,12 @@ report_stage_tree cts_tree $views
 # Partition balance
 # ----------------------------------------------------------------------------
 # The tree builder meets the late end of each partition's view
-# (max_clock_tree_path), which leaves the partition's registers about 20 ps
-# early on the mean at SS. A buffer in front of a partition's clock pin
-# moves it back, and is kept while it brings that partition nearer to the
-# mean of the top's registers. Each buffer is fixed, so that no repair
-# takes it out.
-proc partition_offsets {views} {
-  set offsets [dict create]
-  foreach corner {ss ff} {
-    lassign [sink_arrivals core_clk $corner [dict get $views $corner]] summary pins
-    set mean [lindex [dict get $summary register] 1]
-    dict for {pin at} $pins {
-      set view [dict get $views $corner]
-      set inside [mean_of [view_insertion $view [get_property [get_pins $pin] slew_max_rise]]]
-      dict set offsets [lindex [split $pin /] 0] $corner [expr {$at + $inside - $mean}]
-    }
-  }
-  return $offsets
-}
-
-set balance_cell BUFx2_ASAP7_75t_L
-set balance_buffers 0
-set offsets [partition_offsets $views]
-for {set round 0} {$round < 3} {incr round} {
-  set added {}
-  dict for {partition by_corner} $offsets {
-    if {[dict get $by_corner ss] > -8.0} { continue }
-    set pin [$block findITerm $partition/core_clk]
-    lassign [[$pin getBBox] ll] x y
-    set buffer [insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $partition/core_clk] \
-                  -buffer_name ${partition}_clock_balance \
-                  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 4.0}]]]
-    if {$buffer eq ""} { error "cts: no balance buffer in front of $partition" }
-    lappend added [list $partition $buffer]
-  }
-  if {![llength $added]} { break }
-  detailed_placement
-  estimate_parasitics -placement
-  set before $offsets
-  set offsets [partition_offsets $views]
-  foreach item $added {
-    lassign $item partition buffer
-    set old [dict get $before $partition ss]
-    set new [dict get $offsets $partition ss]
-    if {abs($new) < abs($old)} {
-      set_dont_touch $buffer
-      incr balance_buffers
-    } else {
-      remove_buffers $buffer
-      dict set offsets $partition ss 0.0
-    }
-  }
-}
-set out [open $run_dir/reports/cts.balance w]
-puts $out [format "%-11s  %10s  %10s" partition "ss (ps)" "ff (ps)"]
-dict for {partition by_corner} $offsets {
-  puts $out [format "%-11s  %10.1f  %10.1f" $partition [dict get $by_corner ss] [dict get $by_corner ff]]
-}
-puts $out "balance buffers $balance_buffers"
-close $out
-
-report_stage_tree cts_balanced $views
+# (max_clock_tree_path). On these estimates that leaves the partitions'
+# registers early on the mean, but the routed trunks to the partition pins
+# read about 17 ps slower at SS than estimated here, which has so far
+# brought them level or late. The offsets are only written down here, and
+# the route stage evens them out on extracted wires.
+write_balance $run_dir/reports/cts.balance [partition_offsets $views] 0
 report_stage_slack cts_tree
 
 # ----------------------------------------------------------------------------

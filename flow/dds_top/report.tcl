@@ -219,6 +219,44 @@ proc report_stage_tree {stage views} {
   close $in
 }
 
+# Mean arrival of each partition's registers less that of the top's, by
+# partition and corner
+proc partition_offsets {views} {
+  set offsets [dict create]
+  foreach corner {ss ff} {
+    set view [dict get $views $corner]
+    lassign [sink_arrivals core_clk $corner $view] summary pins
+    set mean [lindex [dict get $summary register] 1]
+    dict for {pin at} $pins {
+      set inside [mean_of [view_insertion $view [get_property [get_pins $pin] slew_max_rise]]]
+      dict set offsets [lindex [split $pin /] 0] $corner [expr {$at + $inside - $mean}]
+    }
+  }
+  return $offsets
+}
+
+proc write_balance {file offsets buffers} {
+  set out [open $file w]
+  puts $out [format "%-11s  %10s  %10s" partition "ss (ps)" "ff (ps)"]
+  dict for {partition by_corner} $offsets {
+    puts $out [format "%-11s  %10.1f  %10.1f" $partition [dict get $by_corner ss] [dict get $by_corner ff]]
+  }
+  puts $out "balance buffers $buffers"
+  close $out
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Each corner reads the SPEF for itself, as sign-off times them one by one.
+proc extract_for_timing {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Cells added by a step
 # ----------------------------------------------------------------------------

@@ -60,11 +60,43 @@ puts "route: $antennas antenna violations on the global routes"
 detailed_route -output_drc $run_dir/reports/route_drc_first.rpt -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------
+# Partition balance
+# ----------------------------------------------------------------------------
+# A partition whose registers come over 8 ps before the top's on the mean at
+# SS gets a buffer in front of its clock pin, fixed so that no repair takes
+# it out, and its net is routed again. One that comes late is only reported,
+# since only the tree could move it earlier.
+set rules $platform/rcx_patterns.rules
+extract_for_timing $rules $run_dir/route.spef
+report_corner_slack detailed_route
+report_stage_tree detailed_route $views
+set balance_limit -8.0
+set offsets [partition_offsets $views]
+set early {}
+dict for {partition by_corner} $offsets {
+  if {[dict get $by_corner ss] < $balance_limit} { lappend early $partition }
+}
+if {[llength $early]} {
+  global_route -start_incremental
+  foreach partition $early {
+    lassign [[[$block findITerm $partition/core_clk] getBBox] ll] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $partition/core_clk] \
+                  -buffer_name ${partition}_clock_balance \
+                  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]]]
+    set_dont_touch $buffer
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $run_dir/reports/route_drc_balance.rpt -verbose 1
+  extract_for_timing $rules $run_dir/route.spef
+  set offsets [partition_offsets $views]
+}
+write_balance $run_dir/reports/route.balance $offsets [llength $early]
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-report_corner_slack detailed_route
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 set before_routed_repair [instance_count]
@@ -117,7 +149,7 @@ save_stage route
 # ----------------------------------------------------------------------------
 # Routed timing at SS and FF
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules $run_dir/route.spef
 report_stage_slack route
 report_corner_slack route
 report_stage_tree route $views
