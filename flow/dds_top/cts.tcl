@@ -82,12 +82,11 @@ report_stage_tree cts_tree $views
 # ----------------------------------------------------------------------------
 # Partition balance
 # ----------------------------------------------------------------------------
-# The tree builder meets the late end of each partition's view
-# (max_clock_tree_path). On these estimates that leaves the partitions'
-# registers early on the mean, but the routed trunks to the partition pins
-# read about 17 ps slower at SS than estimated here, which has so far
-# brought them level or late. The offsets are only written down here, and
-# the route stage evens them out on extracted wires.
+# The tree builder takes each partition's clock pin as a sink that carries
+# its view's insertion delay (max_clock_tree_path), so it clocks the pins
+# early by about that much. Routed, the trunks to the pins read slower than
+# these estimates, so the offsets are only written down here, and the route
+# stage evens them out on extracted wires.
 write_balance $run_dir/reports/cts.balance [partition_offsets $views] 0
 report_stage_slack cts_tree
 

@@ -115,8 +115,11 @@ proc liberty_tables {file pin type} {
   set end [string length $text]
   if {[regexp -indices -start $start {\n\s*(pin|bus)\s*\(} $text next]} { set end [lindex $next 0] }
   set body [string range $text $start $end]
+  set starts [lmap found [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{} $body] { lindex $found 0 }]
+  lappend starts [string length $body]
   set tables {}
-  foreach {- timing} [regexp -all -inline {timing\s*\(\s*\)\s*\{(.*?timing_type\s*:\s*\w+.*?)\n\s*\}\s*\n} $body] {
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set timing [string range $body [lindex $starts $i] [expr {[lindex $starts [expr {$i + 1}]] - 1}]]
     if {![regexp "timing_type\\s*:\\s*$type\\s*;" $timing]} { continue }
     if {![regexp {cell_rise\s*\(\s*"?(\w+)"?\s*\)\s*\{([^\}]*)\}} $timing -> template table]} { continue }
     regexp {values\s*\(\s*"([^"]*)"} $table -> values
@@ -235,13 +238,13 @@ proc partition_offsets {views} {
   return $offsets
 }
 
-proc write_balance {file offsets buffers} {
+proc write_balance {file offsets changes} {
   set out [open $file w]
   puts $out [format "%-11s  %10s  %10s" partition "ss (ps)" "ff (ps)"]
   dict for {partition by_corner} $offsets {
     puts $out [format "%-11s  %10.1f  %10.1f" $partition [dict get $by_corner ss] [dict get $by_corner ff]]
   }
-  puts $out "balance buffers $buffers"
+  puts $out "changes $changes"
   close $out
 }
 

@@ -62,29 +62,68 @@ detailed_route -output_drc $run_dir/reports/route_drc_first.rpt -droute_end_iter
 # ----------------------------------------------------------------------------
 # Partition balance
 # ----------------------------------------------------------------------------
-# A partition whose registers come over 8 ps before the top's on the mean at
-# SS gets a buffer in front of its clock pin, fixed so that no repair takes
-# it out, and its net is routed again. One that comes late is only reported,
-# since only the tree could move it earlier.
+# Each partition's registers should meet the top's on the mean. Routed, the
+# trunks to the partition pins read slower than the tree builder's
+# estimates, so a partition can come out late as well as early. One that
+# is over 8 ps late loses the buffer that drives its pin alone, where that
+# brings it nearer, and one over 8 ps early gets a buffer in front of its
+# pin. Both are judged at SS on extracted wires, and the touched nets are
+# routed again.
 set rules $platform/rcx_patterns.rules
 extract_for_timing $rules $run_dir/route.spef
 report_corner_slack detailed_route
 report_stage_tree detailed_route $views
-set balance_limit -8.0
+set balance_limit 8.0
 set offsets [partition_offsets $views]
-set early {}
-dict for {partition by_corner} $offsets {
-  if {[dict get $by_corner ss] < $balance_limit} { lappend early $partition }
+write_balance $run_dir/reports/detailed_route.balance $offsets 0
+
+# Buffer that drives only this pin, and its delay at SS
+proc own_driver {pin} {
+  set net [$pin getNet]
+  if {[llength [$net getITerms]] != 2} { return {} }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![regexp {^BUF} [[$driver getMaster] getName]]} { return {} }
+      set in [get_pins [$driver getName]/A]
+      set out [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      set delay [expr {[mean_of [clock_arrival $out core_clk ss]] - [mean_of [clock_arrival $in core_clk ss]]}]
+      return [list $driver $delay]
+    }
+  }
+  return {}
 }
-if {[llength $early]} {
+
+set balance_changes {}
+dict for {partition by_corner} $offsets {
+  set offset [dict get $by_corner ss]
+  set pin [$block findITerm $partition/core_clk]
+  if {$offset > $balance_limit} {
+    set own [own_driver $pin]
+    if {[llength $own] && abs($offset - [lindex $own 1]) < $offset} {
+      lappend balance_changes [list $partition remove [lindex $own 0]]
+    }
+  } elseif {$offset < -$balance_limit} {
+    lappend balance_changes [list $partition insert $pin]
+  }
+}
+if {[llength $balance_changes]} {
+  set dbu [$block getDbUnitsPerMicron]
   global_route -start_incremental
-  foreach partition $early {
-    lassign [[[$block findITerm $partition/core_clk] getBBox] ll] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $partition/core_clk] \
-                  -buffer_name ${partition}_clock_balance \
-                  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]]]
-    set_dont_touch $buffer
+  foreach change $balance_changes {
+    lassign $change partition action object
+    if {$action eq "remove"} {
+      set name [$object getName]
+      puts "route: $partition is late, its clock driver $name goes"
+      remove_buffers [get_cells $name]
+    } else {
+      puts "route: $partition is early, a buffer goes in front of its clock pin"
+      lassign [[$object getBBox] ll] x y
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $partition/core_clk] \
+                    -buffer_name ${partition}_clock_balance \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]]]
+      set_dont_touch $buffer
+    }
   }
   detailed_placement
   global_route -end_incremental
@@ -92,7 +131,7 @@ if {[llength $early]} {
   extract_for_timing $rules $run_dir/route.spef
   set offsets [partition_offsets $views]
 }
-write_balance $run_dir/reports/route.balance $offsets [llength $early]
+write_balance $run_dir/reports/route.balance $offsets [llength $balance_changes]
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
