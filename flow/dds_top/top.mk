@@ -149,6 +149,8 @@ $(top_dir)/place.png: $(top_dir)/place.def flow/lib/top_picture.tcl
 # ----------------------------------------------------------------------------
 # Router violations, nets without wire and negative slack that the pending
 # list does not name fail the route.
+CI_STEPS += route-dds_top
+
 check-route-dds_top: $(top_dir)/route.odb
 	@$(PYTHON) scripts/check_route.py --name dds_top --pending signoff/pending \
 	    --drc $(top_dir)/reports/route_drc.rpt --unrouted $(top_dir)/reports/route.unrouted \
