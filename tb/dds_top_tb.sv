@@ -387,7 +387,6 @@ module dds_top_tb;
     logic [255:0] seen_data [CHANNELS];
     logic [3:0]   seen_valid;
     bit           zero_latched = 0;
-    int           data_errors  = 0;
 
     always @(posedge core_clk) begin
         core_cycle = core_cycle + 1;
@@ -400,6 +399,7 @@ module dds_top_tb;
         register_strobe(core_cycle);
         snapshot_hops(core_cycle);
         if (outputs_checked) check_outputs(core_cycle);
+        if (outputs_checked && scan_out !== '0) fail($sformatf("scan_out = %h in functional mode", scan_out));
         drive_hop(core_cycle);
     end
 
@@ -461,7 +461,7 @@ module dds_top_tb;
             return;
         end
 
-        hop.at_edge        = n;
+        hop.at_edge     = n;
         hop.index       = hop_profile;
         hop.phase_reset = hop_phase_reset;
         hop.maybe       = maybe;
@@ -514,7 +514,7 @@ module dds_top_tb;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Output check, one core cycle behind the at_edge that launched the outputs
+    // Output check, one core cycle behind the edge that launched the outputs
     // ------------------------------------------------------------------------
     function automatic void check_outputs(longint n);
         longint      launch = n - 1;
@@ -567,7 +567,7 @@ module dds_top_tb;
             valid_next = run_current;
         end
 
-        // model at_edge m
+        // model edge m
         if (m == reset_release_edge) begin
             for (int c = 0; c < CHANNELS; c++) channel_clear(model[c]);
             run_current   = '0;
@@ -608,7 +608,6 @@ module dds_top_tb;
     endfunction
 
     function automatic void report_data(int c, logic [255:0] expected, logic [255:0] got);
-        data_errors++;
         for (int k = 0; k < LANES; k++) begin
             if (expected[32*k +: 32] !== got[32*k +: 32]) begin
                 fail($sformatf("mix%0d_data lane %0d: expected cos %h sin %h, got cos %h sin %h (phase %h, valid %b)",
@@ -619,7 +618,7 @@ module dds_top_tb;
         end
     endfunction
 
-    // One accumulator at_edge, with the loads of hops registered at m - 5.
+    // One accumulator edge, with the loads of hops registered at m - 5.
     function automatic void advance_model(longint m, longint launch, logic [3:0] valid_next);
         int        load_hop = -1;
         foreach (hops[i]) begin
@@ -714,7 +713,7 @@ module dds_top_tb;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Hop stimulus for the next at_edge
+    // Hop stimulus for the next edge
     // ------------------------------------------------------------------------
     function automatic bit index_pending(logic [7:0] index);
         for (int c = 0; c < CHANNELS; c++)
@@ -1395,7 +1394,7 @@ module dds_top_tb;
         plan.index       = index;
         plan.phase_reset = phase_reset;
         plan.measure     = measure;
-        hop_plan[at_edge]   = plan;
+        hop_plan[at_edge] = plan;
     endtask
 
     // A hop registered two edges from now, away from background strobes.
@@ -1871,7 +1870,7 @@ module dds_top_tb;
         void'(ahb_post(1'b1, ADDR_PROF_W3, 32'(rng.next())));
         ahb_idle();
 
-        // the transfers are sampled about four core cycles after this at_edge
+        // the transfers are sampled about four core cycles after this edge
         @(posedge fabric_clk);
         start_edge = core_cycle;
         ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(channel_a), target_a}));
