@@ -31,7 +31,7 @@
                       "tb/dds_top_tb.sv"],
             "inc": [],
             "data": ["tests/cases"],
-            "seconds": 40,
+            "seconds": 20,
             "plusargs": ["+test=workload",
                          "+test=hop_write_stream",
                          "+test=fraction_q7",
