@@ -108,3 +108,13 @@ own in this folder.
      - 0
      - 8,722
      - ``dds_channel_route.rst``
+   * - 9
+     - ``dds_channel``
+     - detailed route, scan outputs gated by ``scan_en``, extracted
+     - +93.8
+     - 0
+     - +13.5 (1,715 hold buffers)
+     - 0
+     - 0
+     - 8,701
+     - ``dds_channel_route.rst``

@@ -30,7 +30,8 @@ The stages and their settings are listed below.
 ==========  ==================================================================
 Stage       Steps
 ==========  ==================================================================
-cts         buffers on every switching port, tree of ``core_clk`` from the
+cts         an AND with ``scan_en`` at the tail of each chain, buffers on
+            every switching port, tree of ``core_clk`` from the
             south pin in LVT buffers (``-max_skew 30``), port budgets read
             again at the tree's mean arrival, setup and hold repair at SS and
             FF, detailed placement
@@ -52,41 +53,39 @@ around them, on the register tree.
 3. Results
 ==========
 
-The figures after each step are given below. Slacks are in ps, setup at SS
-and hold at FF, from placement estimates up to the tree, global routes for
-the route rows and extracted wires for the last row.
+The figures after each step of the last run are given below. Slacks are in
+ps, setup at SS and hold at FF, from placement estimates up to the tree,
+global routes for the route rows and extracted wires for the last row.
 
 ==============================  ==============  ==============  ============
 Step                            Setup WNS/TNS   Hold WNS/TNS    Hold buffers
 ==============================  ==============  ==============  ============
 Placement, ideal clocks         +105.7 / 0      -9.6 (SS)       0
-Tree built, before repair       +82.9 / 0       -25.0 / -6,639  0
-Tree, repaired                  +78.3 / 0       +15.0 / 0       1,868
-Global route                    +79.2 / 0       +13.0 / 0       1,868
-Global route, repaired          +79.3 / 0       +15.0 / 0       1,972
-Detailed route, extracted       +85.6 / 0       +12.2 / 0       1,972
+Tree built, before repair       +83.3 / 0       -26.3 / -3,815  0
+Tree, repaired                  +82.6 / 0       +15.0 / 0       1,570
+Global route                    +83.9 / 0       +6.4 / 0        1,570
+Global route, repaired          +83.9 / 0       +15.0 / 0       1,715
+Detailed route, extracted       +93.8 / 0       +13.5 / 0       1,715
 ==============================  ==============  ==============  ============
 
-Of the 1,972 hold buffers (1,408 BUFx2 and 564 BUFx4), the chains end at 733
-SRAM inputs (719 of them ``wd_in``), 384 SI pins, 206 D pins and 239 inputs
+Of the 1,715 hold buffers (1,301 BUFx2 and 414 BUFx4), the chains end at 658
+SRAM inputs (650 of them ``wd_in``), 409 SI pins, 222 D pins and 257 inputs
 of other gates and buffers. The tree and the routes are described below.
 
 ================================  ============================================
 Figure                            Value
 ================================  ============================================
-Clock buffers                     283 (204 BUFx8, 48 BUFx12f, 31 BUFx6f, LVT)
+Clock buffers                     286 (209 BUFx8, 59 BUFx12f, 18 BUFx6f, LVT)
                                   and 16 SRAM clock buffers (BUFx4, LVT)
-Port buffers                      220 inputs and 274 outputs (BUFx3, LVT)
-Tree at SS, as built              latency 213.4 to 226.2 ps, skew 12.8 ps,
-                                  largest slew at a register 46.0 ps
-Global route overflow             13,361 tracks on 2,391 gcell edges in the
+Port buffers                      221 inputs and 274 outputs (BUFx3, LVT)
+Tree at SS, as built              latency 218.5 to 231.1 ps, skew 12.6 ps,
+                                  largest slew at a register 45.1 ps
+Global route overflow             13,974 tracks on 2,280 gcell edges in the
                                   first routes, none at the end
-Layer use after global route      M2 13.2%, M3 28.3%, M4 20.3%, M5 19.9%,
-                                  M6 11.8%, tightest gcell 94%
+Layer use after global route      M2 13.2%, M3 28.2%, M4 20.3%, M5 19.9%,
+                                  M6 11.8%, tightest gcell 93%
 Router violations                 0, no net without wire
-Fillers                           238,309
-Cell area (no fill)               8,639.7 um2
-Wire length                       256,110 um
+Fillers                           239,017
 ================================  ============================================
 
 The stage times and peaks are listed below.
@@ -96,15 +95,16 @@ Stage       Wall time   Peak memory
 ==========  ==========  ===========
 floorplan   2.3 s       239 MB
 place       18.6 s      631 MB
-cts         20.6 s      922 MB
-route       29.9 s      1,443 MB
+cts         22.6 s      909 MB
+route       23.0 s      1,439 MB
 gds         23.3 s      383 MB
-views       6 to 7 s    670 MB
+views       9 to 10 s   670 MB
             a corner
 ==========  ==========  ===========
 
-The detailed route took 12.2 s of the route stage. With other runs on the
-machine, cts took up to 36 s. Every stage gives the same DEF when run again.
+The detailed route took 9.8 s of the route stage. With other runs on the
+machine, cts took up to 36 s. Every stage gives the same DEF when run again
+from the same inputs.
 
 4. Cause and fix
 ================
@@ -182,38 +182,71 @@ laypnr keeps its estimates until a SPEF is read (LPN-0014). The stage now
 writes the SPEF and reads it for each corner. Hold at FF then fell from
 +15.0 to +12.2 ps, and sign-off reads +11.8 ps.
 
+4.5 The scan outputs
+--------------------
+
+The first whole sign-off failed every gate-level run of the routed netlist
+at its first check of ``scan_out``, and power and IR drop had no workload::
+
+   fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL,
+   after: cycle 2: scan_out expected 0000 got ff7f
+
+In layout each chain ends at its ``scan_out`` through a buffer, while the
+RTL ties the port low and the bench checks it. The interface specification
+(*Dunefield-DDS interface*, section 1) now gates every chain output by
+``scan_en``. The tree stage therefore replaces each tail buffer by an AND2
+of the chain's tail and ``scan_en``, before the port buffers go in. The
+route was repeated from the tree, and its figures are compared below.
+
+==============================  ==============  ==============
+Figure                          Tail buffer     Tail AND2
+==============================  ==============  ==============
+Setup at SS, extracted (ps)     +85.6           +93.8
+Hold at FF, extracted (ps)      +12.2           +13.5
+Hold buffers                    1,972           1,715
+Router violations               0               0
+==============================  ==============  ==============
+
+The 16 chains still shift in simulation (``make scan-shift-dds_channel``),
+and the routed netlist is still proved equal to the RTL with ``scan_en`` at 0
+(``make equiv-dds_channel``).
+
 5. Sign-off
 ===========
 
-The whole run on the routed DEF and the merged GDS took 19.9 minutes, with
-38 GB free at its start. Its timing figures are given below, in ps.
+The whole run on the routed DEF and the merged GDS passes every check that
+applies (SIGNOFF PASS, 28 checks). It took 16.8 minutes, with 45 GB free at
+its start and at most 22 GB in use on the machine. It was made with
+``--record``, which wrote the partition's row of ``runs/signoff.csv``. Its
+timing figures are given below, in ps.
 
 ======================  =========  =========  =========
 Figure                  SS         TT         FF
 ======================  =========  =========  =========
-Setup slack, func       +92.1      +269.1     +314.5
-Hold slack, func        +34.5      +21.6      +11.8
-Mean clock arrival      197.0      145.9      117.1
+Setup slack, func       +98.2      +245.2     +291.4
+Hold slack, func        +37.5      +23.0      +13.0
+Mean clock arrival      199.8      148.5      119.9
 ======================  =========  =========  =========
 
-Clock skew is 18.3 ps, the registers at the ports lie within 7.4 ps of the
-mean arrival, and the clock slew at TT is 32.6 ps. Routing, DRC (51 of 252
-windows), LVS, placement, grid, macros, equivalence, RTL and the timing
-checks pass. The run fails only where the bench runs the routed netlist. The
-bench holds ``scan_out`` at 0 as the RTL ties it, while in layout each chain
-ends there, so every gate-level run of the final netlist fails at cycle 2,
-and power and IR drop have no workload. These items and the missing row of
-``runs/signoff.csv`` are listed in ``signoff/pending``.
+Clock skew is 18.7 ps, the registers at the ports lie within 5.4 ps of the
+mean arrival, and the clock slew at TT is 32.4 ps. The workload draws
+116.7 mW, 89.6 mW of it in the SRAMs, and the static drop is 1.11% (7.7 mV)
+against the limit of 1.5%. The router's checker and the DRC deck (51 of 252
+windows) find no violation, and LVS traces every pin and port.
+
+The first whole run, before the scan outputs were gated, failed the
+gate-level runs, power, IR drop and the record, as told in section 4.5. The
+excerpts of all runs are in ``runs/dds_channel_signoff.txt``.
 
 6. Open points
 ==============
 
-Power, IR drop and the gate-level runs on the routed netlist are not judged
-until the bench compares ``scan_out`` only where the RTL drives it. The
-SRAMs are empty cells in the GDS, as no layout of ``fakeram7_128x64``
-exists, and the deck checked only their pins. The timing views were not
-compared with flat timing at the top. In sessions with both corners loaded,
-the FF arcs A to Y of XOR2x2, XNOR2x1 and XNOR2x2 differ from the SS
-library's (STA-1122), so the flow's FF hold may differ slightly from the
-one-corner view, which agreed here within 0.4 ps. The platform has no
-antenna rules, so ``check_antennas`` judged nothing.
+The SRAMs are empty cells in the GDS, as no layout of ``fakeram7_128x64``
+exists, so the deck and LVS checked only their pins, and their power is the
+configured 2.5 mW each on top of Liberty's. The timing views were not
+compared with flat timing at the top, where hold inside a block can read a
+few picoseconds worse. In sessions with both corners loaded, the FF arcs A
+to Y of XOR2x2, XNOR2x1 and XNOR2x2 differ from the SS library's (STA-1122),
+so the flow's FF hold may differ slightly from a one-corner session. Here
+the two agreed within 0.5 ps. The platform has no antenna rules and no
+diode cell, so ``check_antennas`` judged nothing and no repair was run.
