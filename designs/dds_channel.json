@@ -18,7 +18,7 @@
             "files": ["tb/models/fakeram7_128x64.sv",
                       "tb/dds_channel_tb_model.sv",
                       "tb/dds_channel_tb.sv"],
-            "inc": [], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 2,
+            "inc": [], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 3,
             "plusargs": ["+test=workload",
                          "+test=fraction_q7",
                          "+test=residue_shrink",

@@ -484,15 +484,15 @@ module dds_channel_tb;
         longint s1;
         longint s2;
         longint n;
-        longint remainder;
         longint delta;
-        longint best_n;
-        longint best_delta;
+        longint odd;
+        longint modulus;
+        longint inverse;
         longint level;
+        int     shift;
         int     nearest;
         int     distance;
         int     count;
-        longint limit;
 
         xh = longint'(x[15:8]);
         xm = longint'(x[15:4]);
@@ -500,27 +500,28 @@ module dds_channel_tb;
 
         // C3 * XH next to a multiple of 4096
         nearest = 4097;
+        c3      = longint'($urandom_range(1023, 0)) - 512;
+        count   = 0;
         for (longint value = -512; value < 512; value++) begin
             distance = edge_distance(value * xh, up);
-            if (value != 0 && distance < nearest) begin
-                nearest = distance;
+            if (value == 0) begin
+                continue;
             end
-        end
-        c3    = longint'($urandom_range(1023, 0)) - 512;
-        count = 0;
-        for (longint value = -512; value < 512; value++) begin
-            if (value != 0 && edge_distance(value * xh, up) <= (nearest > 24 ? nearest : 24)) begin
+            if (distance <= 24) begin
                 count++;
                 if ($urandom_range(count - 1, 0) == 0) begin
                     c3 = value;
                 end
+            end else if (count == 0 && distance < nearest) begin
+                nearest = distance;
+                c3      = value;
             end
         end
 
         // S1 * XM next to a multiple of 4096
         nearest = 4097;
         s1      = 1;
-        for (int attempt = 0; attempt < 4000 && nearest > 4; attempt++) begin
+        for (int attempt = 0; attempt < 1500 && nearest > 8; attempt++) begin
             longint value;
 
             value    = longint'($urandom_range(16200, 0)) - 8100;
@@ -532,26 +533,33 @@ module dds_channel_tb;
         end
         c2 = s1 - ((c3 * xh) >>> 12);
 
-        // V + 2^26 = level * 2^27 + delta, with delta small and of the chosen sign
-        limit      = xx / 16 - 1;
-        best_n     = 0;
-        best_delta = up ? -xx : 0;
-        nearest    = 1 << 30;
-        for (int attempt = 0; attempt < 2000 && limit > 0 && nearest > 2; attempt++) begin
-            n         = longint'($urandom_range(32'(2 * limit), 0)) - limit;
-            remainder = ((-(n <<< 23)) % xx + xx) % xx;
-            delta     = up ? (remainder == 0 ? -xx : remainder - xx) : remainder;
-            distance  = int'(delta < 0 ? -delta : delta);
-            if (n != 0 && distance < nearest) begin
-                nearest    = distance;
-                best_n     = n;
-                best_delta = delta;
+        // S2 * X a few units from a multiple of 2^23, which C0 then moves onto
+        // the rounding edge: S2 = delta / X modulo 2^(23 - shift)
+        odd   = xx;
+        shift = 0;
+        while (odd % 2 == 0) begin
+            odd = odd / 2;
+            shift++;
+        end
+        modulus = longint'(1) <<< (23 - shift);
+        inverse = odd;
+        repeat (5) begin
+            inverse = (inverse * ((2 - ((odd * inverse) & (modulus - 1))) & (modulus - 1))) & (modulus - 1);
+        end
+        s2    = 0;
+        delta = 0;
+        for (int step = 1; s2 == 0; step++) begin
+            longint lowest;
+
+            delta  = up ? -(longint'(step) <<< shift) : (longint'(step - 1) <<< shift);
+            lowest = ((delta >>> shift) * inverse) & (modulus - 1);
+            lowest = lowest - modulus * ((lowest + (longint'(1) <<< 19)) / modulus);
+            if (lowest <= (longint'(1) <<< 19)) begin
+                s2 = lowest + modulus * longint'($urandom_range(32'(((longint'(1) <<< 19) - lowest) / modulus), 0));
             end
         end
-        n     = best_n;
-        delta = best_delta;
-        s2    = ((n <<< 23) + delta) / xx;
-        c1    = s2 - ((s1 * xm) >>> 12);
+        n  = (s2 * xx - delta) >>> 23;
+        c1 = s2 - ((s1 * xm) >>> 12);
 
         level = (n + 8 + 15) / 16;
         if (level < 1) begin
@@ -1027,45 +1035,46 @@ module dds_channel_tb;
         idle(520);
     endtask
 
-    // Every lane is held on one offset, and the four table words that the
-    // sixteen evaluators read sit on rounding edges at that offset.
+    // The lane phases P + j * FTW (j = 8n + k) read one segment after the
+    // other, each at its own offset. The segment that phase j reads without
+    // the mirror gets a word on a rounding edge at that offset, so every
+    // lane has one evaluator sensitized in each cycle of a sweep.
     task automatic test_horner_edges();
-        logic [15:0] x;
-        logic [5:0]  segment;
+        logic [47:0] target;
+        logic [47:0] phi;
         logic [22:0] below;
-        logic [47:0] lane_zero;
-        logic [63:0] words [4];
-        profile_t    frozen;
+        bit          planned [128];
+        profile_t    sweep;
 
-        use_random_table();
-        for (int count = 0; count < 160; count++) begin
-            x       = 16'($urandom_range(65534, 1));
-            segment = 6'($urandom);
+        for (int count = 0; count < 60; count++) begin
             case ($urandom_range(2, 0))
                 0:       below = 23'h7ffff8;
                 1:       below = 23'd0;
                 default: below = {20'($urandom), 3'b000};
             endcase
-            lane_zero      = {3'($urandom), segment, x, below};
-            frozen.ftw     = {3'($urandom) | 3'd1, 45'd0};
-            frozen.num     = $urandom;
-            frozen.modulus = 32'd0;
-            frozen.pow     = 16'($urandom);
-            place_phase(lane_zero - {frozen.pow, 32'd0});
+            target        = {25'($urandom), below};
+            sweep.ftw     = {9'($urandom) | 9'd1, 16'($urandom), 23'd0};
+            sweep.num     = $urandom;
+            sweep.modulus = 32'd0;
+            sweep.pow     = 16'($urandom);
 
-            edge_word(x, 1'($urandom), words[0]);
-            edge_word(x, 1'($urandom), words[1]);
-            edge_word(~x, 1'($urandom), words[2]);
-            edge_word(~x, 1'($urandom), words[3]);
-            drain();
-            write_word({1'b0, segment}, words[0]);
-            write_word({1'b1, segment}, words[1]);
-            write_word(7'd127 - {1'b0, segment}, words[2]);
-            write_word(7'd63 - {1'b0, segment}, words[3]);
+            foreach (planned[segment]) begin
+                planned[segment]      = 0;
+                random_table[segment] = random64();
+            end
+            for (int j = 0; j < 128; j++) begin
+                phi = target + 48'(j) * sweep.ftw + {sweep.pow, 32'd0};
+                if (!planned[phi[45:39]]) begin
+                    planned[phi[45:39]] = 1;
+                    edge_word(phi[38:23], 1'($urandom), random_table[phi[45:39]]);
+                end
+            end
+            write_table(random_table);
+            place_phase(target);
 
-            hop(frozen, 1'b0);
+            hop(sweep, 1'b0);
             ctl_run = 1'b1;
-            idle(2);
+            idle(16);
             ctl_run = 1'b0;
         end
     endtask
