@@ -463,8 +463,8 @@ module dds_channel_tb;
     // An error in a low product bit reaches the sample only when the floor
     // that follows it sits on an edge, which random coefficients almost never
     // give. edge_word builds a word whose three floors at offset x all lie
-    // just below their next integer (up) or exactly on one (down), so that
-    // any small error of that sign changes the sample.
+    // just below their next integer (up) or on or just above one (down), so
+    // that any small error of that sign changes the sample.
 
     function automatic int edge_distance(longint value, bit up);
         longint remainder;
