@@ -85,6 +85,7 @@ CI_STEPS := test-model test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEV
 include tools/tools.mk
 include flow/flow.mk
 include flow/dds_top/top.mk
+-include flow/lib/checks.mk
 
 # Placed design held to its floorplan, scan and constraint targets
 CI_STEPS += check-floorplan-dds_channel early-dds_channel \
@@ -143,6 +144,18 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 # Constraints and taps on the placed design
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
 	signoff run signoff/$*.toml --early $< --out $(SIGNOFF_OUT)/$*.early
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# The partition first, because the top's levels check reads its verdict, then
+# the project's own checks of the layouts.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-dds_channel
+	$(MAKE) signoff-dds_top
+	$(MAKE) scan-shift-dds_channel scan-shift-dds_top x-check-dds_channel x-check-dds_top \
+	        equiv-dds_channel equiv-dds_top $(SIGNOFF_SCRIPTS)
 
 # ----------------------------------------------------------------------------
 # SLVT checks
