@@ -1839,7 +1839,11 @@ module dds_top_tb;
         load_table();
         define_profiles(12, 5);
         start_channels(known_indices[0]);
-        for (int offset = -4; offset <= 5; offset++) core_reset_round(offset, 0);
+        // the window opens about two fabric cycles after the assertion, so
+        // the sweep starts that far ahead of the transfers
+        for (int offset = -12; offset <= 5; offset++) core_reset_round(offset, 0);
+        // later assertions meet the last steps of the profile write's handshake
+        for (int offset = 9; offset <= 19; offset += 2) core_reset_round(offset, 0);
         // two longer resets leave time to read STATUS inside the window
         core_reset_round(6, 90);
         core_reset_round(7, 90);
@@ -1847,9 +1851,9 @@ module dds_top_tb;
     endtask
 
     task automatic core_reset_round(int offset, int longer);
-        logic [7:0]  target_a = 8'(100 + 2 * (offset + 4));
-        logic [7:0]  target_b = 8'(101 + 2 * (offset + 4));
-        int          channel_a = (offset + 4) % CHANNELS;
+        logic [7:0]  target_a = 8'(100 + 2 * (offset + 12));
+        logic [7:0]  target_b = 8'(101 + 2 * (offset + 12));
+        int          channel_a = (offset + 12) % CHANNELS;
         longint      start_edge, release_edge;
         logic [31:0] value;
         int          ids [$];
@@ -1870,15 +1874,10 @@ module dds_top_tb;
         void'(ahb_post(1'b1, ADDR_PROF_W3, 32'(rng.next())));
         ahb_idle();
 
-        // the transfers are sampled about four core cycles after this edge
+        // the transfers are posted three fabric cycles from this edge and
+        // sampled about four core cycles later
         @(posedge fabric_clk);
-        start_edge = core_cycle;
-        ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(channel_a), target_a}));
-        ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
-        ids.push_back(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
-        ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'((channel_a + 1) % CHANNELS), target_b}));
-        ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
-        ids.push_back(ahb_post(1'b0, ADDR_CTRL, '0));
+        start_edge = core_cycle + 3 * fabric_in_core(1.0) - 3;
         fork
             begin
                 while (core_cycle < start_edge + 4 + offset - 1) @(posedge core_clk);
@@ -1893,7 +1892,18 @@ module dds_top_tb;
                 hop_next_edge = release_edge + FIRST_HOP_AFTER + 3;
             end
         join_none
+        wait_fabric(3);
+        ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(channel_a), target_a}));
+        ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
+        ids.push_back(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
+        ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'((channel_a + 1) % CHANNELS), target_b}));
+        ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
+        ids.push_back(ahb_post(1'b0, ADDR_CTRL, '0));
         foreach (ids[i]) ahb_wait(ids[i]);
+        $display("core reset %0d core cycles from the transfers: %s", offset,
+                 $sformatf("PROF_CMD %s, STATUS %h, PROF_CMD %s, CTRL read %s",
+                           ahb_result[ids[0]].error ? "ERROR" : "OKAY", ahb_result[ids[1]].read_data,
+                           ahb_result[ids[3]].error ? "ERROR" : "OKAY", ahb_result[ids[5]].error ? "ERROR" : "OKAY"));
 
         // inside the window: core resources answer ERROR, writes first
         // because the window is only about 30 core cycles long before the release
