@@ -86,6 +86,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/dds_top/top.mk
 -include flow/lib/checks.mk
+-include flow/lib/handoff.mk
 
 # Placed design held to its floorplan, scan and constraint targets
 CI_STEPS += check-floorplan-dds_channel early-dds_channel \
