@@ -178,7 +178,7 @@ no violation.
 --------------------
 
 The first timing after extraction repeated the global-route figures, since
-laypnr keeps its estimates until a SPEF is read (LPN-0014). The stage now
+the layout tool keeps its estimates until a SPEF is read. The stage now
 writes the SPEF and reads it for each corner. Hold at FF then fell from
 +15.0 to +12.2 ps, and sign-off reads +11.8 ps.
 

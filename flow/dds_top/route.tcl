@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 report_stage_slack global_route
 
 # Repair on the global routes, then legalize and route the touched nets again
-# Hold is repaired to a margin just under 0, which leaves out laypnr's
+# Hold is repaired to a margin just under 0, which leaves out the repair's
 # padding for coupling. Sign-off asks for none, and the padding took 1,300
 # buffers at a margin of 3 ps. The tree stage's 10 ps margin covers the
 # ports' reference registers, which sign-off picks for each corner alone.
