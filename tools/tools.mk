@@ -16,6 +16,10 @@ OPENROAD := openroad
 # Command line of a layout stage
 PNR_RUN = $(PNR) -threads $(THREADS) -exit
 
+# Settings of laypnr's own that the top's stages source once the design is
+# loaded
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Synthesis and its timing keep the Makefile's pinned thread count even where
 # a later make file sets THREADS for its own targets, so their stamps match.
 SYNTH_THREADS := $(THREADS)
