@@ -46,10 +46,6 @@ for {set j 0} {$j < 8} {incr j} {
 global_connect
 detailed_placement
 
-# Repairs leave alone the nets that neighbours could throw, over the
-# partitions above all: sign-off has no crosstalk limit, and at the top
-# these cures took thousands of buffers.
-set_signoff_parts -noise_cures 0
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -93,7 +89,11 @@ report_stage_slack cts_tree
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design -case_ports
+# scan_en is held by case analysis in func, which leaves its net unbuffered:
+# free it while the fanout is repaired.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 set after_setup [instance_count]
 

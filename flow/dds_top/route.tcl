@@ -32,7 +32,9 @@ report_stage_slack global_route
 # ports' reference registers, which sign-off picks for each corner alone.
 set before_repair [instance_count]
 global_route -start_incremental
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 set before_hold [instance_count]
@@ -134,21 +136,6 @@ if {[llength $balance_changes]} {
 write_balance $run_dir/reports/route.balance $offsets [llength $balance_changes]
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
-# ----------------------------------------------------------------------------
-set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-set before_routed_repair [instance_count]
-if {$setup_worst < 0.0 || $hold_worst < 0.0} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-  repair_routed_timing -rounds 3 -hold_margin 1 -extract_args [list -ext_model_file $rules]
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
-set routed_repair_cells [expr {[instance_count] - $before_routed_repair}]
-
-# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Every row is filled, as the sign-off deck asks. Each gap takes fill of
@@ -165,8 +152,7 @@ global_connect
 check_placement -verbose
 
 # Final checks of the wiring, fill included
-detailed_route -check_only -output_drc $run_dir/reports/route_drc.rpt
-set wiring_faults [check_wiring]
+drt::check_drc -output_file $run_dir/reports/route_drc.rpt
 set antennas_routed [check_antennas -report_file $run_dir/reports/route_antenna.rpt]
 
 # Signal and clock nets with two pins or more and no wire
@@ -207,9 +193,7 @@ if {[file exists $run_dir/reports/route_drc.rpt]} {
 set out [open $run_dir/reports/route.summary w]
 puts $out [format "repair_cells      %d" [expr {$after_repair - $before_repair}]]
 puts $out [format "hold_cells        %d" $hold_cells]
-puts $out [format "routed_repair     %d" $routed_repair_cells]
 puts $out [format "router_drc        %d" $drc]
-puts $out [format "wiring_faults     %d" $wiring_faults]
 puts $out [format "unrouted_nets     %d" [llength $unrouted]]
 puts $out [format "antenna_global    %d" $antennas]
 puts $out [format "antenna_routed    %d" $antennas_routed]

@@ -60,6 +60,10 @@ if {[info exists from_stage]} {
   link_design dds_top
 }
 
+# Settings of the layout tool's own, from tools/
+set hooks [flow_setting PNR_HOOKS ""]
+if {$hooks ne ""} { source $hooks }
+
 # The port budgets count from the tree's mean arrival once it is built.
 if {[info exists from_stage] && $from_stage ni {floorplan pdn place}} {
   set ::clock_tree_built 1

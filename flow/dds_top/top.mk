@@ -44,10 +44,10 @@ TOP_THREADS ?= 8
 # Settings handed to the stage scripts
 top_env := RUN_DIR=$(top_dir) NETLIST=$(dds_top_NETLIST) SDC=$(SDC_func_dds_top) \
            PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(top_channel_lef) CHANNEL_LIB=$(top_channel_lib) \
-           CHANNEL_LIB_FF=$(top_channel_lib_ff) THREADS=$(TOP_THREADS)
+           CHANNEL_LIB_FF=$(top_channel_lib_ff) THREADS=$(TOP_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 # Every stage reads these
-top_inputs := flow/lib/stage.tcl $(top_flow)/setup.tcl $(SS_LIBS) $(top_ff_libs) $(MACRO_LIBS_dds_top) \
+top_inputs := flow/lib/stage.tcl $(top_flow)/setup.tcl $(PNR_HOOKS) $(SS_LIBS) $(top_ff_libs) $(MACRO_LIBS_dds_top) \
               $(top_channel_lib) $(top_channel_lib_ff) $(top_lefs) $(SDC_FILES_dds_top) $(SDC_HELPER) \
               $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
