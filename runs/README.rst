@@ -118,3 +118,33 @@ own in this folder.
      - 0
      - 8,701
      - ``dds_channel_route.rst``
+   * - 10
+     - ``dds_top``
+     - detailed route, partition views of commit 867dcad, crosstalk cures and hold padding on
+     - +7.5
+     - 0
+     - +9.1 (1,188 hold buffers in the route)
+     - 0
+     - 0
+     - not recorded
+     - ``dds_top_route.rst``
+   * - 11
+     - ``dds_top``
+     - detailed route, same views, chains split 6 and 2, port buffers, no cures or padding
+     - +21.7 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - ``dds_top_route.rst``
+   * - 12
+     - ``dds_top``
+     - detailed route, partition views of commit fb3b23c, gated scan outputs, balance on extracted wires, mesh centred on the partitions
+     - +8.8 (sign-off)
+     - 0
+     - +6.9 (sign-off, 294 hold buffers)
+     - 0
+     - 0
+     - 1,133
+     - ``dds_top_route.rst``
