@@ -10,7 +10,7 @@ top_views := $(BUILD)/dds_channel/views
 # (a new checkout). Once they exist they are read as they stand, so that a
 # top run never starts the partition's flow. TOP_PARTITION=placeholder
 # takes a placeholder abstract and the budget view of the ports in their
-# place; the placeholder takes the partition's outline and pins from its
+# place. The placeholder takes the partition's outline and pins from its
 # floorplan when there is one.
 TOP_PARTITION ?= views
 top_placeholder_lef := $(top_dir)/dds_channel_placeholder.lef
