@@ -31,3 +31,8 @@ min = 1.0
 figure = "channel_gsps"
 value = "bench_pairs_per_cycle / period_core_clk_ns"
 min = 8.8
+
+# Outline fixed at RTL freeze: 202.392 x 113.400 um at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23000

@@ -65,3 +65,8 @@ min = 8.8
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 19
+
+# Outline fixed at RTL freeze: about 850 x 210 um (4:1) around four partitions and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 179000
