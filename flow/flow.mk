@@ -94,30 +94,52 @@ $(channel_dir)/final.gds: $(channel_dir)/final.gds.sha256
 	@tail -n 1 $(channel_dir)/logs/gds.log
 	@$(PYTHON_KLAYOUT) scripts/check_vt.py $@
 
-# The timing views read a copy of the functional constraints without
-# set_driving_cell.
+# The timing views read the functional constraints with scan_en free and no
+# input drivers (view.sdc), so that they keep the scan arcs.
 channel_views     := $(channel_dir)/views
-channel_view_sdcs := $(patsubst constraints/dds_channel/%,$(channel_views)/sdc/%,$(SDC_FILES_dds_channel))
+channel_view_sdc  := constraints/dds_channel/view.sdc
 channel_view_libs := $(foreach corner,SS TT FF,$(channel_views)/dds_channel_$(corner).lib)
 
-$(channel_views)/sdc/%.sdc: constraints/dds_channel/%.sdc
-	@mkdir -p $(@D)
-	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-
-$(channel_views)/views.sha256: FORCE $(channel_dir)/route.odb $(channel_view_sdcs)
+$(channel_views)/views.sha256: FORCE $(channel_dir)/route.odb
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(channel_env)' \
-	    --files $(channel_inputs) $(subst _SS_,_TT_,$(SS_LIBS)) $(channel_corner_libs) $(channel_view_sdcs) \
+	    --files $(channel_inputs) $(subst _SS_,_TT_,$(SS_LIBS)) $(channel_corner_libs) \
 	            $(channel_flow)/views.tcl $(channel_dir)/route.odb $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(channel_views)/dds_channel.lef $(channel_view_libs) &: $(channel_views)/views.sha256
 	@set -e; for corner in SS TT FF; do \
 	    echo "views dds_channel $$corner: log in $(channel_dir)/logs/views_$$corner.log"; \
-	    $(channel_env) SDC=$(channel_views)/sdc/func.sdc VIEW_CORNER=$$corner \
+	    $(channel_env) SDC=$(channel_view_sdc) VIEW_CORNER=$$corner \
 	        $(PNR_RUN) $(channel_flow)/views.tcl > $(channel_dir)/logs/views_$$corner.log 2>&1 \
 	        || { tail -n 30 $(channel_dir)/logs/views_$$corner.log; echo "views dds_channel: FAILED"; exit 1; }; \
 	    grep '^views:' $(channel_dir)/logs/views_$$corner.log; \
 	done
+
+# Functional arcs of the views against views written with scan_en held at 0,
+# as the views were before they kept the scan arcs. Only scan_en and
+# scan_out may gain arcs, and no table may move by more than 0.5 ps.
+channel_held_views := $(channel_dir)/views_held
+channel_held_sdc   := $(channel_held_views)/held.sdc
+
+.PHONY: compare-views-dds_channel test-compare-views
+compare-views-dds_channel: $(channel_view_libs)
+	@mkdir -p $(channel_held_views)
+	@printf 'source %s\nset_case_analysis 0 [get_ports scan_en]\n' $(abspath $(channel_view_sdc)) > $(channel_held_sdc)
+	@set -e; for corner in SS TT FF; do \
+	    $(channel_env) SDC=$(channel_held_sdc) VIEW_CORNER=$$corner VIEW_DIR=$(channel_held_views) \
+	        $(PNR_RUN) $(channel_flow)/views.tcl > $(channel_held_views)/views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(channel_held_views)/views_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/compare_views.py $(channel_held_views)/dds_channel_$$corner.lib \
+	        $(channel_views)/dds_channel_$$corner.lib --tolerance 0.5 --new-pins 'scan_en,scan_out*'; \
+	done
+
+# A table moved by 1 ps must fail.
+test-compare-views: $(channel_views)/dds_channel_SS.lib
+	@mkdir -p $(channel_held_views)
+	@$(PYTHON) - $< $(channel_held_views)/spoiled_SS.lib <<<'import re,sys; t=open(sys.argv[1]).read(); m=re.search(r"values\(\"(-?[0-9.]+)", t); open(sys.argv[2],"w").write(t[:m.start(1)]+"%.2f"%(float(m.group(1))+1.0)+t[m.end(1):])'
+	@! $(PYTHON) scripts/compare_views.py $< $(channel_held_views)/spoiled_SS.lib --tolerance 0.5 --new-pins 'scan_en,scan_out*' \
+	    || { echo "test-compare-views: a 1 ps change passed"; exit 1; }
+	@echo "test-compare-views: a 1 ps change fails, as it must"
 
 $(channel_views)/dds_channel.gds: $(channel_dir)/final.gds
 	@mkdir -p $(@D)

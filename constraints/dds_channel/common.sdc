@@ -19,14 +19,20 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Mode
 # ----------------------------------------------------------------------------
 # scan_en is 0 in func and 1 in shift, where only the scan chains are live.
-set_case_analysis [expr {$dds_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# A timing view leaves it free, so that the view keeps the arcs of the scan
+# ports for the top's shift mode.
+if {![info exists dds_timing_view]} {
+    set_case_analysis [expr {$dds_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
-# Timing views are written from a copy of these constraints without the
-# driver on core_clk.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view has no driver on its inputs, since the driver on core_clk
+# would enter every arc of the view.
+if {![info exists dds_timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------

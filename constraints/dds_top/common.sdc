@@ -24,12 +24,20 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # Mode
 # ----------------------------------------------------------------------------
 # scan_en is 0 in func and 1 in shift, where only the scan chains are live.
-set_case_analysis [expr {$dds_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# A timing view leaves it free, so that the view keeps the arcs of the scan
+# ports.
+if {![info exists dds_timing_view]} {
+    set_case_analysis [expr {$dds_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view has no driver on its inputs, since the driver on the clock
+# ports would enter every arc of the view.
+if {![info exists dds_timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -124,12 +132,6 @@ if {[llength $fabric_chains]} {
 # a synchronizer's first stage resolves with the full period. The bound leaves
 # out clock latency and covers the wire and logic delay alone.
 set crossing_bound 909
-
-if {$dds_mode eq "func"} {
-    # Nothing samples scan_out in func, and shift mode times these paths at
-    # the shift clock. The hold check at these ports stays.
-    set_false_path -setup -to [get_ports {scan_out[*]}]
-}
 
 # Core reset
 # core_rst_n is asynchronous (the specification, section 6.3). It starts on

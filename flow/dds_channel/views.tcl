@@ -3,14 +3,13 @@
 # ============================================================================
 
 # One corner a session, since with several loaded every view takes the slow
-# clock-to-output. The SDC is a copy without set_driving_cell, whose driver
-# would enter every arc of the model.
+# clock-to-output. The SDC is view.sdc, with scan_en free and no drivers.
 set from_stage        route
 set corners           [list $::env(VIEW_CORNER)]
 set clock_tree_built  1
 source flow/dds_channel/setup.tcl
 
-set view_dir $run_dir/views
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$run_dir/views"}]
 file mkdir $view_dir
 set corner [lindex $corners 0]
 
