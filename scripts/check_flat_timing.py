@@ -11,7 +11,7 @@ LINES = {
     "session": re.compile(r"session (func|shift) (SS|TT|FF) (setup|hold)$"),
     "partitions": re.compile(r"partitions( \S+)+$"),
     "unannotated": re.compile(r"unannotated (\d+)$"),
-    "reference": re.compile(r"reference (\S+) (\S+)$"),
+    "reference": re.compile(r"reference (\S+) (\S+) mean (-?[\d.]+) over (\d+) registers$"),
     "group": re.compile(r"group (\S+) worst (-?[\d.]+) tns (-?[\d.]+) failing (\d+) from (\S+) to (\S+)$"),
     "paths": re.compile(r"paths (\S+) (\S+) worst (-?[\d.]+) group (\S+) from (\S+) to (\S+)$"),
     "end": re.compile(r"end$"),
@@ -47,6 +47,8 @@ def read_summary(path):
             raise ValueError(f"{path}: no '{key}' line, the session did not finish its summary")
     if not facts["groups"]:
         raise ValueError(f"{path}: no path group")
+    if not facts["references"]:
+        raise ValueError(f"{path}: no register that the port budgets count from")
     return facts
 
 
@@ -84,8 +86,9 @@ def main():
 
     print()
     for session in sessions:
-        for clock, pin in session["references"]:
-            print(f"{session['mode']} {session['corner']}: {clock} budgets count from {pin}")
+        for clock, pin, mean, count in session["references"]:
+            print(f"{session['mode']} {session['corner']}: {clock} budgets count from {pin}, nearest the mean "
+                  f"arrival of {mean} ps over {count} top registers")
 
     for failure in failures:
         print(f"FAIL  {failure}")

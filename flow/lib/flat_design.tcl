@@ -133,32 +133,53 @@ proc level_of {name} {
   return top
 }
 
-# The top's port budgets count from the mean arrival at its own registers,
-# as sign-off times the top with the partitions as macros. Flat, the
-# partitions' registers would join that mean and move every budget by the
-# difference, so the sign-off helper's list of sinks is cut to the top's
-# registers as soon as the SDC has sourced it.
-proc keep_top_sinks {args} {
-  if {[info commands ::clock_arrival::sinks] eq "" || [info commands ::clock_arrival::every_sink] ne ""} return
-  rename ::clock_arrival::sinks ::clock_arrival::every_sink
-  proc ::clock_arrival::sinks {clock} {
-    set found {}
-    dict for {corner pins} [::clock_arrival::every_sink $clock] {
-      dict for {pin time} $pins {
-        if {[level_of [get_full_name $pin]] eq "top"} { dict set found $corner $pin $time }
-      }
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as sign-off times the top with the partitions as macros. Flat,
+# the partitions' registers would join that mean and move every budget, so
+# the reference register is chosen here from the top's registers alone.
+# Arrivals are midway between early and late, as the budgets define them.
+proc top_budget_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[level_of $name] ne "top"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell liberty_cell]
+    if {[get_property $master is_macro] || [get_property $master is_memory] ||
+        [get_property $master is_clock_gate]} continue
+    set drives_clock 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $out is_clock]} { set drives_clock 1 }
     }
-    return $found
+    if {$drives_clock} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} { error "flat_design: no clock arrival at $name" }
+    dict set arrivals $name [expr {($early + $late) / 2.0}]
   }
+  if {![dict size $arrivals]} { error "flat_design: $clock reaches no register of the top" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap {name time} $arrivals {
+    list $name [expr {abs($time - $mean)}] }]] 0 0]
+  dict set ::budget_means [get_name [get_clocks $clock]] [list $mean [dict size $arrivals] $nearest]
+  return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
+# The SDC's at_mean_arrival gives way to the proc above once the SDC has
+# sourced its budget helper.
+proc use_top_reference {args} {
+  proc ::at_mean_arrival {clock} { top_budget_reference $clock }
 }
 
 # The SDC is read after the tree, as sign-off reads it.
 set ::clock_tree_built 1
-trace add execution source leave keep_top_sinks
+set ::budget_means [dict create]
+trace add execution source leave use_top_reference
 read_sdc [readable [flat_setting FLAT_SDC]]
-trace remove execution source leave keep_top_sinks
-if {[info commands ::clock_arrival::every_sink] eq ""} {
-  error "flat_design: the SDC sourced no budget helper with a list of sinks to hold to the top's registers"
+trace remove execution source leave use_top_reference
+if {![dict size $::budget_means]} {
+  error "flat_design: the SDC took no port budget from the top's registers"
 }
 set_propagated_clock [all_clocks]
 
@@ -173,9 +194,11 @@ foreach macro [flat_setting PARTITION_MACROS] {
 proc budget_references {} {
   set found {}
   foreach clock [all_clocks] {
-    set words [at_mean_arrival [get_name $clock]]
-    set at [lsearch -exact $words -reference_pin]
-    if {$at >= 0} { lappend found [get_name $clock] [get_full_name [lindex $words $at+1]] }
+    set name [get_name $clock]
+    if {[dict exists $::budget_means $name]} {
+      lassign [dict get $::budget_means $name] mean count pin
+      lappend found $name [format "%s mean %.1f over %d registers" $pin $mean $count]
+    }
   }
   return $found
 }
