@@ -7,53 +7,297 @@
 Dunefield-DDS integration notes
 ===============================
 
-1. Hand-off views
+1. Design
+=========
+
+``dds_top`` is delivered as a hard macro of about 850 x 210 um, with the four
+``dds_channel`` partitions in a row along the north edge and the spine below
+them. Its ports are listed in *Dunefield-DDS interface*, section 1. Signal
+pins lie on M4, M5 and M7 at the die edge, and the ``VDD`` and ``VSS`` pins
+are on M9. The block is timed at the three corners below, with 5% on-chip
+variation on cells and nets in every mode.
+
+======  =======  ===========  ==========================
+Corner  Supply   Temperature  Closed for
+======  =======  ===========  ==========================
+SS      0.63 V   100 C        setup
+TT      0.70 V   25 C         power
+FF      0.77 V   0 C          hold
+======  =======  ===========  ==========================
+
+2. Hand-off views
 =================
 
-``dds_top`` is delivered as a hard macro with the views below, built by
-``make handoff`` into ``build/handoff/dds_top/`` from the routed layout. The
-partition's views are built beside them in ``build/handoff/dds_channel/``
-for reference, since the top's GDS already contains the four partitions.
+2.1 Views of the top
+--------------------
 
-==========================  ==============================================================
-View                        Content
-==========================  ==============================================================
-``dds_top.gds``             merged layout with the cells, the partitions and the SRAMs
-``dds_top.lef``             abstract, signal pins and supply pins on M9
-``dds_top_SS.lib``          timing model at SS (0.63 V, 100 C)
-``dds_top_TT.lib``          timing model at TT
-``dds_top_FF.lib``          timing model at FF
-``dds_top.v``               final netlist with every cell
-``dds_top_SS.spef`` (TT,    parasitics of the final layout, one file a corner
-FF)
-``dds_top_func.sdc``,       constraints of each mode, with their sourced files beside them
-``dds_top_shift.sdc``
-==========================  ==============================================================
+``make handoff`` collects the views below in ``build/handoff/dds_top/``. The
+partition's own set is written beside them in ``build/handoff/dds_channel/``
+for reference, since the top's GDS and timing models already contain the
+four partitions. The last column names what each view rests on. Views that
+rest on the SRAMs' typical-only models are estimates (section 9).
+
+=============================  =======================  =============================================
+File                           Built by                 Rests on
+=============================  =======================  =============================================
+``dds_top.gds``                ``make gds-dds_top``     routed DEF, RVT and LVT cell layouts, the
+                                                        partition's GDS, SRAMs as empty cells
+``dds_top.lef``                ``make views-dds_top``   routed database, every used layer blocked,
+                                                        the M8 and M9 grid included
+``dds_top_SS.lib`` (TT, FF)    ``make views-dds_top``   routed database extracted in the session,
+                                                        the partition's view of the same corner,
+                                                        functional constraints without input
+                                                        drivers, the SRAMs' typical views (estimate)
+``dds_top.v``                  ``make handoff``         routed database, every cell
+``dds_top_logic.v``            ``make handoff``         routed database, physical-only cells left out
+``dds_top_SS.spef`` (TT, FF)   ``make views-dds_top``   extraction of the routed database, top-level
+                                                        nets only
+``dds_top_func.sdc`` (shift)   ``make handoff``         constraints of the mode, resolved on the
+                                                        hand-off netlist and SPEF (section 2.3)
+=============================  =======================  =============================================
 
 The platform has one set of extraction rules, so the three SPEF files of a
-level carry the same wire parasitics. Every timing model is written in a
-session with only its own corner loaded, from the constraints without their
-driving cells.
+level carry the same wire parasitics. Each partition copy takes the
+partition's SPEF under its own instance name. Every timing model is written
+in a session with only its own corner loaded.
 
-2. Clocks and resets
+2.2 Netlists
+------------
+
+Both netlists are written from the routed database in one session. The
+netlist without physical-only cells leaves out the masters that have no
+signal pin, because they carry no logic and have no timing model. Tie cells
+drive a net and stay. The masters left out of the current layouts are listed
+below.
+
+===============  ======================================================================
+Level            Masters left out (RVT ``_R`` and LVT ``_L``)
+===============  ======================================================================
+``dds_top``      ``TAPCELL``, ``FILLER``, ``FILLERxp5``, ``DECAPx1``, ``DECAPx2``,
+                 ``DECAPx4``, ``DECAPx6``, ``DECAPx10``
+``dds_channel``  ``TAPCELL``, ``FILLER``, ``FILLERxp5``
+===============  ======================================================================
+
+The netlist with every cell is the one to compare against the GDS. The other
+is the one to time, since a timer reads the cells without a model as empty
+boxes and warns about each master.
+
+2.3 Constraints
+---------------
+
+The project's constraints count the port budgets from the clock arrival at
+the registers, which a helper of the sign-off installation finds once the
+clock tree is built. The hand-off SDC has no such helper. Each mode's
+constraints are read in a session on the hand-off netlist without
+physical-only cells, its SPEF and the Liberty of SS, TT and FF, and every SDC
+command that they run is written out with literal values and object names.
+The result sources no file and holds no Tcl variable or expansion. Units are
+ps and fF.
+
+Each port budget names its clock and a reference pin, the clock pin of the
+register nearest the clock's mean arrival at all three corners. The head of
+each SDC gives that pin's arrival and the mean at every corner, and each
+budget repeats its reference in a comment. Sign-off picks the reference
+register at each corner alone. On the current layout the two choices differ
+by at most 0.4 ps of arrival.
+
+``make check-handoff-sdc`` times the source constraints and the hand-off SDC
+in two fresh sessions and compares, at each corner and for setup and hold,
+the worst slack of each clock and of the bounded crossings, over all paths,
+from the inputs and to the outputs. It fails where a slack differs by more
+than 0.1 ps, or where the constraints that the timer holds differ in any
+line. ``make handoff`` runs it for both modes of both levels.
+``make test-handoff-sdc`` raises the first input budget of each level's
+``func`` SDC by 1 ps and must see the check fail.
+
+The check and sign-off read the kit's clock gates without the condition on
+their output arcs. With the kit's Liberty as shipped, the registers behind a
+clock gate whose ``SE`` is held at 1 go untimed in ``shift`` mode.
+
+3. Clocks
+=========
+
+Both clocks enter as single pins. The entry points and the periods of each
+mode are listed below.
+
+==============  ====================================  ===========  ============
+Clock           Pin                                   ``func``     ``shift``
+==============  ====================================  ===========  ============
+``core_clk``    west edge, southmost pin, M4          909 ps       10 ns
+``fabric_clk``  south edge under the middle channel,  4.0 ns       10 ns
+                M5
+==============  ====================================  ===========  ============
+
+The insertion delay is the mean clock arrival at the top's registers,
+counted from the pin with the driver of the constraints. It is read from
+the row "mean of the clock's registers" at the head of
+``build/handoff/dds_top/dds_top_func.sdc``. The figures below are to be
+filled from the release run.
+
+==============  ====================  ====================  ====================
+Clock           SS (ps)               TT (ps)               FF (ps)
+==============  ====================  ====================  ====================
+``core_clk``    *to be filled*        *to be filled*        *to be filled*
+``fabric_clk``  *to be filled*        *to be filled*        *to be filled*
+==============  ====================  ====================  ====================
+
+The partitions' registers are balanced against the top's, and
+``make clock-skew`` fails where a partition copy's mean arrival lies more
+than 45.5 ps (5% of the period) from the top's. The chip's clock tree must
+deliver each clock to the block's pin ahead of the chip's own registers by
+the insertion delay, so that both sides of every port work from the same
+edge.
+
+4. Port budgets
+===============
+
+The port budgets of ``func`` mode are listed below. Each counts from the
+reference pin of its clock (section 2.3), so a budget is the time that the
+chip's side of the path may take from the clock edge at the block's
+registers.
+
+==========================================  ==============  ===========  ===========
+Ports                                       Clock           Input max    Output max
+==========================================  ==============  ===========  ===========
+``hop_strobe``, ``hop_profile``             ``core_clk``    590 ps
+``hop_phase_reset``                         ``core_clk``    590 ps
+``hop_ack``                                 ``core_clk``                 590 ps
+``mixC_data``, ``mixC_valid``               ``core_clk``                 410 ps
+AHB inputs, ``ahb_hresetn`` included        ``fabric_clk``  2000 ps
+``ahb_hrdata``, ``ahb_hreadyout``           ``fabric_clk``               2000 ps
+``ahb_hresp``                               ``fabric_clk``               2000 ps
+``scan_en``                                 ``core_clk``    200 ps
+Scan ports of chains 0 to 5 and 8 to 71     ``core_clk``    200 ps       200 ps
+Scan ports of chains 6 and 7                ``fabric_clk``  200 ps       200 ps
+==========================================  ==============  ===========  ===========
+
+Every minimum budget is 0 ps. In ``shift`` mode every port has 2000 ps in
+both directions. ``core_rst_n`` starts on ``core_clk`` at 0 ps, and its path
+to the synchronizer is bounded to 909 ps with no hold check. The path from
+``ahb_hresetn`` into the core domain is bounded to 2909 ps, its AHB budget
+plus one core period.
+
+5. Resets
+=========
+
+Each clock domain has its own reset, and both clocks must run while either
+reset is low. The resets need no order, because a reset of one domain alone
+leaves the other consistent. Their minimum lengths are given below.
+
+================  ===================  ====================================================
+Reset             Minimum low time     Release
+================  ===================  ====================================================
+``core_rst_n``    160 core cycles      asynchronous, taken through a two-flop synchronizer
+``ahb_hresetn``   8 fabric cycles      synchronous to ``fabric_clk``
+================  ===================  ====================================================
+
+The first hop strobe that can be accepted is registered 6 core edges after
+the first edge that registers ``core_rst_n`` high. A transfer is accepted in
+the first fabric cycle after ``ahb_hresetn`` rises. After a core reset, every
+access to a core resource gets an ERROR response until ``STATUS[5]`` (core
+ready) is set, so software must wait for that bit before its first command.
+
+6. Pins
+=======
+
+The pins lie on the die edge in the groups below, and the abstract gives
+their exact shapes.
+
+=============  ======  ==================================================================
+Edge           Layer   Pins, in order
+=============  ======  ==================================================================
+West           M4      ``core_clk``, ``core_rst_n``, ``hop_strobe``, ``hop_profile[0]`` to
+                       ``[7]``, ``hop_phase_reset``, ``hop_ack``, from the south end up
+North          M5, M7  AHB pins above the middle channel, in name order, alternating
+                       layers
+South          M5      ``fabric_clk`` under the middle channel, and the four sample buses
+East           M4      ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for each chain
+                       from 0 to 71, from the south up
+=============  ======  ==================================================================
+
+Each sample bus leaves on the south edge under its own partition, channel 0
+at the west end. Its 257 pins are spread evenly over the partition's width
+in bit order from west to east, ``mixC_data[0]`` first and ``mixC_valid``
+east of ``mixC_data[255]``. With the bit order of the specification
+(section 3.6), lane 0 is furthest west, and the cosine bits of each lane lie
+west of its sine bits. This order is set by ``flow/dds_top/floorplan.tcl``
+and checked on every placed layout by ``scripts/check_floorplan_top.py``
+(check ``sample pins``). The partition's ``smp_data`` pins follow the same
+order along its own south edge.
+
+7. Scan
+=======
+
+The block has 72 chains, shifted at 100 MHz on both clocks with ``scan_en``
+high. Their owners and lengths are listed below.
+
+=============================  ===============  ==============  ===============
+Chains                         Owner            Clock           Length (flops)
+=============================  ===============  ==============  ===============
+0 to 5                         top              ``core_clk``    285 each
+6                              top              ``fabric_clk``  189
+7                              top              ``fabric_clk``  188
+8 + 16C + J, J = 0 to 7        channel C        ``core_clk``    545 each
+8 + 16C + J, J = 8 to 15       channel C        ``core_clk``    544 each
+=============================  ===============  ==============  ===============
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The flops are
+stitched in placement order, which the netlist records, and each passes its
+``QN`` to the next, so a bit is inverted at every flop and a chain of odd
+length delivers its data inverted. Every chain output is gated by
+``scan_en``, so ``scan_out`` is held low in functional mode at both levels.
+The layout netlists of both levels are shifted through every chain in
+simulation (``make scan-shift-dds_top``).
+
+8. Power and IR drop
 ====================
 
-``core_clk`` enters on the west edge at the south end, beside the hop pins.
-``fabric_clk`` enters on the south edge under the middle channel. The port
-budgets of the specification count from the mean clock arrival at the
-block's port registers, so the chip's clock tree must deliver both clocks to
-the block's pins balanced against the on-chip logic that meets these ports.
-The routed top shows a mean core-clock insertion of about 500 ps at SS and
-320 ps at FF, and a fabric-clock insertion of about 240 ps at SS (run record
-of the top's route).
+The power figures come from the whole sign-off runs recorded in
+``runs/signoff.csv``. They are taken at TT in ``func`` mode on the
+testbenches' ``workload`` test at 909 ps and 4.0 ns, with the activity of a
+run without cell delays, so glitch power is left out. At the top this test
+runs all four channels with the generated sine table while hops arrive every
+2 to 16 core cycles, and in the partition one channel runs through 60 hops
+of random profiles.
 
-``core_rst_n`` is asynchronous and must be held low for at least 160 core
-cycles. ``ahb_hresetn`` may be asserted asynchronously, must be released in
-step with ``fabric_clk``, and must be held low for at least 8 fabric cycles.
-Both clocks must run while either reset is low.
+========================  ==========  ============================================
+Block                     Power       Of which
+========================  ==========  ============================================
+``dds_channel``           116.7 mW    89.6 mW in the 16 lane SRAMs
+``dds_top`` (the die)     490.3 mW    466.9 mW in the four partitions, 18.4 mW in
+                                      the profile SRAMs, 5.0 mW in the top's cells
+========================  ==========  ============================================
 
-3. Timing model caveats
-=======================
+Each level is held to a static drop of 1.5% of the 0.7 V supply, from its
+own supply pins, with ideal supplies there. The partition is measured from
+its M6 pins and the top from its M9 pins, with each partition's current
+drawn at its M6 pins, so a cell inside a partition sees the sum of the two.
+The chip's grid must deliver the supply at the top's M9 pins within its own
+share. The measured drops are given below.
+
+=================  ========================  ==============================
+Level              Worst drop                Source
+=================  ========================  ==============================
+``dds_channel``    1.11% (7.7 mV on VSS)     ``runs/dds_channel_signoff.txt``
+``dds_top``        0.86% (6.0 mV on VSS)     ``runs/dds_top_route.rst``
+Sum                1.97% (13.8 mV)
+=================  ========================  ==============================
+
+9. Memories
+===========
+
+The SRAMs are the kit's ``fakeram7_128x64`` (16 in each partition) and
+``fakeram_256x128`` (four profile SRAMs in the spine). The kit ships an
+abstract and a typical Liberty view for each, and no layout, so the merged
+GDS holds them as empty cells that DRC and LVS take as black boxes. Their
+arcs serve all three corners with a 10% derate, and their power is only what
+the Liberty view and a stated figure per macro give. Every timing model,
+slack, power and drop figure that involves them is an estimate. The chip
+must replace them with real memories of the same size and pins, and time
+and sign off the block again.
+
+10. Timing model caveats
+========================
 
 The timing models leave out the exceptions that name ``-to`` or
 ``-through`` points, so ``ahb_hresetn`` appears in the model as a plain setup
@@ -61,27 +305,56 @@ arc on ``core_clk``. The hand-off constraints must be applied beside the
 model, where its path to the core-domain synchronizer is bounded by
 ``set_max_delay``.
 
-With an ideal driver, the AHB inputs miss hold by up to 13.5 ps at SS and
-9.7 ps at FF in the model (worst ``ahb_haddr[5]`` and ``ahb_hwdata[5]``). The
-block's own sign-off drives them with ``BUFx2_ASAP7_75t_R``, which covers it.
-The chip's AHB driver must add at least 14 ps of delay, or the chip timing
-must meet the model's hold arcs.
+The models are written without input drivers. With an ideal driver, some
+AHB inputs miss hold in the model, by an amount to be filled from the
+release run (reports ``build/dds_top/views/dds_top_SS.timing`` and
+``dds_top_FF.timing``). The block's own sign-off drives them with
+``BUFx2_ASAP7_75t_R``, which covers it. The chip's AHB driver must add at
+least that much delay, or the chip timing must meet the model's hold arcs.
 
-4. Pins and scan
+11. Not analysed
 ================
 
-Pin sides follow the floorplan of the specification: AHB pins on the north
-edge above the middle channel, the hop and reset pins on the west edge at the
-south end, each sample bus on the south edge under its own channel in the
-bit order of the specification, and the 72 scan inputs and outputs on the
-east edge. Scan shift runs at 100 MHz on both clocks with ``scan_en`` high.
-Every chain output is gated by ``scan_en``.
+The points below were not analysed for this block, and the chip must cover
+them where they matter.
 
-5. Memories
-===========
+* Crosstalk and signal integrity. No noise or coupling analysis is run, and
+  the top's repair runs with its cures of crosstalk and its coupling hold
+  padding turned off.
+* Dynamic drop and electromigration. Only the static drop is computed.
+* Glitch power, as the activity comes from a run without cell delays.
+* Corners of the wires. One set of RC rules serves every corner.
+* Devices in LVS. The kit has no LVS deck, so the metal and vias are traced
+  to the cells' pins and no device is extracted. At the top the partitions
+  are traced to their pins only, and their insides are checked by their own
+  sign-off.
+* The whole die in DRC. The deck runs on a sample of windows (374 of 1870 at
+  the top, 51 of 252 in the partition), and markers of the rules that the
+  kit's stock blocks also break are not judged (13 rules at the top, 11 in
+  the partition).
+* Antenna rules, which the kit does not have.
+* Equivalence in shift mode. The netlists are proven equal to the RTL with
+  ``scan_en`` at 0, and the chains are checked by simulation.
 
-The SRAMs are the kit's ``fakeram7_128x64`` and ``fakeram_256x128``
-abstracts. The kit ships no layout for them, so the merged GDS holds them as
-empty cells, and their Liberty views are typical only, so every timing figure
-that involves them is an estimate, taken with a 10% derate. The chip must replace them with real memories of the same size
-and pins, and time the block again.
+12. Rebuilding the views
+========================
+
+Every view is rebuilt by make from a clean checkout and the installed tools
+(``tools/README.rst``). The commands are listed below in the order in which
+they run.
+
+==============================  ==============================================================
+Command                         Result
+==============================  ==============================================================
+``make signoff``                both levels through routing, GDS and the partition's views,
+                                signed off, with the project's own layout checks
+``make handoff``                the top's abstract, timing models and SPEF, both netlists and
+                                the plain SDC of each level, the SDC check and the SLVT check,
+                                all gathered in ``build/handoff``
+``make check-handoff-sdc``      the SDC check alone
+``make test-handoff-sdc``       the SDC check on a budget raised by 1 ps, which must fail
+==============================  ==============================================================
+
+``make views-dds_channel``, ``make views-dds_top`` and ``make gds-dds_top``
+rebuild a single group of views. A view is rebuilt only when one of its
+inputs has changed.

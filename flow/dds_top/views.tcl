@@ -4,8 +4,7 @@
 
 # Each corner gets a session of its own, as the partition's do, because with
 # several corners loaded every view takes the slow clock-to-output. The SDC
-# is a copy without set_driving_cell, whose driver would enter every arc of
-# the model.
+# is view.sdc, with scan_en free and no drivers.
 source flow/lib/stage.tcl
 
 set stage_start [clock milliseconds]
@@ -14,7 +13,7 @@ set corner      $::env(VIEW_CORNER)
 set platform    [flow_setting PLATFORM_DIR build/platform/asap7]
 set run_dir     [flow_setting RUN_DIR build/dds_top]
 set view_dir    [flow_setting VIEW_DIR $run_dir/views]
-set sdc         [flow_setting SDC $view_dir/sdc/func.sdc]
+set sdc         [flow_setting SDC constraints/dds_top/view.sdc]
 set channel_lib [flow_setting CHANNEL_LIB build/dds_channel/views/dds_channel_$corner.lib]
 file mkdir $view_dir
 

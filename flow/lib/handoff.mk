@@ -14,30 +14,25 @@ handoff_run := $(let THREADS,$(HANDOFF_THREADS),$(PNR_RUN))
 # ----------------------------------------------------------------------------
 # Top views
 # ----------------------------------------------------------------------------
-# The top is modelled in func mode from a copy of its constraints without
-# set_driving_cell, as the partition is, and reads the partition's view of
-# the same corner.
+# The top is modelled in func mode from view.sdc, with scan_en free and no
+# input drivers as the partition is, and reads the partition's view of the
+# same corner.
 handoff_top_dir   := $(BUILD)/dds_top
 handoff_top_views := $(handoff_top_dir)/views
-handoff_top_sdcs  := $(patsubst constraints/dds_top/%,$(handoff_top_views)/sdc/%,$(SDC_FILES_dds_top))
+handoff_top_sdc   := constraints/dds_top/view.sdc
 handoff_top_libs  := $(foreach corner,$(handoff_corners),$(handoff_top_views)/dds_top_$(corner).lib)
 handoff_top_spefs := $(foreach corner,$(handoff_corners),$(handoff_top_views)/dds_top_$(corner).spef)
 handoff_top_cells := $(foreach corner,$(handoff_corners),$(subst _SS_,_$(corner)_,$(SS_LIBS))) \
                      $(foreach macro,$(MACROS_dds_top),$(LIB_DIR)/$(macro).lib)
 
 handoff_top_env := RUN_DIR=$(handoff_top_dir) VIEW_DIR=$(handoff_top_views) PLATFORM_DIR=$(PLATFORM_DIR) \
-                   SDC=$(handoff_top_views)/sdc/func.sdc
+                   SDC=$(handoff_top_sdc)
 
-$(handoff_top_views)/sdc/%.sdc: constraints/dds_top/%.sdc
-	@mkdir -p $(@D)
-	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@! grep -n 'set_driving_cell' $@
-
-$(handoff_top_views)/views.sha256: FORCE $(handoff_top_dir)/route.odb $(channel_view_libs) $(handoff_top_sdcs)
+$(handoff_top_views)/views.sha256: FORCE $(handoff_top_dir)/route.odb $(channel_view_libs)
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(handoff_run) $(handoff_top_env)' \
 	    --files flow/lib/stage.tcl flow/dds_top/views.tcl $(handoff_top_cells) $(channel_view_libs) \
-	            $(handoff_top_sdcs) $(SDC_HELPER) $(handoff_top_dir)/route.odb $(PLATFORM_DIR)/rcx_patterns.rules
+	            $(SDC_FILES_dds_top) $(SDC_HELPER) $(handoff_top_dir)/route.odb $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(handoff_top_views)/dds_top.lef $(handoff_top_libs) $(handoff_top_spefs) &: $(handoff_top_views)/views.sha256
 	@mkdir -p $(handoff_top_dir)/logs
@@ -71,29 +66,82 @@ handoff_views_dds_top     := $(handoff_top_views)
 handoff_spef_dds_top       = $(handoff_top_views)/dds_top_$(1).spef
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Timing sessions on the hand-off views
 # ----------------------------------------------------------------------------
-# Each mode's SDC with the project's own sourced files written in place.
-# The sign-off helper that the budgets use is copied beside it and sourced
-# from there: inlined, its early return would end the whole SDC.
-handoff_helper := $(notdir $(SDC_HELPER))
+# The plain SDC and its check are timed on the hand-off's own netlist
+# without physical-only cells and its SPEF, at SS, TT and FF in one session.
+# The cells are read with the clock gates as sign-off reads them (the SEQ
+# copies of the flat timing check), and the top reads the partition's view
+# of each corner.
+handoff_libs_dds_channel = $(call flat_libs,$(1))
+handoff_libs_dds_top     = $(call flat_libs,$(1)) $(handoff_dir)/dds_channel/dds_channel_$(1).lib
 
-# $(call handoff_flatten,SDC,OUT)
-handoff_flatten = awk -v helper='$(SDC_HELPER)' -v beside='$(handoff_helper)' ' \
-    function emit(file,    line, name, dir) { \
-        if ((getline line < file) < 0) { print "handoff: cannot read " file > "/dev/stderr"; exit 1 } \
-        do { \
-            if (line ~ /^[ \t]*source \[file join \[file dirname \[info script\]\] [A-Za-z0-9_.]+\][ \t]*$$/) { \
-                name = line; sub(/^.*\]\] /, "", name); sub(/\][ \t]*$$/, "", name); \
-                dir = file; sub(/[^\/]*$$/, "", dir); emit(dir name) \
-            } else if (line ~ /^[ \t]*source[ \t]/) { \
-                if (index(line, helper) == 0) { print "handoff: unknown source in " file ": " line > "/dev/stderr"; exit 1 } \
-                print "source [file join [file dirname [info script]] " beside "]" \
-            } else print line \
-        } while ((getline line < file) > 0); \
-        close(file) \
-    } \
-    BEGIN { emit(ARGV[1]) }' $(1) > $(2)
+handoff_design_env = HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(handoff_dir)/$(1)/$(1)_logic.v \
+    $(foreach corner,$(handoff_corners),HANDOFF_LIBS_$(corner)="$(strip $(call handoff_libs_$(1),$(corner)))" \
+      HANDOFF_SPEF_$(corner)=$(handoff_dir)/$(1)/$(1)_$(corner).spef)
+handoff_design_files = flow/lib/handoff_design.tcl $(handoff_dir)/$(1)/$(1)_logic.v \
+    $(foreach corner,$(handoff_corners),$(call handoff_libs_$(1),$(corner)) $(handoff_dir)/$(1)/$(1)_$(corner).spef)
+
+handoff_check_dir := $(handoff_dir)/checks
+
+# $(call handoff_slack,LEVEL,SDC,OUT): worst slack of each clock and the
+# constraints as the timer holds them, log in OUT/session.log
+handoff_slack = rm -rf $(3) && mkdir -p $(3) && \
+    $(call handoff_design_env,$(1)) HANDOFF_CHECK_SDC=$(2) HANDOFF_CHECK_OUT=$(3) \
+    $(handoff_run) flow/lib/handoff_slack.tcl > $(3)/session.log 2>&1 \
+    || { tail -n 20 $(3)/session.log; echo "handoff $(1): timing of $(2) FAILED"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+# The budget helper is not handed off. Each mode's SDC is written out with
+# every command as the constraints ran it, the port budgets against the
+# register nearest each clock's mean arrival at the three corners. The check
+# times the source constraints and the plain SDC in two sessions and fails
+# where a worst slack differs by more than 0.1 ps or the timer holds other
+# constraints.
+# $(call handoff_mode,LEVEL,MODE)
+define handoff_mode
+handoff_sdc_$(1)_$(2) := $(handoff_dir)/$(1)/$(1)_$(2).sdc
+handoff_check_$(1)_$(2) := $(handoff_check_dir)/$(1)_$(2)
+
+$$(handoff_sdc_$(1)_$(2)).sha256: FORCE $$(call handoff_design_files,$(1)) $$(flat_gate_libs)
+	@mkdir -p $$(@D)
+	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(PNR_VERSION) $$(handoff_run) $$(call handoff_design_env,$(1))' \
+	    --files flow/lib/handoff_sdc.tcl $$(call handoff_design_files,$(1)) $$(SDC_FILES_$(1)) $$(SDC_HELPER)
+
+$$(handoff_sdc_$(1)_$(2)): $$(handoff_sdc_$(1)_$(2)).sha256
+	@mkdir -p $$(handoff_dir)/logs
+	@echo "sdc $(1) $(2): log in $$(handoff_dir)/logs/sdc_$(1)_$(2).log"
+	@$$(call handoff_design_env,$(1)) HANDOFF_SDC=constraints/$(1)/$(2).sdc HANDOFF_PLAIN_SDC=$$@ \
+	    $$(handoff_run) flow/lib/handoff_sdc.tcl > $$(handoff_dir)/logs/sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $$(handoff_dir)/logs/sdc_$(1)_$(2).log; echo "sdc $(1) $(2): FAILED"; rm -f $$@; exit 1; }
+	@grep '^handoff_sdc:' $$(handoff_dir)/logs/sdc_$(1)_$(2).log
+	@if grep -nE '[{][*][}]|^[[:space:]]*source[[:space:]]|mean_arrival|mean_clock_arrival|(^|[[:space:]])[$$$$]' $$@; then \
+	    echo "sdc $(1) $(2): Tcl expansion, a variable or a sourced file is left in $$@"; rm -f $$@; exit 1; \
+	fi
+
+$$(handoff_check_$(1)_$(2))/reference/slack.summary: $$(call handoff_design_files,$(1)) $$(flat_gate_libs) \
+        flow/lib/handoff_slack.tcl $$(SDC_FILES_$(1)) $$(SDC_HELPER)
+	@echo "sdc $(1) $(2): timing constraints/$(1)/$(2).sdc (log in $$(@D)/session.log)"
+	@$$(call handoff_slack,$(1),constraints/$(1)/$(2).sdc,$$(@D))
+
+$$(handoff_check_$(1)_$(2))/plain/slack.summary: $$(handoff_sdc_$(1)_$(2)) flow/lib/handoff_slack.tcl
+	@echo "sdc $(1) $(2): timing $$< (log in $$(@D)/session.log)"
+	@$$(call handoff_slack,$(1),$$<,$$(@D))
+
+$$(handoff_check_$(1)_$(2))/pass: $$(handoff_check_$(1)_$(2))/reference/slack.summary \
+        $$(handoff_check_$(1)_$(2))/plain/slack.summary scripts/compare_handoff_sdc.py
+	@rm -f $$@
+	@$$(PYTHON) scripts/compare_handoff_sdc.py --name "sdc $(1) $(2)" --tolerance 0.1 \
+	    --reference $$(handoff_check_$(1)_$(2))/reference --plain $$(handoff_check_$(1)_$(2))/plain \
+	    > $$(handoff_check_$(1)_$(2))/compare.log \
+	    || { cat $$(handoff_check_$(1)_$(2))/compare.log; exit 1; }
+	@grep -E 'SS +max +all|FF +min +all|constraints held|PASS' $$(handoff_check_$(1)_$(2))/compare.log
+	@touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
 # ----------------------------------------------------------------------------
 # Hand-off of one level
@@ -101,10 +149,10 @@ handoff_flatten = awk -v helper='$(SDC_HELPER)' -v beside='$(handoff_helper)' ' 
 # $(call handoff_level,LEVEL)
 define handoff_level
 handoff_out_$(1)   := $(handoff_dir)/$(1)
-handoff_files_$(1) := $$(addprefix $$(handoff_out_$(1))/$(1),.gds .lef .v \
+handoff_files_$(1) := $$(addprefix $$(handoff_out_$(1))/$(1),.gds .lef .v _logic.v \
                         $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) \
-                        $(foreach mode,$(MODES),_$(mode).sdc)) \
-                      $$(handoff_out_$(1))/$(handoff_helper)
+                        $(foreach mode,$(MODES),_$(mode).sdc))
+handoff_checks_$(1) := $(foreach mode,$(MODES),$(handoff_check_dir)/$(1)_$(mode)/pass)
 
 $$(handoff_out_$(1))/$(1).gds: $$(handoff_gds_$(1))
 	@mkdir -p $$(@D)
@@ -122,27 +170,20 @@ $$(handoff_out_$(1))/$(1)_%.spef: $$(call handoff_spef_$(1),%)
 	@mkdir -p $$(@D)
 	cp $$(handoff_views_$(1))/$(1)_$$*.spef $$@
 
-$$(handoff_out_$(1))/$(1)_%.sdc: constraints/$(1)/%.sdc $$(SDC_FILES_$(1))
-	@mkdir -p $$(@D)
-	@$$(call handoff_flatten,$$<,$$@)
-	@echo "handoff $(1): $$@ from $$< with its sourced constraints inlined"
-
-$$(handoff_out_$(1))/$(handoff_helper): $$(SDC_HELPER)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-# Netlist with every cell, taps and fill included
+# Netlists with every cell and without the physical-only ones
 $$(handoff_out_$(1))/netlist.sha256: FORCE $$(BUILD)/$(1)/route.odb
 	@mkdir -p $$(@D)
 	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(PNR_VERSION) $$(handoff_run)' \
 	    --files scripts/write_netlist.tcl $$(BUILD)/$(1)/route.odb
 
-$$(handoff_out_$(1))/$(1).v: $$(handoff_out_$(1))/netlist.sha256
+$$(handoff_out_$(1))/$(1).v $$(handoff_out_$(1))/$(1)_logic.v &: $$(handoff_out_$(1))/netlist.sha256
 	@mkdir -p $$(handoff_dir)/logs
 	@echo "netlist $(1): log in $$(handoff_dir)/logs/netlist_$(1).log"
-	@STAGE_DB=$$(BUILD)/$(1)/route.odb STAGE_NETLIST=$$@ $$(handoff_run) scripts/write_netlist.tcl \
+	@STAGE_DB=$$(BUILD)/$(1)/route.odb STAGE_NETLIST=$$(handoff_out_$(1))/$(1).v \
+	    STAGE_LOGIC_NETLIST=$$(handoff_out_$(1))/$(1)_logic.v $$(handoff_run) scripts/write_netlist.tcl \
 	    > $$(handoff_dir)/logs/netlist_$(1).log 2>&1 \
 	    || { tail -n 20 $$(handoff_dir)/logs/netlist_$(1).log; echo "netlist $(1): FAILED"; exit 1; }
+	@grep 'physical-only' $$(handoff_dir)/logs/netlist_$(1).log | sed 's/^write_netlist/netlist $(1)/'
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
@@ -162,8 +203,41 @@ $(handoff_dir)/vt.done: $(handoff_dir)/vt.sha256
 	@touch $@
 
 # ----------------------------------------------------------------------------
-# Target
+# Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff
-handoff: $(handoff_files) $(handoff_dir)/vt.done
+handoff_checks := $(foreach level,$(LEVELS),$(handoff_checks_$(level)))
+
+.PHONY: handoff check-handoff-sdc test-handoff-sdc
+handoff: $(handoff_files) $(handoff_dir)/vt.done $(handoff_checks)
 	@cd $(handoff_dir) && stat -c '%12s  %n' $(patsubst $(handoff_dir)/%,%,$(handoff_files))
+
+check-handoff-sdc: $(handoff_checks)
+
+# A copy of each level's func SDC with its first input budget raised by 1 ps
+# must fail the check.
+handoff_test_dir := $(handoff_check_dir)/test
+
+# $(call handoff_test,LEVEL)
+define handoff_test
+.PHONY: test-handoff-sdc-$(1)
+test-handoff-sdc-$(1): $$(handoff_sdc_$(1)_func) $$(handoff_check_dir)/$(1)_func/reference/slack.summary
+	@mkdir -p $$(handoff_test_dir)
+	@awk '!done && /^set_input_delay / && match($$$$0, / -max [0-9.]+ /) { \
+	         budget = substr($$$$0, RSTART + 6, RLENGTH - 7); \
+	         $$$$0 = substr($$$$0, 1, RSTART + 5) (budget + 1) substr($$$$0, RSTART + RLENGTH - 1); done = 1 } \
+	     { print } END { exit !done }' $$< > $$(handoff_test_dir)/$(1)_func.sdc
+	@diff $$< $$(handoff_test_dir)/$(1)_func.sdc | grep '^>' | cut -c1-110 || true
+	@echo "test-handoff-sdc $(1): timing $$(handoff_test_dir)/$(1)_func.sdc"
+	@$$(call handoff_slack,$(1),$$(handoff_test_dir)/$(1)_func.sdc,$$(handoff_test_dir)/$(1))
+	@if $$(PYTHON) scripts/compare_handoff_sdc.py --name "test $(1)" --tolerance 0.1 \
+	        --reference $$(handoff_check_dir)/$(1)_func/reference --plain $$(handoff_test_dir)/$(1) \
+	        > $$(handoff_test_dir)/$(1).log; then \
+	    cat $$(handoff_test_dir)/$(1).log; echo "test-handoff-sdc $(1): WRONG: the spoiled SDC passed"; exit 1; \
+	fi
+	@grep -E 'MISMATCH|differ|FAIL' $$(handoff_test_dir)/$(1).log
+	@echo "test-handoff-sdc $(1): ok: the spoiled SDC fails"
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_test,$(level))))
+
+test-handoff-sdc: $(addprefix test-handoff-sdc-,$(LEVELS))
