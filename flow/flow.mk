@@ -141,6 +141,8 @@ test-compare-views: $(channel_views)/dds_channel_SS.lib
 	    || { echo "test-compare-views: a 1 ps change passed"; exit 1; }
 	@echo "test-compare-views: a 1 ps change fails, as it must"
 
+CI_STEPS += test-compare-views
+
 $(channel_views)/dds_channel.gds: $(channel_dir)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@

@@ -179,3 +179,37 @@ test-clock-skew: $(flat_needs)
 	@if $(PYTHON) scripts/check_clock_skew.py $(flat_test_skew)/TT/skew.summary; then got=0; else got=$$?; fi; \
 	if [ $$got -eq 1 ]; then echo "test-clock-skew: ok, exit 1 with u_channel2 clocked late"; \
 	else echo "test-clock-skew: WRONG, exit $$got where 1 was expected"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+# Ten worst setup and hold paths of each level, mode and corner on the same
+# netlists and parasitics as the flat checks, for the route records
+paths_dir      := $(flat_dir)/worst_paths
+paths_sessions := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,SS FF,\
+                    $(foreach check,setup hold,$(level):$(mode):$(corner):$(check)))))
+paths_db_dds_channel        := $(BUILD)/dds_channel/route.odb
+paths_db_dds_top            := $(BUILD)/dds_top/route.odb
+paths_libs_dds_channel       = $(call flat_libs,$(1))
+paths_libs_dds_top           = $(call flat_libs,$(1)) $(channel_views)/dds_channel_$(1).lib
+paths_spef_dds_channel       = $(call flat_channel_spef,$(1))
+paths_spef_dds_top           = $(call flat_top_spef,$(1))
+
+.PHONY: worst-paths
+worst-paths: $(flat_needs) $(paths_db_dds_channel) $(paths_db_dds_top) $(channel_view_libs)
+	@mkdir -p $(paths_dir)
+	@$(call flat_record,$(paths_dir)/inputs.txt)
+	@$(foreach session,$(paths_sessions),$(call paths_session,$(subst :, ,$(session))))
+	@for file in $(paths_dir)/*.tsv; do echo "== $$(basename $$file .tsv)"; column -t -s "$$(printf '\t')" $$file; done \
+	    > $(paths_dir)/worst_paths.txt
+	@echo "worst-paths: $(words $(paths_sessions)) sessions in $(paths_dir)/worst_paths.txt"
+
+# $(call paths_session,LEVEL MODE CORNER CHECK)
+paths_session = $(call paths_run,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(word 4,$(1)))
+define paths_run
+echo "worst-paths: $(1) $(2) $(3) $(4)"; \
+PATHS_CHECK=$(4) PATHS_THREADS=$(FLAT_THREADS) PATHS_OUT=$(paths_dir)/$(1)_$(2)_$(3)_$(4).tsv \
+PATHS_LIBS="$(strip $(call paths_libs_$(1),$(3)))" PATHS_DB=$(paths_db_$(1)) PATHS_SPEF=$(call paths_spef_$(1),$(3)) \
+PATHS_SDC=constraints/$(1)/$(2).sdc $(PNR_RUN) flow/lib/worst_paths.tcl > $(paths_dir)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
+    || { tail -n 20 $(paths_dir)/$(1)_$(2)_$(3)_$(4).log; echo "worst-paths $(1) $(2) $(3) $(4): FAILED"; exit 1; };
+endef
