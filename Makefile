@@ -150,13 +150,17 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
 # Full sign-off
 # ----------------------------------------------------------------------------
 # The partition first, because the top's levels check reads its verdict, then
-# the project's own checks of the layouts.
+# the project's own checks of the layouts and the worst-path tables.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-dds_channel
 	$(MAKE) signoff-dds_top
 	$(MAKE) scan-shift-dds_channel scan-shift-dds_top x-check-dds_channel x-check-dds_top \
-	        equiv-dds_channel equiv-dds_top $(SIGNOFF_SCRIPTS)
+	        equiv-dds_channel equiv-dds_top compare-views-dds_channel $(SIGNOFF_SCRIPTS)
+	$(MAKE) worst-paths
 
 # ----------------------------------------------------------------------------
 # SLVT checks

@@ -172,7 +172,7 @@ $(channel_dir)/route.png: $(channel_dir)/route.def flow/lib/picture.tcl scripts/
 # The whole run takes about 20 minutes and up to 30 GB, so nothing heavy
 # should run beside it.
 signoff-dds_channel: $(channel_dir)/route.def $(channel_dir)/final.gds
-	signoff run signoff/dds_channel.toml --out $(BUILD)/signoff_channel_full
+	signoff run signoff/dds_channel.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_channel_full
 
 .PHONY: floorplan-dds_channel place-dds_channel cts-dds_channel route-dds_channel gds-dds_channel \
         views-dds_channel check-route-dds_channel picture-dds_channel picture-route-dds_channel \

@@ -159,7 +159,7 @@ check-route-dds_top: $(top_dir)/route.odb
 # The whole run takes up to 30 GB with the partition's: run no other sign-off
 # beside it.
 signoff-dds_top: $(top_dir)/route.def $(top_dir)/final.gds
-	signoff run signoff/dds_top.toml --out $(BUILD)/signoff_top_full
+	signoff run signoff/dds_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_top_full
 
 # The routed picture at 0.48 um a pixel (about 1800 pixels wide), cut to a
 # palette of 64 colours so that it stays small enough to commit
