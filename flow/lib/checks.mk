@@ -202,6 +202,8 @@ worst-paths: $(flat_needs) $(paths_db_dds_channel) $(paths_db_dds_top) $(channel
 	@$(foreach session,$(paths_sessions),$(call paths_session,$(subst :, ,$(session))))
 	@for file in $(paths_dir)/*.tsv; do echo "== $$(basename $$file .tsv)"; column -t -s "$$(printf '\t')" $$file; done \
 	    > $(paths_dir)/worst_paths.txt
+	@for file in $(paths_dir)/*.groups; do echo "== $$(basename $$file .groups)"; column -t -s "$$(printf '\t')" $$file; done \
+	    > $(paths_dir)/groups.txt
 	@echo "worst-paths: $(words $(paths_sessions)) sessions in $(paths_dir)/worst_paths.txt"
 
 # $(call paths_session,LEVEL MODE CORNER CHECK)

@@ -103,6 +103,29 @@ foreach entry [lrange $ranked 0 9] {
 }
 close $file
 
+# Worst slack, total negative slack and failing endpoints of each group,
+# with its worst path
+set groups [dict create]
+foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  set group [expr {[$path is_path_delay] ? "max_delay" : [get_name [$path target_clk]]}]
+  dict set groups $group [list [get_property $path slack] 0.0 0 \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0] {
+  set slack [get_property $path slack]
+  if {$slack >= 0} continue
+  set group [expr {[$path is_path_delay] ? "max_delay" : [get_name [$path target_clk]]}]
+  lassign [dict get $groups $group] worst total failing start end
+  dict set groups $group [list $worst [expr {$total + $slack}] [incr failing] $start $end]
+}
+set file [open [file rootname $out].groups w]
+puts $file [join {group worst_ps tns_ps failing startpoint endpoint} \t]
+foreach group [lsort [dict keys $groups]] {
+  lassign [dict get $groups $group] worst total failing start end
+  puts $file [join [list $group [format %.1f $worst] [format %.1f $total] $failing $start $end] \t]
+}
+close $file
+
 # Full report of the three worst, for the record
 report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > [file rootname $out].rpt
