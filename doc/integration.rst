@@ -46,8 +46,10 @@ File                           Built by                 Rests on
                                                         the M8 and M9 grid included
 ``dds_top_SS.lib`` (TT, FF)    ``make views-dds_top``   routed database extracted in the session,
                                                         the partition's view of the same corner,
-                                                        functional constraints without input
-                                                        drivers, the SRAMs' typical views (estimate)
+                                                        functional constraints with ``scan_en``
+                                                        free and no input drivers, so the scan
+                                                        arcs are kept; the SRAMs' typical views
+                                                        (estimate)
 ``dds_top.v``                  ``make handoff``         routed database, every cell
 ``dds_top_logic.v``            ``make handoff``         routed database, physical-only cells left out
 ``dds_top_SS.spef`` (TT, FF)   ``make views-dds_top``   extraction of the routed database, top-level

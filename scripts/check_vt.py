@@ -9,6 +9,14 @@ import re
 import sys
 
 SL_CELL = re.compile(r"(_SL$|SLVT)")
+FLAVORS = (("SLVT", SL_CELL), ("LVT", re.compile(r"_L$")), ("RVT", re.compile(r"_R$")))
+
+
+def flavor_of(cell):
+    for name, pattern in FLAVORS:
+        if pattern.search(cell):
+            return name
+    return "other"
 SLVT_LAYER = (97, 0)
 
 KEYWORDS = {
@@ -53,6 +61,7 @@ def count_netlist(path):
     if not re.search(r"\bmodule\b", text):
         raise Unreadable("no module in the netlist")
     found = {}
+    flavors = {}
     total = 0
     for stmt in text.split(";"):
         m = INSTANCE.match(stmt)
@@ -66,9 +75,10 @@ def count_netlist(path):
             continue
         total += 1
         name = cell.lstrip("\\")
+        flavors[flavor_of(name)] = flavors.get(flavor_of(name), 0) + 1
         if SL_CELL.search(name):
             found[name] = found.get(name, 0) + 1
-    return total, found
+    return total, found, flavors
 
 
 def count_def(path):
@@ -76,14 +86,16 @@ def count_def(path):
     if not re.search(r"^\s*DESIGN\s+\S+", text, re.M):
         raise Unreadable("no DESIGN statement in the DEF")
     found = {}
+    flavors = {}
     total = 0
     for sec in re.finditer(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M):
         for m in re.finditer(r"-\s+(\S+)\s+(\S+)", sec.group(1)):
             total += 1
             cell = m.group(2)
+            flavors[flavor_of(cell)] = flavors.get(flavor_of(cell), 0) + 1
             if SL_CELL.search(cell):
                 found[cell] = found.get(cell, 0) + 1
-    return total, found
+    return total, found, flavors
 
 
 def count_gds(path):
@@ -101,6 +113,7 @@ def count_gds(path):
     if layout.cells() == 0:
         raise Unreadable("no cell in the layout")
     found = {}
+    shapes = 0
     li = layout.find_layer(*SLVT_LAYER)
     if li is not None:
         shapes = sum(c.shapes(li).size() for c in layout.each_cell())
@@ -109,7 +122,7 @@ def count_gds(path):
     cells = [c.name for c in layout.each_cell() if SL_CELL.search(c.name)]
     if cells:
         found["SLVT cells"] = len(cells)
-    return layout.cells(), found
+    return layout.cells(), found, {"shapes on layer 97/0": shapes, "SLVT cells": len(cells)}
 
 
 def kind(path):
@@ -152,19 +165,21 @@ def main(argv):
             worst = max(worst, 2)
             continue
         try:
-            total, found = counter(path)
+            total, found, counts = counter(path)
         except Unreadable as e:
             print(f"check_vt: {path}: ERROR: can't read {what}: {e}")
             worst = max(worst, 2)
             continue
         n = sum(found.values())
+        order = ("RVT", "LVT", "SLVT", "other") if what != "GDS" else ("SLVT cells", "shapes on layer 97/0")
+        tally = ", ".join(f"{key} {counts.get(key, 0)}" for key in order)
         if n:
             detail = ", ".join(f"{k} x{v}" for k, v in sorted(found.items()))
-            print(f"check_vt: {path}: FAIL: {n} SLVT in {what} ({detail})")
+            print(f"check_vt: {path}: FAIL: {n} SLVT in {what} ({detail}; {tally})")
             worst = max(worst, 1)
         else:
             unit = "cells" if what == "GDS" else "instances"
-            print(f"check_vt: {path}: ok: no SLVT among {total} {unit}")
+            print(f"check_vt: {path}: ok: no SLVT among {total} {unit} ({tally})")
     return worst
 
 

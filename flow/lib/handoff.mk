@@ -191,15 +191,18 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # ----------------------------------------------------------------------------
 # SLVT check
 # ----------------------------------------------------------------------------
-# The hand-off holds no DEF, so its netlists and GDS are checked.
+# Every netlist, DEF and GDS of the release: the synthesized netlists, the
+# routed DEFs and the hand-off's netlists and merged GDS, with the cell count
+# of each threshold flavour in vt_report.txt
 handoff_files := $(foreach level,$(LEVELS),$(handoff_files_$(level)))
-handoff_vt    := $(filter %.v %.def %.gds,$(handoff_files))
+handoff_vt    := $(foreach level,$(LEVELS),$($(level)_NETLIST) $(BUILD)/$(level)/route.def) \
+                 $(filter %.v %.def %.gds,$(handoff_files))
 
 $(handoff_dir)/vt.sha256: FORCE $(handoff_vt)
 	@$(PYTHON) scripts/stamp.py $@ --files scripts/check_vt.py $(handoff_vt)
 
 $(handoff_dir)/vt.done: $(handoff_dir)/vt.sha256
-	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(handoff_vt)
+	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(handoff_vt) | tee $(handoff_dir)/vt_report.txt
 	@touch $@
 
 # ----------------------------------------------------------------------------
