@@ -10,13 +10,15 @@ from pathlib import Path
 import numpy as np
 import pytest
 
+import gen_carry_edges
 import gen_table
 from dds_model import (AMPLITUDE, CHANNEL_LATENCY, HOP_LATENCY, LANES,
                        PHASE_MASK, SEGMENTS, DdsChannel, DdsTop, Profile,
-                       decode_word, encode_word, pack_lanes, read_table,
-                       sample, sample_array, unpack_lanes)
+                       decode_word, encode_word, evaluate, pack_lanes,
+                       read_table, sample, sample_array, unpack_lanes)
 
 TABLE_PATH  = Path(__file__).resolve().parent.parent / "tests" / "cases" / "sine_table.hex"
+CARRY_PATH  = Path(__file__).resolve().parent.parent / "tests" / "cases" / "carry_edges.txt"
 ERROR_LIMIT = 0.6
 CHUNK       = 1 << 21
 QUADRANT    = 1 << 46
@@ -444,3 +446,42 @@ def test_profile_write_waits_for_hop_read(table):
     for _ in range(6):
         top.cycle()
     assert [profile for _, number, profile, _ in top.loads if number == 1] == [old, new]
+
+# -----------------------------------------------------------------------------
+# Carry edge cases
+# -----------------------------------------------------------------------------
+
+def carry_cases():
+    lines = [line.split() for line in CARRY_PATH.read_text().splitlines() if not line.startswith("//")]
+    return [(int(x, 16), int(word, 16)) for x, word in lines]
+
+
+def test_tree_model_matches_evaluation():
+    generator = random.Random(3)
+    pairs = [(generator.getrandbits(16), generator.getrandbits(64)) for _ in range(3000)]
+    for x, word in pairs + carry_cases():
+        assert gen_carry_edges.tree_magnitude(word, x) == evaluate(decode_word(word), x)
+
+
+def test_carry_edges_file_format():
+    lines = CARRY_PATH.read_text().splitlines()
+    comments = [line for line in lines if line.startswith("//")]
+    assert comments and lines[:len(comments)] == comments
+    assert any("gen_carry_edges.py" in line for line in comments)
+    assert all(re.fullmatch(r"[0-9a-f]{4} [0-9a-f]{16}", line) for line in lines[len(comments):])
+
+
+def test_carry_edges_are_current():
+    cases, _ = gen_carry_edges.build_cases()
+    assert cases == carry_cases()
+
+
+def test_every_pair_carry_into_value_tree_counts():
+    # Below column 23 the value tree's C0 row is zero, so a carry there comes
+    # from the two bits of the S2 * X pair alone.
+    key = ("value_tree", 0, 0, 2)
+    cases = carry_cases()
+    for column in range(7, 37):
+        assert any(gen_carry_edges.tree_magnitude(word, x, drop=(*key, column))
+                   != gen_carry_edges.tree_magnitude(word, x) for x, word in cases), column
+

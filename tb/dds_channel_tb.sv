@@ -9,6 +9,7 @@ module dds_channel_tb;
     import dds_channel_tb_model::*;
 
     localparam string  TABLE_FILE      = "tests/cases/sine_table.hex";
+    localparam string  CARRY_FILE      = "tests/cases/carry_edges.txt";
     localparam longint WATCHDOG_CYCLES = 40000;
     localparam int     DRAIN_CYCLES    = 16;
 
@@ -1079,6 +1080,82 @@ module dds_channel_tb;
         end
     endtask
 
+    // A dropped carry in a carry-save tree of the evaluator shows only where
+    // every floor after that tree lies less than the carry's weight above an
+    // integer. Each case of the carry edge file sets one carry with the other
+    // two terms of its full adder clear and puts the floors on such edges
+    // (model/gen_carry_edges.py derives them for all six trees). In the value
+    // tree, for example, the C0 row is zero below column 23, so a carry out
+    // of column 15 needs both bits of the S2 * X pair and moves the sample
+    // only when V lies less than 2^16 above a rounding edge. The case
+    // X = 3755h with C3 = -372, C2 = -8187, C1 = -173523 and C0 = 205440 has
+    // S1 = -8192, S2 = -175293, both pair bits set in that column and V 2623
+    // above the edge of 12822.
+    //
+    // The lanes share one phase (FTW = 0), whose low bits hold X[8:0] of a
+    // group of cases. POW then selects the segment and X[15:9], and the
+    // quadrant, which passes each case to the sine (0) and the cosine (1).
+    task automatic test_carry_edges();
+        logic [79:0] cases [$];
+        logic [15:0] x;
+        logic [63:0] word;
+        string       line;
+        int          fd;
+        int          first;
+        int          last;
+        profile_t    present;
+
+        // case file
+        fd = $fopen(CARRY_FILE, "r");
+        if (fd == 0) begin
+            fail({"cannot open ", CARRY_FILE});
+        end
+        while ($fgets(line, fd) > 0) begin
+            if (line.len() < 2 || line.substr(0, 1) == "//") begin
+                continue;
+            end
+            if ($sscanf(line, "%h %h", x, word) != 2) begin
+                fail({"bad line in ", CARRY_FILE, ": ", line});
+            end
+            cases.push_back({x, word});
+        end
+        $fclose(fd);
+        if (cases.size() == 0) begin
+            fail({"no cases in ", CARRY_FILE});
+        end
+
+        // groups of at most 64 cases with the same X[8:0]
+        first = 0;
+        while (first < cases.size()) begin
+            last = first;
+            while (last < cases.size() && last - first < 64 && cases[last][72:64] == cases[first][72:64]) begin
+                last++;
+            end
+
+            drain();
+            for (int index = first; index < last; index++) begin
+                write_word(7'(index - first), cases[index][63:0]);
+            end
+            place_phase({16'd0, cases[first][72:64], 23'd0});
+
+            present.ftw     = 48'd0;
+            present.num     = $urandom;
+            present.modulus = 32'd0;
+            present.pow     = {2'd0, 7'd0, cases[first][79:73]};
+            hop(present, 1'b0);
+            ctl_run = 1'b1;
+            for (int index = first; index < last; index++) begin
+                for (int quadrant = 0; quadrant < 2; quadrant++) begin
+                    present.pow = {2'(quadrant), 7'(index - first), cases[index][79:73]};
+                    hop(present, 1'b0);
+                end
+            end
+            idle(16);
+            first = last;
+        end
+        ctl_run = 1'b0;
+    endtask
+
     task automatic test_random();
         use_sine_table();
         start_channel(random_profile(), 1'b1);
@@ -1154,7 +1231,10 @@ module dds_channel_tb;
             "random_table":       test_random_table();
             "back_to_back_loads": test_back_to_back_loads();
             "table_write":        test_table_write();
-            "horner_edges":       test_horner_edges();
+            "horner_edges": begin
+                test_carry_edges();
+                test_horner_edges();
+            end
             "random":             test_random();
             default:              fail({"unknown test ", test});
         endcase
