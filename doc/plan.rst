@@ -286,21 +286,64 @@ Every channel therefore starts and stops in the same cycle.
 6.3 Resets
 ----------
 
-Each clock domain has its own reset, and both clocks run during reset.
+Each clock domain has its own reset, and both clocks run during reset. A low
+time is counted in edges of the domain's own clock that register the pin low.
+No port takes a transfer while the logic behind it is in reset.
 
 ``ahb_hresetn`` is the bus's HRESETn. Its release is synchronous to
 ``fabric_clk``, and it is timed like the other AHB inputs. Its assertion may
 be asynchronous, so the fabric domain's internal reset is asserted by a
-two-flop synchronized copy of the pin and released by the pin itself. The
-slave accepts a transfer in the first fabric cycle after the release.
+two-flop synchronized copy of the pin and released by the pin itself. While
+the slave is in reset it drives ``ahb_hreadyout`` high and ``ahb_hresp`` low
+and takes no transfer. It takes the transfer whose address phase ends at the
+first fabric edge after the release.
 
 ``core_rst_n`` is asynchronous. It passes through a two-flop synchronizer.
 After the synchronized assertion, the core completes every request from the
 fabric that it has received, for a drain time of 128 core cycles, and then
 its internal reset is asserted. The internal reset reaches the four partitions
 and the spine through register stages of equal depth, so every channel leaves
-reset on the same edge. Hop strobes are ignored from the synchronized
-assertion until the release.
+reset on the same edge. The core edges of a reset are listed below, with
+``A`` the first core edge that registers ``core_rst_n`` low and ``E`` the
+first that registers it high again.
+
+==============================================================  ==========
+Event                                                           Core edge
+==============================================================  ==========
+Last hop strobe taken, completed with its ``hop_ack``           ``A + 2``
+Internal reset asserted                                         ``A + 130``
+``mixC_data`` and ``mixC_valid`` zero                           ``A + 134``
+Internal reset released in every partition and the spine        ``E + 2``
+Core ready rises                                                ``E + 5``
+First hop strobe taken                                          ``E + 6``
+==============================================================  ==========
+
+Until edge ``A + 134`` the channels run on with the run word they had, and
+after the release every channel is stopped until software sets its run bit.
+The strobes registered from ``A + 3`` to ``E + 5`` are ignored, which covers
+the whole internal reset.
+
+The fabric side sees the reset as the ERROR window. A transfer to ``CTRL``,
+``COEF_CMD`` or ``PROF_CMD`` is judged at the fabric edge that ends its
+address phase, as below. A write is judged again at the edge at which its
+request would rise, one edge later, or once the acknowledge of the previous
+command has fallen.
+
+=======================================================  ====================================
+Transfer to a command register                           Address phase ends at
+=======================================================  ====================================
+Write gets ERROR and has no effect                       second fabric edge after
+                                                         ``core_rst_n`` falls, or later
+Read gets ERROR                                          third fabric edge after the fall,
+                                                         or later
+``STATUS`` reads core ready (bit 5) again                second fabric edge after core ready
+                                                         rises, or later
+Write and read are taken again                           third fabric edge after core ready
+                                                         rises, or later
+=======================================================  ====================================
+
+A write whose request rose before the window opened completes in the core
+and gets its true response.
 
 The minimum reset lengths are given below.
 
@@ -311,14 +354,25 @@ Reset              Minimum low time    Reason
 ``ahb_hresetn``    8 fabric cycles     handshakes in flight settle
 =================  ==================  =========================================
 
+The drain is a 128-stage delay line of the synchronized pin, and the
+internal reset is asserted at every edge at which the pin was registered low
+2 and 130 edges before. ``core_rst_n`` should therefore stay high for at least
+128 core cycles between two resets. After a shorter high time of ``H``
+cycles, the next reset also asserts the internal reset at once, from core edge
+``A + 2`` for ``128 - H`` cycles, before its drain, and the channels stop
+there.
+
 A reset of one domain alone leaves the other consistent:
 
-* A fabric reset clears the register file, including the run bits. The core
-  domain sees the reset through a synchronizer and clears its run word, so
-  every channel stops. The table contents and profiles are kept. A table or
-  profile write whose request has reached the core domain completes with its
-  full data, because the crossing's address and data registers are not reset
-  and stay unchanged until the core has finished with them.
+* A fabric reset clears the register file, including the run bits and the
+  staging words. The core domain sees the reset through a synchronizer and
+  holds its run word clear while the pin is low, so every channel stops. The
+  table contents, profiles and sticky flags are kept, and hop strobes are
+  taken as usual. A command whose request rose by the second fabric edge
+  after the fall completes in the core with its full data, because the
+  crossing's address and data registers are not reset and stay unchanged
+  until the core has finished with them, and it gets no response on the bus.
+  A command whose request had not risen is dropped.
 * A core reset opens an ERROR window on the fabric side before the core's
   registers enter reset. The window closes only after the core's release has
   crossed back. While it is open, every access to a core resource (control,
@@ -326,7 +380,8 @@ A reset of one domain alone leaves the other consistent:
   effect. An access that reached the core before the window opened completes
   and gets its true response. When the window opens, the fabric side clears
   its run bits, so every channel stays stopped until software sets them
-  again.
+  again. The reset clears the phase, residue, loaded profile and sticky flags
+  of every channel. The table and profile SRAMs keep their contents.
 
 6.4 Coefficient table writes
 ----------------------------

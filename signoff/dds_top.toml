@@ -119,10 +119,3 @@ from   = ["ahb_hresetn"]
 to     = ["u_ahb.*"]
 modes  = ["func"]
 reason = "the release of the bus reset is synchronous to fabric_clk and timed as an AHB input, and its assertion reaches the fabric registers only through the OR with u_ahb.u_hresetn_sync, two fabric cycles late (the specification, section 6.3)"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_channel*.scan_out"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "each partition gates its chain outputs with scan_en, so they are held at 0 in functional mode and only shift in shift mode, and the partition's view gives these pins no clock"
