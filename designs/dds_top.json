@@ -31,17 +31,19 @@
                       "tb/dds_top_tb.sv"],
             "inc": [],
             "data": ["tests/cases"],
-            "seconds": 20,
+            "seconds": 30,
             "plusargs": ["+test=workload",
                          "+test=hop_write_stream",
                          "+test=fraction_q7",
                          "+test=start_stop_phases",
-                         "+test=core_reset_alone",
-                         "+test=fabric_reset_alone",
-                         "+test=both_resets",
+                         "+test=core_reset_alone +verilator+rand+reset+2 +verilator+seed+2",
+                         "+test=fabric_reset_alone +verilator+rand+reset+2 +verilator+seed+3",
+                         "+test=both_resets +verilator+rand+reset+2 +verilator+seed+4",
                          "+test=table_write_running",
                          "+test=hop_while_stopped",
-                         "+test=ahb_protocol"]},
+                         "+test=ahb_protocol",
+                         "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+5",
+                         "+test=horner_probe"]},
   "spec": "doc/plan.rst",
   "model": "model/dds_model.py",
   "macros": ["fakeram7_128x64", "fakeram_256x128", "dds_channel"],

@@ -460,3 +460,86 @@ and a partition, the spine and the margins tall. The spine is 92.34 um, set
 by the 84 um profile SRAM, its halo and three rows of output alignment
 registers along the south edge. This gives a die of about 848 x 210 um
 (4.04:1). The exact figures of each run are in its run record.
+
+9. Verification
+===============
+
+9.1 Test plan
+-------------
+
+The top testbench checks every output in every core cycle against its own
+model of the channels, and every AHB response, ``STATUS`` bit and register
+read against the rules of section 6 and of the interface specification.
+Sign-off runs it in Verilator once for each run in the design description
+(``designs/dds_top.json``), and a run is named by its plusargs. Four runs
+start from random contents of every register and SRAM word
+(``+verilator+rand+reset+2`` with seeds 2 to 5), so that the first reset of
+the run, both resets together at their minimum lengths, acts on a random
+state. Every run begins with that reset.
+
+The reset cases are mapped to the runs below. ``A`` and ``E`` are the edges
+of section 6.3.
+
+==========================  ===================================  ==================================================
+Case                        Run                                  What the run checks
+==========================  ===================================  ==================================================
+Core reset alone in         ``test=core_reset_alone,``           37 resets of ``core_rst_n`` at the minimum length
+mid-traffic                 ``verilator+rand+reset+2,``          (two 90 cycles longer) while the channels run and
+                            ``verilator+seed+2``                 hops arrive every 2 to 10 cycles, each meeting a
+                                                                 profile write, a table write or a run word, with
+                                                                 the profile entries and table words read back
+                                                                 through the samples afterwards
+Fabric reset alone in       ``test=fabric_reset_alone,``         36 resets of ``ahb_hresetn`` (every third of 8
+mid-traffic                 ``verilator+rand+reset+2,``          edges, the others 9) while hops arrive and samples
+                            ``verilator+seed+3``                 flow, each cutting a profile write, a table write
+                                                                 with the channels stopped, a table write refused
+                                                                 because they run, or a run word. A cut entry holds
+                                                                 the whole old or the whole new word, and the
+                                                                 channels stop within 22 core cycles
+AHB access in the first     ``test=reset_minimum,``              the first transfer after every core release ends
+cycle after a core reset    ``verilator+rand+reset+2,``          its address phase at the first fabric edge after
+                            ``verilator+seed+5``                 it. ``CTRL`` and ``PROF_CMD`` writes get ERROR, a
+                                                                 staging write is taken and ``STATUS`` shows core
+                                                                 ready low. ``STATUS`` and ``CTRL`` reads then
+                                                                 find the edge at which the window closes
+AHB access in the first     ``test=reset_minimum,...``,          the first transfer after every fabric release is
+cycle after a fabric reset  ``test=fabric_reset_alone,...``      sampled at the first fabric edge after it and
+                                                                 taken, a ``CTRL`` write applies its run word, and
+                                                                 the registers read their reset values
+Hop strobe in the first     ``test=reset_minimum,...``           strobes registered at ``E`` to ``E + 5`` are
+cycle after a core reset                                         ignored with no ``hop_ack``, and the strobe at
+                                                                 ``E + 6`` loads its profile in every channel
+Hop strobe in the first     ``test=reset_minimum,...``           the strobe at the first core edge after the
+cycle after a fabric reset                                       release loads its profile and gets ``hop_ack``
+                                                                 after 18 cycles
+Each reset alone at its     ``test=reset_minimum,...``           ``core_rst_n`` low for 160 core edges and
+minimum length                                                   ``ahb_hresetn`` for 8 fabric edges, four times
+                                                                 each, after the sticky flags, run bits and staging
+                                                                 words were set. The core reset clears the flags,
+                                                                 phase and loaded profiles, the fabric reset the
+                                                                 registers, and each keeps what section 6.3 keeps
+Both resets together at     ``test=reset_minimum,...``,          asserted in the same fabric cycle, and released
+their minimum lengths       the start of every run               within a fabric cycle of each other. Every run
+                                                                 starts with both asserted at time zero
+Both resets from a random   the four runs with                   every register and SRAM word random before the
+start state                 ``verilator+rand+reset+2``           first reset, seeds 2 to 5, with every output
+                                                                 checked from the release on
+Core reset in each cycle    ``test=core_reset_alone,...``        ``core_rst_n`` asserted at every core cycle from 8
+of a transfer                                                    before the address phase of a command to 26 after
+                                                                 it, past the acknowledge of a second profile
+                                                                 write. Each response is judged against the window
+                                                                 edges of section 6.3
+Fabric reset in each cycle  ``test=fabric_reset_alone,...``      ``ahb_hresetn`` asserted one core cycle later in
+of a transfer                                                    each round, from the address phase of the command
+                                                                 over 36 core cycles, through its request, crossing,
+                                                                 action in the core, acknowledge and error flag
+Core resets closer than     ``test=reset_minimum,...``           two resets 122 and 100 core cycles apart. The
+128 cycles                                                       internal reset falls at ``A + 2`` for 6 and 28
+                                                                 cycles and again after the drain, and the outputs
+                                                                 and valid bits follow it
+Both resets at random       ``test=both_resets,``                three rounds with both asserted at varied phases,
+phases                      ``verilator+rand+reset+2,``          161 and 9 edges low, with a ``CTRL`` write queued
+                            ``verilator+seed+4``                 for the fabric release
+==========================  ===================================  ==================================================
+
+No reset case fails.

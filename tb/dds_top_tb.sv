@@ -38,6 +38,11 @@ module dds_top_tb;
     localparam int  STOP_BOUND      = 22;
     localparam int  COMMAND_WAITS   = 16;
     localparam int  STATUS_FABRIC_LAG = 3;
+    localparam int  READY_EDGE      = 5;
+    localparam int  FABRIC_SWEEP    = 36;
+    localparam int  OUTPUTS_ZERO_EDGE = 4;
+    localparam int  ACK_CLEAR_LOW   = 2;
+    localparam int  ACK_CLEAR_HIGH  = 3;
     localparam longint NEVER        = 64'sd1 << 60;
 
     localparam int WINDOW_CLOSED    = 0;
@@ -185,6 +190,10 @@ module dds_top_tb;
     channel_t    model [CHANNELS];
     logic [63:0] table_word  [128];
     bit          table_known [128];
+    int          table_doubt = -1;
+    logic [63:0] table_doubt_word;
+    int          table_new_seen = 0;
+    int          table_old_seen = 0;
 
     profile_t    profile_value   [CHANNELS][256];
     bit          profile_known   [CHANNELS][256];
@@ -214,10 +223,34 @@ module dds_top_tb;
     longint reset_release_edge  = -1;
     longint ready_seen_edge     = -1;
     longint fabric_low_core_edge = -1;
+    int     fabric_stop_id      = -1;
     longint fabric_release_core = -1;
     bit     core_pin_before     = 1'b1;
     bit     fabric_pin_before   = 1'b1;
     bit     outputs_checked     = 1'b0;
+
+    // pin changes against clock edges, for the window and hop acceptance
+    realtime core_edge_at       = -1.0;
+    realtime fabric_edge_at     = -1.0;
+    realtime core_fell_at       = 0.0;
+    realtime ready_rise_at      = -1.0;
+    longint  fall_fabric_edge   = 0;
+    longint  ready_fabric_edge  = -1;
+    longint  release_fabric_edge = -1;
+    bit      fall_race          = 0;
+    bit      ready_race         = 0;
+    bit      assert_race        = 0;
+    longint  command_end_fabric = -100;
+
+    // The internal reset is low after core edge t when the pin was
+    // registered low at edges t - 2 and t - 130.
+    typedef struct {
+        longint fall;
+        longint rise;
+    } internal_t;
+    bit        pin_history [256];
+    bit        internal_low = 0;
+    internal_t internal_resets [$];
 
     // ========================================================================
     // STATUS expectation
@@ -345,6 +378,7 @@ module dds_top_tb;
     logic [7:0]   hop_indices [$];
     int           hop_prefer       = -1;
     bit           hop_allow_pending = 0;
+    int           hop_after_fabric_release = -1;
 
     // throughput
     bit      count_pairs  = 0;
@@ -390,6 +424,13 @@ module dds_top_tb;
 
     always @(posedge core_clk) begin
         core_cycle = core_cycle + 1;
+        core_edge_at = $realtime;
+        if (core_fell_at == $realtime) assert_race = 1;
+        if (core_rst_n && reset_release_edge >= 0 && core_cycle == reset_release_edge + READY_EDGE) begin
+            ready_rise_at     = $realtime;
+            ready_race        = fabric_edge_at == $realtime;
+            ready_fabric_edge = ready_race ? fabric_cycle : -1;
+        end
         seen_data[0] = mix0_data;
         seen_data[1] = mix1_data;
         seen_data[2] = mix2_data;
@@ -429,9 +470,22 @@ module dds_top_tb;
         end
         core_pin_before = core_rst_n;
 
+        pin_history[n % 256] = core_rst_n;
+        if (n >= 130) begin
+            bit low = !pin_history[(n - 2) % 256] && !pin_history[(n - 130) % 256];
+            if (low && !internal_low) begin
+                internal_t period;
+                period.fall = n;
+                period.rise = NEVER;
+                internal_resets.push_back(period);
+            end
+            if (!low && internal_low && internal_resets.size()) internal_resets[$].rise = n;
+            internal_low = low;
+        end
+
         if (!ahb_hresetn && fabric_pin_before) begin
             fabric_low_core_edge = n;
-            if (outputs_checked) void'(run_request('0, n + STOP_BOUND, 0));
+            if (outputs_checked) fabric_stop_id = run_request('0, n + STOP_BOUND, 0);
             for (int b = 8; b < 12; b++) status_set(b, 0, n + STOP_BOUND + status_lag());
         end
         fabric_pin_before = ahb_hresetn;
@@ -445,8 +499,11 @@ module dds_top_tb;
         bit   maybe;
         if (hop_strobe !== 1'b1) return;
         maybe = 0;
+        // Core ready falls two edges after the pin is registered low, so a
+        // strobe at the third edge is dropped.
         if (!core_rst_n) begin
-            if (n - reset_assert_edge <= 2) maybe = 1;
+            if (n - reset_assert_edge <= 1 || (n - reset_assert_edge == 2 && !assert_race)) maybe = 0;
+            else if (n - reset_assert_edge <= 3 && assert_race) maybe = 1;
             else begin
                 hops_ignored++;
                 return;
@@ -527,12 +584,18 @@ module dds_top_tb;
         all_zero = seen_valid == '0 && hop_ack == 1'b0;
         for (int c = 0; c < CHANNELS; c++) if (seen_data[c] != '0) all_zero = 0;
 
-        reset_span = reset_assert_edge >= 0 && launch >= reset_assert_edge + DRAIN_CYCLES
-                     && (reset_release_edge < reset_assert_edge || launch < reset_release_edge + 12);
-        // A start that reached the core before the window opened may still
-        // show during the drain, so zeros latch only when nothing is pending.
-        if (!reset_span) zero_latched = 0;
-        else if (all_zero && (run_current != '0 || run_pending.size() == 0)) zero_latched = 1;
+        // The outputs follow the model until the edge after the partitions'
+        // reset and are zero from there until the model's own reset, two
+        // edges before the internal release. An assertion in the time step
+        // of a core edge moves the first zero edge by one either way.
+        reset_span = 0;
+        foreach (internal_resets[i]) begin
+            if (launch >= internal_resets[i].fall + OUTPUTS_ZERO_EDGE - assert_race && launch < internal_resets[i].rise + 10)
+                reset_span = 1;
+            if (assert_race && launch - internal_resets[i].fall inside {OUTPUTS_ZERO_EDGE - 1, OUTPUTS_ZERO_EDGE})
+                reset_span = all_zero;
+        end
+        zero_latched = reset_span;
 
         // run word from the valid bits
         if (zero_latched) begin
@@ -568,7 +631,8 @@ module dds_top_tb;
         end
 
         // model edge m
-        if (m == reset_release_edge) begin
+        while (internal_resets.size() > 1 && internal_resets[0].rise + 40 < launch) void'(internal_resets.pop_front());
+        if (internal_cleared(m)) begin
             for (int c = 0; c < CHANNELS; c++) channel_clear(model[c]);
             run_current   = '0;
             stopped_since = m + 30;
@@ -583,11 +647,12 @@ module dds_top_tb;
             for (int c = 0; c < CHANNELS; c++) begin
                 bit unknown;
                 logic [255:0] expected = channel_bus(model[c], unknown);
+                if (table_doubt >= 0) resolve_table(c, expected);
                 if (unknown) fail($sformatf("bench: channel %0d reads a table entry that was never written", c));
                 if (seen_data[c] !== expected) report_data(c, expected, seen_data[c]);
             end
             ack_expected = 0;
-            foreach (hops[i]) if (hops[i].at_edge + HOP_LATENCY - 1 == launch && !hops[i].maybe) ack_expected = 1;
+            foreach (hops[i]) if (hops[i].at_edge + HOP_LATENCY - 1 == launch && !hops[i].maybe && !hop_lost(hops[i].at_edge)) ack_expected = 1;
             foreach (hops[i]) if (hops[i].at_edge + HOP_LATENCY - 1 == launch && hops[i].maybe && hop_ack) ack_expected = 1;
             if (hop_ack !== ack_expected)
                 fail($sformatf("hop_ack = %b, expected %b", hop_ack, ack_expected));
@@ -607,6 +672,27 @@ module dds_top_tb;
         while (hops.size() && hops[0].at_edge + HOP_LATENCY + 14 < launch) void'(hops.pop_front());
     endfunction
 
+    function automatic bit internal_cleared(longint m);
+        foreach (internal_resets[i]) if (internal_resets[i].rise != NEVER && m == internal_resets[i].rise - 2) return 1;
+        return 0;
+    endfunction
+
+    // The hop logic is reset at the edges from three after the internal
+    // reset falls to two after it rises, which drops the acknowledge of a
+    // hop in flight. The load is dropped when it reaches a partition in
+    // reset, which is held from two edges after the fall.
+    function automatic bit hop_lost(longint at_edge);
+        foreach (internal_resets[i])
+            if (internal_resets[i].fall + 3 <= at_edge + HOP_LATENCY - 1 && internal_resets[i].rise + 2 >= at_edge + 1) return 1;
+        return 0;
+    endfunction
+
+    function automatic bit load_lost(longint at_edge);
+        foreach (internal_resets[i])
+            if (internal_resets[i].fall - 2 <= at_edge && internal_resets[i].rise + 2 >= at_edge + 1) return 1;
+        return 0;
+    endfunction
+
     function automatic void report_data(int c, logic [255:0] expected, logic [255:0] got);
         for (int k = 0; k < LANES; k++) begin
             if (expected[32*k +: 32] !== got[32*k +: 32]) begin
@@ -618,11 +704,31 @@ module dds_top_tb;
         end
     endfunction
 
+    // A bus that reads the entry in doubt tells the old word from the new.
+    function automatic void resolve_table(int c, inout logic [255:0] expected);
+        logic [63:0]  held = table_word[table_doubt];
+        logic [255:0] other;
+        bit           unknown;
+        table_word[table_doubt] = table_doubt_word;
+        other = channel_bus(model[c], unknown);
+        table_word[table_doubt] = held;
+        if (other == expected) return;
+        if (seen_data[c] == other) begin
+            table_word[table_doubt] = table_doubt_word;
+            expected = other;
+            table_new_seen++;
+            table_doubt = -1;
+        end else if (seen_data[c] == expected) begin
+            table_old_seen++;
+            table_doubt = -1;
+        end
+    endfunction
+
     // One accumulator edge, with the loads of hops registered at m - 5.
     function automatic void advance_model(longint m, longint launch, logic [3:0] valid_next);
         int        load_hop = -1;
         foreach (hops[i]) begin
-            if (hops[i].at_edge + 5 == m) begin
+            if (hops[i].at_edge + 5 == m && !load_lost(hops[i].at_edge)) begin
                 if (!hops[i].maybe || hop_ack === 1'b1) load_hop = i;
                 if (hops[i].maybe && hop_ack === 1'b1) begin
                     hops[i].maybe = 0;
@@ -730,6 +836,14 @@ module dds_top_tb;
             plan   = hop_plan[next];
             strobe = 1;
             hop_plan.delete(next);
+        end else if (hop_after_fabric_release >= 0 && fabric_release_at > $realtime
+                     && fabric_release_at <= $realtime + core_period) begin
+            // first core edge after the fabric reset ends
+            plan.index              = 8'(hop_after_fabric_release);
+            plan.phase_reset        = 1'b0;
+            plan.measure            = 0;
+            strobe                  = 1;
+            hop_after_fabric_release = -1;
         end else if (hop_background && next >= hop_next_edge && hop_indices.size() > 0
                      && !hop_plan.exists(next + 1) && !hop_plan.exists(n)) begin
             for (int attempt = 0; attempt < 8 && !strobe; attempt++) begin
@@ -787,8 +901,10 @@ module dds_top_tb;
         logic [31:0] read_data;
         int          waits;
         longint      start_core;
+        longint      start_fabric;
         longint      end_core;
         int          run_id;
+        logic [63:0] table_word;
     } result_t;
 
     request_t ahb_queue [$];
@@ -807,6 +923,10 @@ module dds_top_tb;
     int       fabric_release_after = FABRIC_RESET_MIN;
     int       command_waits_max = 0;
     int       prof_waits_max = 0;
+
+    request_t release_posts [$];
+    realtime  core_release_at   = -1.0;
+    realtime  fabric_release_at = -1.0;
 
     function automatic int ahb_post(bit write, logic [15:0] address, logic [31:0] data,
                                     logic [2:0] size = 3'd2, logic [1:0] trans = TRANS_NONSEQ,
@@ -829,10 +949,18 @@ module dds_top_tb;
         result.read_data  = '0;
         result.waits      = 0;
         result.start_core = -1;
+        result.start_fabric = -1;
         result.end_core   = -1;
         result.run_id     = 0;
+        result.table_word = '0;
         ahb_result[request.id] = result;
         return request.id;
+    endfunction
+
+    function automatic int release_post(bit write, logic [15:0] address, logic [31:0] data);
+        int id = ahb_post(write, address, data);
+        release_posts.push_back(ahb_queue.pop_back());
+        return id;
     endfunction
 
     task automatic ahb_wait(int id);
@@ -856,8 +984,30 @@ module dds_top_tb;
 
     always @(posedge fabric_clk) begin
         fabric_cycle = fabric_cycle + 1;
+        fabric_edge_at = $realtime;
+        if (fall_fabric_edge < 0 && $realtime >= core_fell_at) begin
+            fall_fabric_edge = fabric_cycle;
+            fall_race        = $realtime == core_fell_at;
+        end
+        if (ready_rise_at >= 0.0 && ready_fabric_edge < 0 && $realtime >= ready_rise_at) begin
+            ready_fabric_edge = fabric_cycle;
+            ready_race        = $realtime == ready_rise_at;
+        end
         ahb_edge();
     end
+
+    always @(negedge core_rst_n) begin
+        core_fell_at      = $realtime;
+        fall_race         = fabric_edge_at == $realtime;
+        fall_fabric_edge  = fall_race ? fabric_cycle : -1;
+        assert_race       = core_edge_at == $realtime;
+        ready_rise_at     = -1.0;
+        ready_fabric_edge = -1;
+        ready_race        = 0;
+    end
+
+    always @(posedge core_rst_n)
+        if (core_edge_at == $realtime) fail("bench: core_rst_n released in the time step of a core edge");
 
     function automatic void ahb_abort_all();
         if (data_busy && data_request.select) abort_transfer(data_request);
@@ -891,10 +1041,13 @@ module dds_top_tb;
             ahb_abort_all();
             if (fabric_low_edges >= 4 && (slave_ready !== 1'b1 || response !== 1'b0))
                 fail($sformatf("in fabric reset: hreadyout = %b, hresp = %b", slave_ready, response));
+            if (fabric_release_wanted && fabric_low_edges + 1 == fabric_release_after)
+                fabric_release_at = $realtime + fabric_period;
             if (fabric_release_wanted && fabric_low_edges >= fabric_release_after) begin
                 ahb_hresetn <= 1'b1;
                 fabric_release_wanted = 0;
                 fabric_release_core   = core_cycle;
+                release_fabric_edge   = fabric_cycle;
                 fabric_registers_reset();
                 released = 1;
             end else begin
@@ -950,6 +1103,13 @@ module dds_top_tb;
                 foreign_phase <= 1'b0;
                 foreign_ready <= 1'b1;
             end
+        end
+
+        // Transfers held for a core release take the address phase that the
+        // slave samples at the first fabric edge after it.
+        if (release_posts.size() && !core_rst_n && core_release_at > $realtime
+            && core_release_at < $realtime + fabric_period) begin
+            while (release_posts.size()) ahb_queue.push_front(release_posts.pop_back());
         end
 
         // address phase
@@ -1042,21 +1202,44 @@ module dds_top_tb;
         return 0;
     endfunction
 
-    function automatic int window_state(longint start, longint finish);
-        longint assert_edge  = reset_assert_edge;
-        longint release_edge = reset_release_edge < reset_assert_edge ? NEVER : reset_release_edge;
-        if (assert_edge < 0) return WINDOW_CLOSED;
-        if (finish >= 0 && finish < assert_edge) return WINDOW_CLOSED;
-        if (start < assert_edge && (finish < 0 || finish >= assert_edge)) return WINDOW_UNCERTAIN;
-        if (start < assert_edge) return WINDOW_CLOSED;
-        if (start < assert_edge + DRAIN_CYCLES + 1) return WINDOW_UNCERTAIN;
-        if (start < release_edge) return WINDOW_OPEN;
-        if (ready_seen_edge > release_edge && start >= ready_seen_edge) return WINDOW_CLOSED;
+    // The slave sees the window open before fabric edge X when X is at
+    // least two edges past the first fabric edge after core_rst_n falls, and
+    // closed again two edges past the first fabric edge after core ready
+    // rises. A pin change in the time step of an edge may be taken at either
+    // edge, so the boundary then moves by one.
+    function automatic int window_before(longint sample);
+        int opened;
+        if (fall_fabric_edge < 0 || sample < fall_fabric_edge + 2) return WINDOW_CLOSED;
+        opened = sample == fall_fabric_edge + 2 && fall_race ? WINDOW_UNCERTAIN : WINDOW_OPEN;
+        if (ready_fabric_edge < 0 || sample < ready_fabric_edge + 2) return opened;
+        if (sample == ready_fabric_edge + 2 && ready_race) return WINDOW_UNCERTAIN;
+        return WINDOW_CLOSED;
+    endfunction
+
+    // A read is judged at its address phase. A write is judged there and
+    // again where its request would rise, which waits for the acknowledge of
+    // the previous command to fall.
+    function automatic int command_window(request_t request, longint phase_edge);
+        int     first = window_before(phase_edge);
+        longint low   = phase_edge + 1;
+        longint high  = phase_edge + 1;
+        bit     any_open = 0, any_closed = 0;
+        if (!request.write || first == WINDOW_OPEN) return first;
+        if (command_end_fabric + ACK_CLEAR_LOW > low)  low  = command_end_fabric + ACK_CLEAR_LOW;
+        if (command_end_fabric + ACK_CLEAR_HIGH > high) high = command_end_fabric + ACK_CLEAR_HIGH;
+        for (longint sample = low; sample <= high; sample++) begin
+            int state = window_before(sample);
+            if (state != WINDOW_CLOSED) any_open = 1;
+            if (state != WINDOW_OPEN) any_closed = 1;
+        end
+        if (!any_closed) return WINDOW_OPEN;
+        if (!any_open && first == WINDOW_CLOSED) return WINDOW_CLOSED;
         return WINDOW_UNCERTAIN;
     endfunction
 
     function automatic void start_transfer(request_t request);
         ahb_result[request.id].start_core = core_cycle;
+        ahb_result[request.id].start_fabric = fabric_cycle;
         if (!request.select || !(request.trans == TRANS_NONSEQ || request.trans == TRANS_SEQ)) return;
         if (decode_error(request) || !request.write) return;
 
@@ -1064,6 +1247,7 @@ module dds_top_tb;
             ahb_result[request.id].run_id = run_request(request.data[3:0], NEVER, 0);
             for (int b = 0; b < 4; b++) status_set(8 + b, request.data[b], NEVER);
         end
+        if (request.address == ADDR_COEF_CMD) ahb_result[request.id].table_word = {coef_hi, coef_lo};
         if (request.address == ADDR_PROF_CMD) begin
             int         c     = request.data[9:8];
             logic [7:0] index = request.data[7:0];
@@ -1088,8 +1272,17 @@ module dds_top_tb;
             profile_pending[c][index] = 0;
             profile_aborted[c][index] = profile_new[c][index] != profile_value[c][index];
         end
-        if (request.address == ADDR_COEF_CMD)
-            fail("bench: a table write was cut by a fabric reset, which the bench cannot follow");
+        // A table write cut by a fabric reset leaves the old or the new word,
+        // and the first sample that reads the entry tells which.
+        if (request.address == ADDR_COEF_CMD) begin
+            int segment = request.data[6:0];
+            if (ahb_result[request.id].table_word != table_word[segment]) begin
+                if (table_doubt >= 0 && table_doubt != segment)
+                    fail("bench: a second table entry in doubt before the first was resolved");
+                table_doubt      = segment;
+                table_doubt_word = ahb_result[request.id].table_word;
+            end
+        end
     endfunction
 
     function automatic void expect_response(request_t request, bit error, int expected, string what);
@@ -1125,9 +1318,11 @@ module dds_top_tb;
             return;
         end
 
-        window = command_register(request.address) ? window_state(start, finish) : WINDOW_CLOSED;
+        window = command_register(request.address) ? command_window(request, ahb_result[request.id].start_fabric) : WINDOW_CLOSED;
         if (verbose && command_register(request.address))
-            $display("[%0d] window %0d (reset %0d to %0d, ready seen %0d)", finish, window, reset_assert_edge, reset_release_edge, ready_seen_edge);
+            $display("[%0d] window %0d at fabric edge %0d (opens %0d, closes %0d)", finish, window,
+                     ahb_result[request.id].start_fabric, fall_fabric_edge + 2, ready_fabric_edge + 2);
+        if (command_register(request.address) && request.write && waits > 0) command_end_fabric = fabric_cycle;
 
         if (!request.write) begin
             judge_read(request, error, read_data, waits, window, start);
@@ -1157,13 +1352,10 @@ module dds_top_tb;
     endfunction
 
     function automatic void judge_read(request_t request, bit error, logic [31:0] data, int waits, int window, longint start);
-        if (command_register(request.address) && window != WINDOW_CLOSED) begin
-            // Read as allowed either way: the window rule names every access,
-            // and a read has no effect on the core.
-            if (error) return;
-        end else begin
+        if (command_register(request.address))
+            expect_response(request, error, window == WINDOW_CLOSED ? 0 : window == WINDOW_OPEN ? 1 : 2, "command register read");
+        else
             expect_response(request, error, 0, "register read");
-        end
         if (error) return;
         if (waits != 0) fail($sformatf("read of %h: %0d wait states on a fabric register", request.address, waits));
         case (request.address)
@@ -1181,15 +1373,23 @@ module dds_top_tb;
                 if (start < ctrl_other_until && data === {28'd0, ctrl_other}) fine = 1;
                 if (!fine) fail($sformatf("CTRL reads %h, expected %h", data, ctrl_value));
             end
-            ADDR_STATUS:   judge_status(data, start);
+            ADDR_STATUS:   judge_status(data, start, ahb_result[request.id].start_fabric);
             default: ;
         endcase
     endfunction
 
-    function automatic void judge_status(logic [31:0] data, longint when);
+    // Core ready is the window seen in the data phase.
+    function automatic void judge_status(logic [31:0] data, longint when, longint phase_edge);
+        int window = window_before(phase_edge + 1);
         for (int b = 0; b < 32; b++) begin
             if (b == 6 || b == 7 || b >= 12) begin
                 if (data[b] !== 1'b0) fail($sformatf("STATUS bit %0d reads 1", b));
+                continue;
+            end
+            if (b == 5) begin
+                if (window != WINDOW_UNCERTAIN && data[5] !== (window == WINDOW_CLOSED))
+                    fail($sformatf("STATUS reads core ready %b at fabric edge %0d (window opens at %0d, closes at %0d)",
+                                   data[5], phase_edge, fall_fabric_edge + 2, ready_fabric_edge + 2));
                 continue;
             end
             if (!status_allows(b, data[b], when))
@@ -1240,6 +1440,7 @@ module dds_top_tb;
         if (!error) begin
             table_word[request.data[6:0]]  = {coef_hi, coef_lo};
             table_known[request.data[6:0]] = 1;
+            if (table_doubt == int'(request.data[6:0])) table_doubt = -1;
         end
     endfunction
 
@@ -1426,6 +1627,17 @@ module dds_top_tb;
         return delay_ns > 0.0 ? FABRIC_RESET_MIN + 1 : FABRIC_RESET_MIN;
     endfunction
 
+    // Asserts core_rst_n after a core edge for exactly low_edges edges.
+    task automatic core_reset_pulse(int low_edges);
+        @(posedge core_clk);
+        #(0.05);
+        core_rst_n      = 1'b0;
+        core_release_at = $realtime + real'(low_edges) * core_period;
+        repeat (low_edges) @(posedge core_clk);
+        #(0.05);
+        core_rst_n = 1'b1;
+    endtask
+
     task automatic start_up();
         for (int c = 0; c < CHANNELS; c++) begin
             channel_clear(model[c]);
@@ -1495,6 +1707,8 @@ module dds_top_tb;
             "table_write_running": test_table_write_running();
             "hop_while_stopped":  test_hop_while_stopped();
             "ahb_protocol":       test_ahb_protocol();
+            "reset_minimum":      test_reset_minimum();
+            "horner_probe":       test_horner_probe();
             default:              fail($sformatf("unknown test %s", test_name));
         endcase
     endtask
@@ -1835,39 +2049,52 @@ module dds_top_tb;
     // ------------------------------------------------------------------------
     // core_reset_alone: core reset in mid-traffic at swept offsets
     // ------------------------------------------------------------------------
+    logic [7:0] core_targets [$];
+
     task automatic test_core_reset_alone();
+        profile_t sweep = random_profile(3);
         load_table();
         define_profiles(12, 5);
+        // entries under test, away from the background hops
+        core_targets.delete();
+        for (int index = 100; core_targets.size() < 2; index++)
+            if (!(8'(index) inside {known_indices})) core_targets.push_back(8'(index));
+        for (int c = 0; c < CHANNELS; c++) begin
+            post_profile(c, 8'd99, sweep);
+            post_profile(c, core_targets[0], random_profile(1));
+            post_profile(c, core_targets[1], random_profile(1));
+        end
+        ahb_idle();
         start_channels(known_indices[0]);
-        // the window opens about two fabric cycles after the assertion, so
-        // the sweep starts that far ahead of the transfers
-        for (int offset = -12; offset <= 5; offset++) core_reset_round(offset, 0);
-        // later assertions meet the last steps of the profile write's handshake
-        for (int offset = 9; offset <= 19; offset += 2) core_reset_round(offset, 0);
+        // The window opens about two fabric cycles after the assertion, so
+        // the sweep starts that far ahead of the transfers and ends once the
+        // acknowledge of the second profile write is back.
+        for (int offset = -8; offset <= 26; offset++) core_reset_round(offset, 0);
         // two longer resets leave time to read STATUS inside the window
         core_reset_round(6, 90);
         core_reset_round(7, 90);
         set_run(4'h0);
     endtask
 
+    // The first command turns with the offset: a profile write, a table
+    // write with the channels stopped, or a run word. A table write refused
+    // because the channels run follows the others.
     task automatic core_reset_round(int offset, int longer);
-        logic [7:0]  target_a = 8'(100 + 2 * (offset + 12));
-        logic [7:0]  target_b = 8'(101 + 2 * (offset + 12));
+        logic [7:0]  target_a = core_targets[0];
+        logic [7:0]  target_b = core_targets[1];
         int          channel_a = (offset + 12) % CHANNELS;
         longint      start_edge, release_edge;
         logic [31:0] value;
         int          ids [$];
         int          id;
+        int          kind = (offset + 12) % 3;
+        string       first;
 
-        // entries under test start from a known word
-        for (int c = 0; c < CHANNELS; c++) begin
-            post_profile(c, target_a, random_profile(1));
-            post_profile(c, target_b, random_profile(1));
-        end
-        ahb_idle();
-        set_run(4'hF);
+        set_run(kind == 1 ? 4'h0 : 4'hF);
         background(1, 2, 10);
-        wait_core(60);
+        wait_core(20);
+        void'(ahb_post(1'b1, ADDR_COEF_LO, 32'(rng.next())));
+        void'(ahb_post(1'b1, ADDR_COEF_HI, 32'(rng.next())));
         void'(ahb_post(1'b1, ADDR_PROF_W0, 32'(rng.next())));
         void'(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
         void'(ahb_post(1'b1, ADDR_PROF_W2, 32'(rng.next())));
@@ -1893,15 +2120,29 @@ module dds_top_tb;
             end
         join_none
         wait_fabric(3);
-        ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(channel_a), target_a}));
+        case (kind)
+            0: begin
+                first = "PROF_CMD";
+                ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(channel_a), target_a}));
+            end
+            1: begin
+                first = "COEF_CMD";
+                ids.push_back(ahb_post(1'b1, ADDR_COEF_CMD, 32'(rng.below(128))));
+            end
+            default: begin
+                first = "CTRL";
+                ids.push_back(ahb_post(1'b1, ADDR_CTRL, {28'(rng.next()), 4'(rng.range(1, 14))}));
+            end
+        endcase
         ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
         ids.push_back(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
         ids.push_back(ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'((channel_a + 1) % CHANNELS), target_b}));
         ids.push_back(ahb_post(1'b0, ADDR_STATUS, '0));
         ids.push_back(ahb_post(1'b0, ADDR_CTRL, '0));
+        if (kind != 1) ids.push_back(ahb_post(1'b1, ADDR_COEF_CMD, 32'(rng.below(128))));
         foreach (ids[i]) ahb_wait(ids[i]);
         $display("core reset %0d core cycles from the transfers: %s", offset,
-                 $sformatf("PROF_CMD %s, STATUS %h, PROF_CMD %s, CTRL read %s",
+                 $sformatf("%s %s, STATUS %h, PROF_CMD %s, CTRL read %s", first,
                            ahb_result[ids[0]].error ? "ERROR" : "OKAY", ahb_result[ids[1]].read_data,
                            ahb_result[ids[3]].error ? "ERROR" : "OKAY", ahb_result[ids[5]].error ? "ERROR" : "OKAY"));
 
@@ -1929,6 +2170,10 @@ module dds_top_tb;
         // the entries hold what their responses said
         set_run(4'hF);
         wait_core(30);
+        if (kind == 1) begin
+            hop_soon(8'd99, 1'b0, 1'b0, start_edge);
+            wait_core(HOP_LATENCY + 70);
+        end
         hop_soon(target_a, 1'b0, 1'b0, start_edge);
         wait_core(30);
         hop_soon(target_b, 1'b1, 1'b0, start_edge);
@@ -1940,44 +2185,64 @@ module dds_top_tb;
     // fabric_reset_alone: asynchronous fabric reset with a write in flight
     // ------------------------------------------------------------------------
     task automatic test_fabric_reset_alone();
+        profile_t sweep = random_profile(3);
         load_table();
         define_profiles(10, 0);
+        for (int c = 0; c < CHANNELS; c++) post_profile(c, 8'd99, sweep);
+        ahb_idle();
         start_channels(known_indices[0]);
-        for (int round = 0; round < 12; round++) fabric_reset_round(round);
+        for (int round = 0; round < FABRIC_SWEEP; round++) fabric_reset_round(round);
         $display("fabric reset stop at the outputs after at most %0d core cycles (bound %0d)", fabric_stop_max, STOP_BOUND);
         $display("profile writes cut by the reset: %0d entries held the new word, %0d the old one", resolved_new, resolved_old);
+        $display("table writes cut by the reset: %0d entries held the new word, %0d the old one", table_new_seen, table_old_seen);
         set_run(4'h0);
     endtask
 
+    // The reset falls one core cycle later in each round, from the address
+    // phase of a command to past the acknowledge's return, and the command
+    // turns with the round: a profile write, a table write with the channels
+    // stopped, one refused because they run, and a run word.
     task automatic fabric_reset_round(int round);
-        logic [7:0]  target = 8'(200 + round);
+        int          kind = round % 4;
+        logic [7:0]  target = 8'(200 + round % 40);
         int          c = round % CHANNELS;
-        real         offset = round % 3 == 0 ? 4.0 * real'(round / 3) : 0.4 + 2.93 * real'(round);
+        real         offset = 0.05 + core_period * real'(round);
         longint      at_edge;
         int          id, first_write;
-        int          stop_id;
 
-        for (int k = 0; k < CHANNELS; k++) begin
-            post_profile(k, target, random_profile(1));
-            post_profile(k, target ^ 8'h01, random_profile(1));
+        if (kind == 0) begin
+            for (int k = 0; k < CHANNELS; k++) begin
+                post_profile(k, target, random_profile(1));
+                post_profile(k, target ^ 8'h01, random_profile(1));
+            end
+            ahb_idle();
         end
-        ahb_idle();
-        set_run(4'hF);
+        set_run(kind == 1 ? 4'h0 : 4'hF);
         background(1, 3, 12);
         wait_core(40);
 
         // stage a new word and send it
-        void'(ahb_post(1'b1, ADDR_PROF_W0, 32'(rng.next())));
-        void'(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
-        void'(ahb_post(1'b1, ADDR_PROF_W2, 32'(rng.next())));
-        void'(ahb_post(1'b1, ADDR_PROF_W3, {16'(rng.next()), 16'(rng.next() % 32'hFFFF)}));
-        ahb_idle();
-        id = ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(c), target});
+        case (kind)
+            0: begin
+                void'(ahb_post(1'b1, ADDR_PROF_W0, 32'(rng.next())));
+                void'(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
+                void'(ahb_post(1'b1, ADDR_PROF_W2, 32'(rng.next())));
+                void'(ahb_post(1'b1, ADDR_PROF_W3, {16'(rng.next()), 16'(rng.next() % 32'hFFFF)}));
+                ahb_idle();
+                id = ahb_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(c), target});
+            end
+            1, 2: begin
+                void'(ahb_post(1'b1, ADDR_COEF_LO, 32'(rng.next())));
+                void'(ahb_post(1'b1, ADDR_COEF_HI, 32'(rng.next())));
+                ahb_idle();
+                id = ahb_post(1'b1, ADDR_COEF_CMD, 32'(rng.below(128)));
+            end
+            default: id = ahb_post(1'b1, ADDR_CTRL, {28'(rng.next()), 4'(rng.range(1, 14))});
+        endcase
         do begin
             @(posedge fabric_clk);
             #(0.05);
         end while (!(address_busy && address_request.id == id) && ahb_result[id].start_core < 0);
-        stop_id = run_change_id + 1;
 
         // first transfers after the release are queued while the pin is low
         fork
@@ -1996,30 +2261,232 @@ module dds_top_tb;
             end
         join_none
 
-        // The reset falls from the address phase to past the response, on
-        // an edge at the minimum of 8 low edges in every third round.
+        // at the minimum of 8 low edges in every third round
         #(offset);
         fabric_reset_now(round % 3 == 0 ? FABRIC_RESET_MIN : fabric_low_edges_for(1.0));
         ahb_idle();
-        if (ahb_result[first_write].start_core - fabric_release_core > fabric_in_core(1.0))
-            fail("first transfer after the fabric reset was not taken in the first cycle");
-        if (run_applied_at.exists(stop_id)) begin
-            longint stop = run_applied_at[stop_id] - fabric_low_core_edge;
+        if (ahb_result[first_write].start_fabric != release_fabric_edge + 1)
+            fail($sformatf("first transfer after the fabric release sampled at fabric edge %0d, expected %0d",
+                           ahb_result[first_write].start_fabric, release_fabric_edge + 1));
+        if (run_applied_at.exists(fabric_stop_id)) begin
+            longint stop = run_applied_at[fabric_stop_id] - fabric_low_core_edge;
             if (stop > fabric_stop_max) fabric_stop_max = stop;
         end
-
-        // the entry holds one whole word, the neighbours are unchanged
         if (round % 2 != 0) set_run(4'hF);
         wait_core(30);
         background(0);
-        hop_soon(target, 1'b0, 1'b0, at_edge);
-        wait_core(HOP_LATENCY + 4);
-        for (int k = 0; k < CHANNELS; k++)
-            if (profile_aborted[k][target]) fail($sformatf("profile %0d of channel %0d not resolved", target, k));
-        hop_soon(target ^ 8'h01, 1'b1, 1'b0, at_edge);
-        wait_core(HOP_LATENCY + 4);
+
+        // A table entry in doubt is read by the sweep within 64 cycles.
+        if (kind == 1 || kind == 2) begin
+            hop_soon(8'd99, 1'b0, 1'b0, at_edge);
+            wait_core(HOP_LATENCY + 70);
+            if (table_doubt >= 0) fail($sformatf("table entry %0d not resolved", table_doubt));
+        end
+
+        // the entry holds one whole word, the neighbours are unchanged
+        if (kind == 0) begin
+            hop_soon(target, 1'b0, 1'b0, at_edge);
+            wait_core(HOP_LATENCY + 4);
+            for (int k = 0; k < CHANNELS; k++)
+                if (profile_aborted[k][target]) fail($sformatf("profile %0d of channel %0d not resolved", target, k));
+            hop_soon(target ^ 8'h01, 1'b1, 1'b0, at_edge);
+            wait_core(HOP_LATENCY + 4);
+        end
         hop_soon(8'd0, 1'b0, 1'b0, at_edge);
         wait_core(HOP_LATENCY + 4);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_minimum: each reset alone and both together at the minimum length
+    // ------------------------------------------------------------------------
+    // Every round sets the sticky flags first, so that the flags, run bits,
+    // registers and phase show whether a reset of the minimum length acted in
+    // full. The first transfer and the first hop strobe after each release
+    // are placed in its first cycle.
+    task automatic test_reset_minimum();
+        load_table();
+        define_profiles(8, 0);
+        for (int c = 0; c < CHANNELS; c++) post_profile(c, 8'd250, random_profile(2));
+        ahb_idle();
+        start_channels(known_indices[0]);
+        for (int round = 0; round < 4; round++) begin
+            set_sticky_flags();
+            core_reset_minimum(round);
+            set_sticky_flags();
+            fabric_reset_minimum(round);
+            both_resets_minimum(round);
+        end
+        close_core_resets(122);
+        close_core_resets(100);
+        $display("table writes cut by a fabric reset: %0d entries held the new word, %0d the old one", table_new_seen, table_old_seen);
+        set_run(4'h0);
+    endtask
+
+    task automatic set_sticky_flags();
+        longint at_edge;
+        background(0);
+        hop_soon(8'd250, 1'b0, 1'b0, at_edge);
+        wait_core(HOP_LATENCY + 4);
+        after_edge();
+        hop_at(core_cycle + 3, any_index(), 1'b0);
+        hop_at(core_cycle + 4, any_index(), 1'b0);
+        wait_core(HOP_LATENCY + 6);
+        wait_fabric(6);
+        check_status_bits(32'h1F, 32'h1F, "sticky flags set");
+    endtask
+
+    // STATUS and CTRL reads after a core release show where the window
+    // closes, and a CTRL write after them restarts the channels.
+    function automatic void post_window_train(bit at_release, int pairs);
+        for (int i = 0; i < pairs; i++) begin
+            if (at_release) begin
+                void'(release_post(1'b0, ADDR_STATUS, '0));
+                void'(release_post(1'b0, ADDR_CTRL, '0));
+            end else begin
+                void'(ahb_post(1'b0, ADDR_STATUS, '0));
+                void'(ahb_post(1'b0, ADDR_CTRL, '0));
+            end
+        end
+        if (at_release) void'(release_post(1'b1, ADDR_CTRL, 32'hF));
+        else void'(ahb_post(1'b1, ADDR_CTRL, 32'hF));
+    endfunction
+
+    // Asserts core_rst_n for exactly the minimum and plans a strobe in the
+    // release cycle plus offset, and one at the first edge that takes it.
+    task automatic core_reset_minimum_pulse(int offset);
+        longint release_edge;
+        @(posedge core_clk);
+        #(0.05);
+        release_edge = core_cycle + 1 + CORE_RESET_MIN;
+        hop_at(release_edge + offset, any_index(), 1'b0);
+        if (offset != FIRST_HOP_AFTER) hop_at(release_edge + FIRST_HOP_AFTER, any_index(), 1'b1);
+        hop_next_edge   = release_edge + FIRST_HOP_AFTER + 3;
+        core_rst_n      = 1'b0;
+        core_release_at = $realtime + real'(CORE_RESET_MIN) * core_period;
+        repeat (CORE_RESET_MIN) @(posedge core_clk);
+        #(0.05);
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic core_reset_minimum(int round);
+        int     first;
+        longint first_edge;
+        background(1, 2, 10);
+        wait_core(20 + 7 * round);
+        ahb_idle();
+        case (round)
+            0:       first = release_post(1'b1, ADDR_CTRL, 32'hF);
+            1:       first = release_post(1'b1, ADDR_PROF_W0, 32'(rng.next()));
+            2:       first = release_post(1'b0, ADDR_STATUS, '0);
+            default: first = release_post(1'b1, ADDR_PROF_CMD, {22'd0, 2'(round), 8'd251});
+        endcase
+        post_window_train(1'b1, 6);
+        core_reset_minimum_pulse(round == 3 ? FIRST_HOP_AFTER - 1 : round);
+        @(posedge fabric_clk);
+        #(0.01);
+        first_edge = fabric_cycle;
+        ahb_idle();
+        if (ahb_result[first].start_fabric != first_edge)
+            fail($sformatf("first transfer after the core release sampled at fabric edge %0d, expected %0d",
+                           ahb_result[first].start_fabric, first_edge));
+        wait_core(HOP_LATENCY + 8);
+        check_status_bits(32'h1F, 32'h0, "sticky flags after a core reset of the minimum length");
+        background(0);
+    endtask
+
+    task automatic fabric_reset_minimum(int round);
+        int  first;
+        real delay = 0.3 + 0.9 * real'(round);
+        set_run(4'hF);
+        background(1, 2, 10);
+        void'(ahb_post(1'b1, ADDR_PROF_W1, 32'(rng.next())));
+        void'(ahb_post(1'b1, ADDR_COEF_LO, 32'(rng.next())));
+        ahb_idle();
+        wait_core(30);
+        hop_after_fabric_release = any_index();
+        fork
+            begin
+                wait (ahb_hresetn === 1'b0);
+                @(posedge fabric_clk);
+                first = ahb_post(1'b1, ADDR_CTRL, 32'h5);
+                void'(ahb_post(1'b0, ADDR_CTRL, '0));
+                void'(ahb_post(1'b0, ADDR_PROF_W1, '0));
+                void'(ahb_post(1'b0, ADDR_COEF_LO, '0));
+                void'(ahb_post(1'b0, ADDR_STATUS, '0));
+            end
+        join_none
+        fabric_reset_pulse(delay, FABRIC_RESET_MIN);
+        ahb_idle();
+        if (ahb_result[first].start_fabric != release_fabric_edge + 1)
+            fail($sformatf("first transfer after the fabric release sampled at fabric edge %0d, expected %0d",
+                           ahb_result[first].start_fabric, release_fabric_edge + 1));
+        if (hop_after_fabric_release >= 0) fail("bench: no strobe in the first core cycle after the fabric release");
+        wait_core(HOP_LATENCY + 8);
+        check_status_bits(32'h1F, 32'h1F, "sticky flags kept through a fabric reset");
+        background(0);
+    endtask
+
+    // A core reset that follows the last release within 128 core cycles
+    // meets pin samples of the last reset in the drain's delay line, so the
+    // internal reset falls at once, for 128 cycles less the high time, and
+    // again after the drain. The channels run again before it.
+    task automatic close_core_resets(int high_cycles);
+        longint release_edge;
+        set_run(4'hF);
+        background(1, 2, 10);
+        wait_core(30);
+        ahb_idle();
+        post_window_train(1'b1, 3);
+        core_reset_minimum_pulse(FIRST_HOP_AFTER);
+        repeat (high_cycles) @(posedge core_clk);
+        #(0.05);
+        release_edge = core_cycle + 1 + CORE_RESET_MIN;
+        hop_at(release_edge + FIRST_HOP_AFTER, any_index(), 1'b1);
+        hop_next_edge   = release_edge + FIRST_HOP_AFTER + 3;
+        core_rst_n      = 1'b0;
+        core_release_at = $realtime + real'(CORE_RESET_MIN) * core_period;
+        post_window_train(1'b1, 3);
+        repeat (CORE_RESET_MIN) @(posedge core_clk);
+        #(0.05);
+        core_rst_n = 1'b1;
+        ahb_idle();
+        wait_core(HOP_LATENCY + 8);
+        check_status_bits(32'h1F, 32'h0, "sticky flags after two close core resets");
+        background(0);
+    endtask
+
+    // Even rounds assert both resets together, odd rounds release them
+    // within a fabric cycle of each other.
+    task automatic both_resets_minimum(int round);
+        int  first;
+        real delay = 0.2 + 1.3 * real'(round);
+        set_run(4'hF);
+        background(1, 2, 10);
+        wait_core(30);
+        ahb_idle();
+        if (round % 2 == 0) post_window_train(1'b1, 4);
+        fork
+            begin
+                wait (ahb_hresetn === 1'b0);
+                @(posedge fabric_clk);
+                first = ahb_post(1'b1, ADDR_CTRL, 32'h3);
+                void'(ahb_post(1'b1, ADDR_PROF_W2, 32'(rng.next())));
+                void'(ahb_post(1'b0, ADDR_PROF_W2, '0));
+                if (round % 2 == 1) post_window_train(1'b0, 5);
+            end
+            core_reset_minimum_pulse(round + 1);
+            begin
+                if (round % 2 == 1) #(real'(CORE_RESET_MIN) * core_period - real'(FABRIC_RESET_MIN + 1) * fabric_period);
+                fabric_reset_pulse(delay, FABRIC_RESET_MIN);
+            end
+        join
+        ahb_idle();
+        if (ahb_result[first].start_fabric != release_fabric_edge + 1)
+            fail($sformatf("first transfer after both releases sampled at fabric edge %0d, expected %0d",
+                           ahb_result[first].start_fabric, release_fabric_edge + 1));
+        wait_core(HOP_LATENCY + 8);
+        check_status_bits(32'h1F, 32'h0, "sticky flags after both resets");
+        background(0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2189,6 +2656,79 @@ module dds_top_tb;
             wait_core(rng.range(10, 80));
         end
         background(0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // horner_probe: table words on rounding and carry edges
+    // ------------------------------------------------------------------------
+    // A profile with FTW a multiple of 2^45 has no increment, so it holds
+    // the phase that a moving profile left and every evaluator reads one
+    // segment at one offset. Those segments get words whose floors lie on an
+    // edge, or whose final sum has a long carry, so that a fault in one
+    // product or adder bit changes the sample. Every channel loads the same
+    // profiles, and the first lane planned turns with the round.
+    task automatic test_horner_probe();
+        profile_t profile;
+        longint   at_edge;
+        load_table();
+        for (int i = 0; i < 4; i++) begin
+            profile     = random_profile(0);
+            profile.ftw = 48'(rng.next()) | 48'h1;
+            for (int c = 0; c < CHANNELS; c++) post_profile(c, 8'(60 + i), profile);
+        end
+        for (int i = 0; i < 8; i++) begin
+            profile.ftw       = {3'(2 * i + 1), 45'd0};
+            profile.pow       = 16'(rng.next());
+            profile.numerator = 32'(rng.next());
+            profile.modulus   = '0;
+            for (int c = 0; c < CHANNELS; c++) post_profile(c, 8'(64 + i), profile);
+        end
+        ahb_idle();
+
+        for (int round = 0; round < 24; round++) begin
+            set_run(4'hF);
+            hop_soon(8'(60 + round % 4), 1'b1, 1'b0, at_edge);
+            wait_core(rng.range(0, 40));
+            hop_soon(8'(64 + round % 8), 1'b0, 1'b0, at_edge);
+            wait_core(HOP_LATENCY);
+            set_run(4'h0);
+            wait_core(20);
+            probe_words(round, round % 3 == 2);
+            set_run(4'hF);
+            wait_core(24);
+        end
+        $display("probe words: %0d on rounding edges, %0d with a carry across bits 22 to 37", probe_edges, probe_carries);
+        set_run(4'h0);
+    endtask
+
+    int probe_edges   = 0;
+    int probe_carries = 0;
+
+    task automatic probe_words(int round, bit swap);
+        bit planned [128];
+        for (int s = 0; s < 128; s++) planned[s] = 0;
+        for (int step = 0; step < 2 * LANES; step++) begin
+            int          lane   = (round + step / 2) % LANES;
+            bit          cosine = step % 2 == 1;
+            logic [47:0] phi    = model[0].phase + model[0].offset[lane];
+            bit          negate;
+            logic [6:0]  segment;
+            logic [15:0] x;
+            logic [63:0] word;
+            fold(phi, cosine, negate, segment, x);
+            if (planned[segment]) continue;
+            planned[segment] = 1;
+            if (cosine != swap) begin
+                word = edge_word(x, rng.below(2) == 1, rng);
+                probe_edges++;
+            end else begin
+                bit found;
+                word = carry_word(x, rng, found);
+                probe_carries += found;
+            end
+            write_table_entry(segment, word);
+        end
+        ahb_idle();
     endtask
 
     // ------------------------------------------------------------------------
