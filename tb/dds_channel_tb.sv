@@ -1132,9 +1132,11 @@ module dds_channel_tb;
                 last++;
             end
 
+            // Every segment is written, so that no read of an unwritten
+            // word depends on the SRAMs' state before the run.
             drain();
-            for (int index = first; index < last; index++) begin
-                write_word(7'(index - first), cases[index][63:0]);
+            for (int segment = 0; segment < 128; segment++) begin
+                write_word(7'(segment), segment < last - first ? cases[first + segment][63:0] : 64'd0);
             end
             place_phase({16'd0, cases[first][72:64], 23'd0});
 
