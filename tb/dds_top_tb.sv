@@ -1662,6 +1662,7 @@ module dds_top_tb;
             status_free_until[b] = 0;
         end
         for (int w = 0; w < 4; w++) prof_word[w] = '0;
+        foreach (pin_history[i]) pin_history[i] = 1'b0;
 
         // both resets from the start, each at its minimum length
         core_rst_n  = 1'b0;
