@@ -133,14 +133,14 @@ The table holds 128 segments of a quarter sine wave of amplitude
 ``x`` in ``[0, 1)``, and holds four signed integer coefficients in one 64-bit
 word.
 
-==========  =========  ===========  =======  =====================================
-Field       Bits       Format       Scale    Approximate range in the table
-==========  =========  ===========  =======  =====================================
+==========  ===========  ===========  =======  =====================================
+Field       Bits         Format       Scale    Approximate range in the table
+==========  ===========  ===========  =======  =====================================
 ``C0``      ``[18:0]``   unsigned     2^4      0 to 524,233
 ``C1``      ``[39:19]``  signed       2^11     10,106 to 823,525
 ``C2``      ``[53:40]``  signed       2^11     -5,053 to 0
 ``C3``      ``[63:54]``  signed       2^15     -331 to -2
-==========  =========  ===========  =======  =====================================
+==========  ===========  ===========  =======  =====================================
 
 The table generator (``model/gen_table.py``) fits a cubic in ``x`` to each
 segment and rounds the coefficients to the scales above. Its output,
@@ -175,12 +175,12 @@ worst case of 0.534 LSB for both functions.
 Lane ``k`` of a channel drives 32 bits of the sample bus. The same order is
 used on ``smp_data`` of the partition and on ``mixC_data`` of the top.
 
-==================  =====================================
-Bits                Content
-==================  =====================================
+===================  =====================================
+Bits                 Content
+===================  =====================================
 ``[32k+15:32k]``     cosine of lane ``k`` (I)
 ``[32k+31:32k+16]``  sine of lane ``k`` (Q)
-==================  =====================================
+===================  =====================================
 
 While a channel is stopped, its samples are not valid, and the sample bus and
 the valid bit are zero.
@@ -239,9 +239,9 @@ from the cycle in which ``hop_strobe`` is presented (ending with the edge
 profile is present on ``mixC_data``. A strobe in cycle ``c`` gives that
 sample in cycle ``c + 18``. The table gives the register stages on the way.
 
-==================================================  =========  ========
+===================================================  =========  ========
 Stage                                                Level      Cycles
-==================================================  =========  ========
+===================================================  =========  ========
 Hop input registers at the pins (edge ``H``)         top        1
 Hop distribution along the spine                     top        2
 Profile SRAM read, address registered by the SRAM    top        1
@@ -254,7 +254,7 @@ Horner evaluation                                    partition  6
 Sign, zeroing and output registers                   partition  1
 Output alignment registers at the south edge         top        1
 Total                                                           18
-==================================================  =========  ========
+===================================================  =========  ========
 
 The hop latency is exactly 18 cycles on every channel and lane, within the
 specified 19. The first sample at the new profile is launched by edge
@@ -477,8 +477,8 @@ start from random contents of every register and SRAM word
 the run, both resets together at their minimum lengths, acts on a random
 state. Every run begins with that reset.
 
-The reset cases are mapped to the runs below. ``A`` and ``E`` are the edges
-of section 6.3.
+The reset cases are mapped to the runs below, where ``,...`` stands for the
+random start of the run and ``A`` and ``E`` are the edges of section 6.3.
 
 ==========================  ===================================  ==================================================
 Case                        Run                                  What the run checks
@@ -543,3 +543,39 @@ phases                      ``verilator+rand+reset+2,``          161 and 9 edges
 ==========================  ===================================  ==================================================
 
 No reset case fails.
+
+9.2 Mutants
+-----------
+
+The last draw of top-level mutants left the five survivors below. Four are
+now caught by a run, and the fifth is proved to change no port in functional
+mode.
+
+======================================  ==================================================
+Mutant                                  Now
+======================================  ==================================================
+``u_ahb.u_core_ready_sync`` output      caught at the start of every run and by
+stuck at 1, so the window closes about  ``test=reset_minimum,...``, which judge core ready in
+one fabric cycle early                  ``STATUS`` and every command register access at the
+                                        edges of section 6.3
+Bit 5 of the multiplicand in row 2 of   caught by ``test=horner_probe``, whose table words
+the C3 product, cosine of lane 2,       put all three floors of the Horner evaluation on a
+channel 0, inverted                     rounding edge at the lane offsets that a profile
+                                        without increment holds still
+Carry generate of bit 37, level 4, of   caught by ``test=horner_probe``, whose table words
+the final adder of V, sine of lane 7,   give the final adder a carry from bits 6 to 21
+channel 2, stuck at 0                   that runs through bits 22 to 37
+Reset of the valid pipe of channel 1    caught by ``test=reset_minimum,...``, where two core
+lost                                    resets 122 cycles apart give the partitions a reset
+                                        of 6 cycles, after which the pipe still holds valid
+                                        bits and ``mix1_valid`` rises
+``division_pending`` of channel 0       no port changes while ``scan_en`` is low. The
+stuck at 1                              mutant takes the division result in every cycle
+                                        after one without a load, where the original keeps
+                                        its quotient. A proof by k-induction on both phase
+                                        accumulators shows that the kept quotient and
+                                        remainder equal that result, so the two modules stay
+                                        equal from reset (``make mutant-equiv``, see
+                                        ``tools/``). Only scan shift, which opens the
+                                        profile clock gate without a load, shows the mutant
+======================================  ==================================================

@@ -74,19 +74,19 @@ route, extracted            +6.9          0             +138.0      +9.6       +
 The setup slack of ``fabric_clk`` stays above +1,080 ps at every stage. The
 cost of each stage is listed below.
 
-==========  =========  ============  ==========================================
-Stage       Wall time  Peak memory   Cells added
-==========  =========  ============  ==========================================
-floorplan   0.9 s      under 0.2 GB
-pdn         1.9 s      0.2 GB
-place       5.4 s      0.6 GB        100 port buffers
-cts         20.9 s     1.0 GB        203 tree cells, 8 scan output gates,
-                                     108 by setup repair, 294 by hold repair
-route       19.4 s     1.7 GB        none by hold repair, 146 fewer after
-                                     repair on the global routes, 3 clock
-                                     buffers taken out for the balance
-gds         about 45 s not measured  none
-==========  =========  ============  ==========================================
+==========  ==========  ============  ==========================================
+Stage       Wall time   Peak memory   Cells added
+==========  ==========  ============  ==========================================
+floorplan   0.9 s       under 0.2 GB
+pdn         1.9 s       0.2 GB
+place       5.4 s       0.6 GB        100 port buffers
+cts         20.9 s      1.0 GB        203 tree cells, 8 scan output gates,
+                                      108 by setup repair, 294 by hold repair
+route       19.4 s      1.7 GB        none by hold repair, 146 fewer after
+                                      repair on the global routes, 3 clock
+                                      buffers taken out for the balance
+gds         about 45 s  not measured  none
+==========  ==========  ============  ==========================================
 
 The route's time runs to the database and DEF, and extraction and reports
 take about 15 s more.
