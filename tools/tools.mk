@@ -99,6 +99,7 @@ $(foreach level,$(LEVELS),$(eval $(call tools_synth_level,$(level))))
 # Netlist simulation and equivalence
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tools/mutant_equiv.mk
 
 .PHONY: FORCE
 FORCE:
