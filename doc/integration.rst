@@ -193,6 +193,11 @@ Reset             Minimum low time     Release
 ``ahb_hresetn``   8 fabric cycles      synchronous to ``fabric_clk``
 ================  ===================  ====================================================
 
+``core_rst_n`` must also stay high for at least 128 core cycles between two
+resets, the length of the drain that precedes the core's internal reset.
+After a shorter high time the internal reset is asserted at once, without
+the drain (*Dunefield-DDS specification*, section 6.3).
+
 The first hop strobe that can be accepted is registered 6 core edges after
 the first edge that registers ``core_rst_n`` high. A transfer is accepted in
 the first fabric cycle after ``ahb_hresetn`` rises. After a core reset, every
