@@ -148,3 +148,53 @@ own in this folder.
      - 0
      - 1,133
      - ``dds_top_route.rst``
+   * - 13
+     - ``dds_top``
+     - detailed route, partition views with the scan arcs (commit 348350c)
+     - +9.6 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 1,151
+     - ``closure.rst``
+   * - 14
+     - ``dds_top``
+     - detailed route, hop inputs repaired to 3 ps after the 10 ps hold pass (taken back)
+     - +9.4 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - ``closure.rst``
+   * - 15
+     - ``dds_top``
+     - detailed route, hop inputs repaired on the global routes to 5 ps (taken back)
+     - +9.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - ``closure.rst``
+   * - 16
+     - both
+     - release run at commit f5d392a from an empty build, stopped at the partition's gatesim check
+     - +98.2 (partition)
+     - 0
+     - +13.0 (partition)
+     - 0
+     - 0
+     - 8,619 (partition)
+     - ``release_1.0.rst``
+   * - 17
+     - both
+     - release run at commit 32f1e49 from an empty build, SIGNOFF PASS at both levels
+     - +98.2 and +9.6
+     - 0
+     - +13.0 and +9.0
+     - 0
+     - 0
+     - 8,619 and 1,151
+     - ``release_1.0.rst``

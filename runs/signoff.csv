@@ -18,17 +18,17 @@ dds_channel,wire_length_um,255664
 dds_top,bench_hop_latency_cycles,18
 dds_top,bench_pairs_per_cycle,8
 dds_top,bench_pairs_per_lane_cycle,1
-dds_top,cell_area_um2,1133
+dds_top,cell_area_um2,1150.97
 dds_top,channel_gsps,8.80088
 dds_top,core_area_um2,76259.8
 dds_top,die_area_um2,178543
 dds_top,excepted_endpoints,638
-dds_top,exceptions,9
-dds_top,hold_slack_ns,0.006898
+dds_top,exceptions,8
+dds_top,hold_slack_ns,0.009035
 dds_top,max_delays_ns,3.818
 dds_top,period_ns,0.909
-dds_top,power_mw,490.303
-dds_top,setup_slack_ns,0.008824
+dds_top,power_mw,490.192
+dds_top,setup_slack_ns,0.009571
 dds_top,synth_cells,4446
-dds_top,timed_endpoints,13362
-dds_top,wire_length_um,377858
+dds_top,timed_endpoints,13490
+dds_top,wire_length_um,376581
