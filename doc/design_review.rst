@@ -15,7 +15,9 @@ R10 in a first review and S1 to S5 in a second, each with a failing case, and
 each was accepted. The table gives the case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 ``bench:run``, with ``channel`` for the partition's testbench and ``top`` for
-the top's.
+the top's. Every bench run named here, and every sign-off check, passed in
+the release sign-off run, one ``make signoff`` from a clean checkout at both
+levels, recorded in ``runs/release_1.0.rst``.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -34,16 +36,19 @@ the top's.
      - ``LANES = 8``. It is lowered only if a partition exceeds what one
        sign-off level holds (about 110,000 cells), and the planned size is
        corrected to the measured count.
-     - first synthesis count in the run records; ``channel:workload`` and
-       ``top:workload`` print 8 pairs a cycle and 1 pair a lane-cycle
+     - synthesized count in the release sign-off run (size check);
+       ``channel:workload`` and ``top:workload`` print 8 pairs a cycle and 1
+       pair a lane-cycle
    * - R2
      - Three serial 33-bit compare-and-subtract steps for ``Q`` and ``S`` take
        about 900 ps at SS against about 745 ps available.
      - blocker
      - The division runs over two register stages beside the load, and the
        fraction joins the loop at the third update. The hop latency stays 18.
-     - placed SS timing of the fraction stages; ``channel:fraction_q7`` and
-       ``top:fraction_q7`` (``N`` = 2,999,999,999, ``M`` = 3,000,000,000)
+     - SS setup of the fraction stages in the release sign-off run (the
+       division's paths are among the partition's ten worst, with over
+       90 ps); ``channel:fraction_q7`` and ``top:fraction_q7``
+       (``N`` = 2,999,999,999, ``M`` = 3,000,000,000)
    * - R3
      - With hops in every cycle, a pending profile write either never lands
        or delays one channel's profile read by a cycle, so that channel's
@@ -59,8 +64,8 @@ the top's.
      - major
      - The run bits cross as one word by handshake and are applied at one
        edge. Resets and run bits reach the partitions through equal depths.
-     - crossings check (run word as a qualified crossing);
-       ``top:start_stop_phases`` and ``top:core_reset_alone``
+     - crossings check of the release sign-off run (run word as a qualified
+       crossing); ``top:start_stop_phases`` and ``top:core_reset_alone``
    * - R5
      - A synchronizer on the fabric reset releases the slave one cycle after
        the master's first transfer, which is lost while OKAY is returned.
@@ -68,7 +73,8 @@ the top's.
      - ``ahb_hresetn`` releases the fabric domain directly. The first accepted
        hop after a core reset and the stop latency after a fabric reset are
        specified.
-     - ``top:fabric_reset_alone``, ``top:core_reset_alone``
+     - ``top:fabric_reset_alone``, ``top:core_reset_alone``,
+       ``top:reset_minimum`` (first access after each release)
    * - R6
      - The fabric side learns of a core reset after the core is already in
        reset, so a profile write is forwarded into a core that never answers.
@@ -81,7 +87,8 @@ the top's.
        middle channel, which gives 144 ps of clock slew at SS.
      - major
      - ``fabric_clk`` enters on the south edge beside the AHB slave.
-     - sign-off clock slew at every corner on the routed top
+     - clocks and electrical checks of the release sign-off run, clock
+       slew at every corner on the routed top
    * - R8
      - A residue near 2.9e9 carried into a modulus of 3 wraps for about 2.9e9
        cycles.
@@ -101,14 +108,16 @@ the top's.
      - minor
      - Chains are balanced within each domain, split in proportion to the
        flop counts.
-     - floorplan and scan target check on the placed top
+     - floorplan and scan target check on the placed top (CI), and the
+       scan shift through all 72 chains in the release sign-off run
    * - S1
      - A fabric reset while a profile write crosses clears the crossing's
        address and data, so the core writes a mixed word, possibly to entry 0.
      - major
      - The crossing's address and data registers are not reset, stay stable
        until the core has finished, and the reset's minimum length covers it.
-     - ``top:fabric_reset_alone``
+     - ``top:fabric_reset_alone`` (reset swept over every cycle of a
+       transfer)
    * - S2
      - ``ahb_hresetn`` may fall asynchronously, and some fabric registers see
        it a cycle before others.
@@ -122,7 +131,8 @@ the top's.
      - major
      - Nothing is withdrawn. The core drains every received request for 128
        cycles before its reset, and each gets its true response.
-     - ``top:core_reset_alone``
+     - ``top:core_reset_alone`` (reset swept over every cycle of a
+       transfer)
    * - S4
      - After a core reset alone, the fabric's run bits and the core's run word
        disagree.

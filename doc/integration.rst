@@ -131,16 +131,17 @@ Clock           Pin                                   ``func``     ``shift``
 ==============  ====================================  ===========  ============
 
 The insertion delay is the mean clock arrival at the top's registers,
-counted from the pin with the driver of the constraints. It is read from
-the row "mean of the clock's registers" at the head of
-``build/handoff/dds_top/dds_top_func.sdc``. The figures below are to be
-filled from the release run.
+counted from the pin with the driver of the constraints, midway between
+early and late. The table gives it as sign-off reads it in the release run
+(commit ``32f1e49``, ``runs/release_1.0.rst``). The head of the hand-off
+SDC gives the same figure from the hand-off SPEF, which is extracted without
+sign-off's own via resistances and reads 15 ps less for ``core_clk`` at SS.
 
 ==============  ====================  ====================  ====================
 Clock           SS (ps)               TT (ps)               FF (ps)
 ==============  ====================  ====================  ====================
-``core_clk``    *to be filled*        *to be filled*        *to be filled*
-``fabric_clk``  *to be filled*        *to be filled*        *to be filled*
+``core_clk``    531.3                 413.3                 345.4
+``fabric_clk``  249.0                 182.9                 146.6
 ==============  ====================  ====================  ====================
 
 The partitions' registers are balanced against the top's, and
@@ -271,8 +272,8 @@ of random profiles.
 Block                     Power       Of which
 ========================  ==========  ============================================
 ``dds_channel``           116.7 mW    89.6 mW in the 16 lane SRAMs
-``dds_top`` (the die)     490.3 mW    466.9 mW in the four partitions, 18.4 mW in
-                                      the profile SRAMs, 5.0 mW in the top's cells
+``dds_top`` (the die)     490.2 mW    466.9 mW in the four partitions, 18.4 mW in
+                                      the profile SRAMs, 4.9 mW in the top's cells
 ========================  ==========  ============================================
 
 Each level is held to a static drop of 1.5% of the 0.7 V supply, from its
@@ -286,7 +287,7 @@ share. The measured drops are given below.
 Level              Worst drop                Source
 =================  ========================  ==============================
 ``dds_channel``    1.11% (7.7 mV on VSS)     ``runs/dds_channel_signoff.txt``
-``dds_top``        0.86% (6.0 mV on VSS)     ``runs/dds_top_route.rst``
+``dds_top``        0.86% (6.0 mV on VSS)     ``runs/dds_top_signoff.txt``
 Sum                1.97% (13.8 mV)
 =================  ========================  ==============================
 
@@ -312,12 +313,14 @@ arc on ``core_clk``. The hand-off constraints must be applied beside the
 model, where its path to the core-domain synchronizer is bounded by
 ``set_max_delay``.
 
-The models are written without input drivers. With an ideal driver, some
-AHB inputs miss hold in the model, by an amount to be filled from the
-release run (reports ``build/dds_top/views/dds_top_SS.timing`` and
-``dds_top_FF.timing``). The block's own sign-off drives them with
-``BUFx2_ASAP7_75t_R``, which covers it. The chip's AHB driver must add at
-least that much delay, or the chip timing must meet the model's hold arcs.
+The models are written without input drivers, as a model must be, so the
+inputs' hold arcs hold the whole hold requirement at each pin. The block's
+own sign-off drives every input with ``BUFx2_ASAP7_75t_R``, and at FF no
+input path is among its ten worst hold paths, which reach +11.6 ps
+(``runs/closure.rst``). The chip's
+driver of each AHB input must give at least that driver's delay, or the
+chip timing must meet the model's hold arcs. The margin with an ideal
+driver was not measured.
 
 11. Not analysed
 ================
@@ -327,7 +330,9 @@ them where they matter.
 
 * Crosstalk and signal integrity. No noise or coupling analysis is run, and
   the top's repair runs with its cures of crosstalk and its coupling hold
-  padding turned off.
+  padding turned off. The hold margin that the layouts keep at FF is
+  +13.0 ps in the partition and +9.0 ps at the top, by sign-off in the
+  release run, and +9.1 ps flat across both levels.
 * Dynamic drop and electromigration. Only the static drop is computed.
 * Glitch power, as the activity comes from a run without cell delays.
 * Corners of the wires. One set of RC rules serves every corner.
