@@ -46,6 +46,15 @@ domains in proportion to their flip-flop counts. Chain ``8 + 16*C + J`` is
 chain ``J`` of channel ``C``. Every chain output is gated by ``scan_en``, so ``scan_out`` is held low in
 functional mode at both levels, as the RTL ties it.
 
+Each sample bus leaves the south edge under its own partition, ``mix0``
+under ``u_channel0`` at the west end and ``mix3`` under ``u_channel3`` at the
+east end, in the mixers' bit order. Within a bus the 257 pins run from west
+to east in bit order, ``mixC_data[0]`` first and ``mixC_data[255]`` last,
+with ``mixC_valid`` east of bit 255. Lane ``k`` therefore holds the ``k``-th
+group of 32 pins from the west, its cosine bits (``[32k+15:32k]``) west of
+its sine bits (``[32k+31:32k+16]``), the bit order of *Dunefield-DDS
+specification*, section 3.6.
+
 2. Partition ports
 ==================
 

@@ -304,7 +304,10 @@ def check_pins(checks, design, partitions, channels):
                 xs.append(spot[0])
         if xs != sorted(xs):
             bad.append(f"mix{c}_data out of bit order")
-    checks.report("sample pins", not bad, f"under their own partitions in bit order" if not bad else str(bad[:4]))
+        valid = pin_centre(design, f"mix{c}_valid")
+        if xs and valid and valid[0] <= xs[-1]:
+            bad.append(f"mix{c}_valid west of bit 255")
+    checks.report("sample pins", not bad, f"under their own partitions in bit order, valid east of bit 255" if not bad else str(bad[:4]))
 
     scan = [n for n in signals if n.startswith("scan_")]
     bad = [n for n in scan if edge_of(design, n) != "east"]
