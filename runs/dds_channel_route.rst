@@ -250,3 +250,11 @@ to Y of XOR2x2, XNOR2x1 and XNOR2x2 differ from the SS library's (STA-1122),
 so the flow's FF hold may differ slightly from a one-corner session. Here
 the two agreed within 0.5 ps. The platform has no antenna rules and no
 diode cell, so ``check_antennas`` judged nothing and no repair was run.
+
+7. Release layout
+=================
+
+The release run (commit ``32f1e49``) rebuilt this layout from an empty
+build with the same figures. The ten worst setup and hold paths of each
+mode at SS and FF, with their classes and causes, are in ``closure.rst``,
+sections 2 and 5.

@@ -238,3 +238,14 @@ they have no layout, so the GDS holds them as empty cells that sign-off takes
 as black boxes. The lane SRAMs inside the partition are empty cells too. The
 picture (``runs/dds_top_routed.png``) was drawn by ``make
 picture-route-dds_top`` at 0.48 um a pixel and cut to a palette of 64 colours.
+
+8. Release layout
+=================
+
+The release run (commit ``32f1e49``) rebuilt this layout from an empty
+build on the partition's views with the scan arcs, and gave setup +9.6 ps
+at SS and hold +9.0 ps at FF at sign-off. The ten worst setup and hold
+paths of each mode at SS and FF, with their classes and causes, and the
+attempts on the hop inputs are in ``closure.rst``. Flat timing across the
+hierarchy, open above, reads +8.6 ps of setup at SS and +9.1 ps of hold at
+FF on that run, and the routed picture was drawn again from it.

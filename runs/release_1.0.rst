@@ -127,7 +127,17 @@ cells, and the plain SDC of each mode. The four SDC checks passed, each
 worst slack of the plain SDC equal to the source constraints' to 0.1 ps.
 The views and what each rests on are listed in the integration notes,
 section 2. The top's Liberty and SPEF rest on the SRAMs' typical-only views
-and are estimates.
+and are estimates. The make output reads:
+
+.. code-block:: text
+
+   netlist dds_channel: 241833 instances of 5 physical-only masters left out of dds_channel/dds_channel_logic.v
+   netlist dds_top: 232363 instances of 15 physical-only masters left out of dds_top/dds_top_logic.v
+   sdc dds_channel func: PASS, every slack within 0.1 ps
+   sdc dds_channel shift: PASS, every slack within 0.1 ps
+   sdc dds_top func: PASS, every slack within 0.1 ps
+   sdc dds_top shift: PASS, every slack within 0.1 ps
+   make handoff: exit 0 after 107 s
 
 7. Failed attempt
 =================
