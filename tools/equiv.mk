@@ -36,7 +36,7 @@ define equiv_prove
 	@test -n "$(strip $($(1)_EQUIV_CLOCKS))" || { echo "$(4) $(1): no clock found in $(SDC_FILES_$(1))"; exit 1; }
 	@test -f $(BUILD)/$(1)/synth/stages/hints.lec || { echo "$(4) $(1): no synthesis stages, synthesize again"; exit 1; }
 	@rm -f $(BUILD)/$(1)/$(3)/report.json $(BUILD)/$(1)/$(3)/eqcheck.log $(BUILD)/$(1)/$(3)/exit
-	@sed -e "s|@TOP@|$(1)|g" -e "s|@NETLIST@|$(2)|" -e "s|@OUT@|$(3)|g" \
+	@sed -e "s|@TOP@|$(call level_top,$(1))|g" -e "s|@NETLIST@|$(2)|" -e "s|@OUT@|$(3)|g" \
 	    -e "s|@LIBERTY@|$(call equiv_quote,$(realpath $(SS_LIBS) $(MACRO_LIBS_$(1))))|" \
 	    -e "s|@CLOCKS@|$(call equiv_quote,$($(1)_EQUIV_CLOCKS))|" \
 	    -e "s|@CONTROL_RULE@|$(if $(word 2,$($(1)_EQUIV_CLOCKS)),off,on)|" \
@@ -66,7 +66,7 @@ $(1)_EQUIV_NET    := $$($(1)_EQUIV_STAGE)_no_scan_out.v
 # Reference
 $$($(1)_EQUIV_DIR)/ref.v: $$($(1)_NETLIST) $$(RTL_F_$(1)) tools/equiv.mk
 	@mkdir -p $$(@D)
-	@$$(SYNTH) ref --top $(1) --threads $$(EQUIV_THREADS) $$(addprefix --lib ,$$(SS_LIBS) $$(MACRO_LIBS_$(1))) \
+	@$$(SYNTH) ref --top $$(call level_top,$(1)) --threads $$(EQUIV_THREADS) $$(addprefix --lib ,$$(SS_LIBS) $$(MACRO_LIBS_$(1))) \
 	    $$(addprefix --blackbox ,$$(MACROS_$(1)) $$(BLACKBOX_$(1))) --remove-port $$(EQUIV_SCAN_OUT) \
 	    --findings $$(@D)/findings.txt -o $$@ -f $$(RTL_F_$(1)) > $$(@D)/ref.log 2>&1 \
 	    || { tail -n 20 $$(@D)/ref.log; echo "equiv $(1): no reference"; exit 1; }
@@ -87,7 +87,7 @@ equiv-$(1): $$($(1)_EQUIV_DIR)/ref.v $$($(1)_EQUIV_DIR)/$$($(1)_EQUIV_NET)
 	$$(call equiv_prove,$(1),equiv/$$($(1)_EQUIV_NET),equiv,equiv,0)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call equiv_level,$(level))))
 
 # ----------------------------------------------------------------------------
 # Bad netlist
@@ -104,4 +104,4 @@ test-equiv: $($(TEST_EQUIV_LEVEL)_EQUIV_DIR)/ref.v $($(TEST_EQUIV_LEVEL)_EQUIV_D
 	    --cell AND2x2_ASAP7_75t_R --into OR2x2_ASAP7_75t_R
 	$(call equiv_prove,$(TEST_EQUIV_LEVEL),test-equiv/net.v,test-equiv,test-equiv,1)
 
-CI_STEPS += equiv-dds_channel equiv-dds_top test-equiv
+CI_STEPS += equiv-dds_channel equiv-dds_top equiv-dds_top_eco test-equiv

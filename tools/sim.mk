@@ -54,6 +54,15 @@ sim_shift_inputs_dds_channel = $(sim_cells) $(call sim_layout,dds_channel) $(sim
 sim_shift_inputs_dds_top = $(sim_cells) $(call sim_layout,dds_top) $(call sim_layout,dds_channel) \
     $(sim_chains_dds_channel) $(BUILD)/dds_top/place.odb
 
+# The ECO's layout keeps the released top's chains.
+sim_shift_args_dds_top_eco = --top dds_top --netlist $(call sim_layout,dds_top_eco) \
+    --chains $(sim_chains_dds_top) --domains $(sim_domains_dds_top) \
+    --clock core_clk --clock fabric_clk --reset core_rst_n --reset ahb_hresetn \
+    --partition dds_channel --partition-netlist $(call sim_layout,dds_channel) \
+    --partition-chains $(sim_chains_dds_channel)
+sim_shift_inputs_dds_top_eco = $(sim_cells) $(call sim_layout,dds_top_eco) $(call sim_layout,dds_channel) \
+    $(sim_chains_dds_channel) $(BUILD)/dds_top/place.odb
+
 # $(call sim_shift_run,OUT): runs the shift testbench in OUT, log in OUT/sim.log
 define sim_shift_run
 	@start=$$(date +%s); $(SIM_RUN) -f $(1)/files.f --top scan_shift_tb > $(1)/sim.log 2>&1 || true; \
@@ -76,7 +85,7 @@ scan-shift-$(1): $$(sim_shift_inputs_$(1))
 	fi
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call sim_shift_level,$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call sim_shift_level,$(level))))
 
 # One link of a partition chain is broken in a copy of the netlist, and the
 # check must fail on that chain alone.
@@ -104,15 +113,17 @@ sim_x_synth_dds_channel  = $(dds_channel_NETLIST)
 sim_x_synth_dds_top      = $(dds_channel_NETLIST) $(dds_top_NETLIST)
 sim_x_layout_dds_channel = $(call sim_layout,dds_channel)
 sim_x_layout_dds_top     = $(call sim_layout,dds_channel) $(call sim_layout,dds_top)
+sim_x_synth_dds_top_eco  = $(dds_channel_NETLIST) $(dds_top_eco_NETLIST)
+sim_x_layout_dds_top_eco = $(call sim_layout,dds_channel) $(call sim_layout,dds_top_eco)
 
 # $(call sim_x_run,LEVEL,NETLISTS,OUT,EXTRA): writes the file list, runs the
 # level's testbench with the log in OUT/sim.log and prints its report
 define sim_x_run
 	@mkdir -p $(3)
 	@echo "$(notdir $(3)): $(2) (log in $(3)/sim.log)"
-	@$(PYTHON) scripts/x_check.py $(foreach netlist,$(2),--netlist $(netlist)) --top $(1) \
-	    --cells $(sim_cells) --testbench tb/$(1)_x_tb.sv --out $(3) $(4)
-	@start=$$(date +%s); $(SIM_RUN) -f $(3)/files.f --top $(1)_x_tb > $(3)/sim.log 2>&1 || true; \
+	@$(PYTHON) scripts/x_check.py $(foreach netlist,$(2),--netlist $(netlist)) --top $(call level_top,$(1)) \
+	    --cells $(sim_cells) --testbench $(or $(TB_DIR_$(1)),tb)/$(call level_top,$(1))_x_tb.sv --out $(3) $(4)
+	@start=$$(date +%s); $(SIM_RUN) -f $(3)/files.f --top $(call level_top,$(1))_x_tb > $(3)/sim.log 2>&1 || true; \
 	echo "$(notdir $(3)): simulated in $$(($$(date +%s) - start)) s"
 	@grep -E '^(ERROR|Error|error)' $(3)/sim.log | grep -v 'control outputs unknown' | head -n 10 || true
 	@grep '^x check:' $(3)/sim.log | sed 's/^x check/$(notdir $(3))/' || true
@@ -141,8 +152,8 @@ x-check-$(1): $$(sim_cells) $$(sim_x_synth_$(1)) $$(if $$(call sim_stages_presen
 	@$$(call sim_x_verdict,x-check-synth-$(1) $$(if $$(call sim_stages_present,$(1)),x-check-layout-$(1)))
 endef
 
-$(foreach level,$(LEVELS),$(foreach kind,synth layout,$(eval $(call sim_x_kind,$(level),$(kind)))))
-$(foreach level,$(LEVELS),$(eval $(call sim_x_level,$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(foreach kind,synth layout,$(eval $(call sim_x_kind,$(level),$(kind)))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call sim_x_level,$(level))))
 
 # The partition's flag register loses its reset in a copy of the netlist,
 # and the check must fail on that output alone.

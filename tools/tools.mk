@@ -39,10 +39,13 @@ PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -n 1)
 # ----------------------------------------------------------------------------
 # Synthesis and netlist timing of one level
 # ----------------------------------------------------------------------------
+# Module name of a level where it differs from the level's name
+level_top = $(or $(TOP_$(1)),$(1))
+
 define tools_synth_level
 $(1)_SYNTH_DIR := $$(BUILD)/$(1)/synth
 $(1)_NETLIST   := $$($(1)_SYNTH_DIR)/$(1).v
-$(1)_SYNTH_ARGS = top=$(1) rtl=$$(RTL_F_$(1)) out=$$($(1)_SYNTH_DIR) netlist=$(1).v \
+$(1)_SYNTH_ARGS = top=$$(call level_top,$(1)) rtl=$$(RTL_F_$(1)) out=$$($(1)_SYNTH_DIR) netlist=$(1).v \
     "libs=$$(strip $$(SS_LIBS))" "macro_libs=$$(strip $$(MACRO_LIBS_$(1)))" \
     "lefs=$$(strip $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))" \
     "macros=$$(strip $$(MACROS_$(1)))" "blackbox=$$(strip $$(BLACKBOX_$(1)))" \
@@ -93,8 +96,8 @@ $$($(1)_SYNTH_DIR)/sta.done: $$($(1)_SYNTH_DIR)/sta.sha256
 sta-$(1): $$($(1)_SYNTH_DIR)/sta.done
 endef
 
-# Rules of every level
-$(foreach level,$(LEVELS),$(eval $(call tools_synth_level,$(level))))
+# Rules of every level, and of the ECO's patched copy of the top
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call tools_synth_level,$(level))))
 
 # Netlist simulation and equivalence
 -include tools/sim.mk
