@@ -66,6 +66,22 @@ $(foreach level,$(LEVELS),\
 MACRO_LIBS_dds_top += $(CHANNEL_LIB)
 MACRO_LEFS_dds_top += $(CHANNEL_LEF)
 
+# ECO 1 on the released top. The patches in eco/ are applied to a copy of
+# rtl/ and tb/, which is synthesized by the same script and rules as the
+# top, and rtl/ and tb/ stay as released.
+ECO_LEVELS               := dds_top_eco
+ECO_SRC                  := $(BUILD)/dds_top_eco/src
+TOP_dds_top_eco          := dds_top
+RTL_F_dds_top_eco        := $(ECO_SRC)/dds_top.f
+TB_DIR_dds_top_eco       := $(ECO_SRC)/tb
+MACROS_dds_top_eco       := $(MACROS_dds_top)
+RESETS_dds_top_eco       := $(RESETS_dds_top)
+BLACKBOX_dds_top_eco     := $(BLACKBOX_dds_top)
+MACRO_LIBS_dds_top_eco   := $(MACRO_LIBS_dds_top)
+MACRO_LEFS_dds_top_eco   := $(MACRO_LEFS_dds_top)
+SDC_FILES_dds_top_eco    := $(SDC_FILES_dds_top)
+$(foreach mode,$(MODES),$(eval SDC_$(mode)_dds_top_eco := $(SDC_$(mode)_dds_top)))
+
 # Budget view of the partition
 # Until the partition has its own views, the top is timed against arcs made
 # from the partition's func port budgets. scan_in and scan_en get no arc,
@@ -74,6 +90,7 @@ CHANNEL_BUDGET_LIB  := $(BUILD)/dds_channel/budget/dds_channel_budget.lib
 CHANNEL_BUDGET_ARGS := --top dds_channel --clock core_clk --period 909 --uncertainty 30 --input 450 --output 450 \
                        --untimed scan_in --untimed scan_en
 STA_EXTRA_LIBS_dds_top := $(or $(CHANNEL_LIB),$(CHANNEL_BUDGET_LIB))
+STA_EXTRA_LIBS_dds_top_eco := $(STA_EXTRA_LIBS_dds_top)
 
 # CI steps, extended by the included make files
 CI_STEPS := test-model test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEVELS)) \
@@ -85,6 +102,7 @@ CI_STEPS := test-model test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEV
 include tools/tools.mk
 include flow/flow.mk
 include flow/dds_top/top.mk
+include flow/dds_top/eco.mk
 -include flow/lib/checks.mk
 -include flow/lib/handoff.mk
 
@@ -150,22 +168,39 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
 # Full sign-off
 # ----------------------------------------------------------------------------
 # The partition first, because the top's levels check reads its verdict, then
-# the project's own checks of the layouts and the worst-path tables.
+# the project's own checks of the layouts and the worst-path tables. Then
+# ECO 1 on the released top: its sign-off, the own checks on its layout,
+# and the re-entry case on the released RTL, where it must fail.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+# Flat timing, clock skew and worst paths of the ECO's layout, in a folder
+# of their own
+eco_check_args := FLAT_SOURCE=signoff FLAT_TOP_RUN=$(BUILD)/signoff_eco_full flat_dir=$(BUILD)/flat_timing_eco \
+                  paths_db_dds_top=$(BUILD)/dds_top_eco/route.odb
+
+.PHONY: signoff signoff-release-1.0 signoff-eco
 signoff:
+	$(MAKE) signoff-release-1.0
+	$(MAKE) signoff-eco
+
+signoff-release-1.0:
 	$(MAKE) signoff-dds_channel
 	$(MAKE) signoff-dds_top
 	$(MAKE) scan-shift-dds_channel scan-shift-dds_top x-check-dds_channel x-check-dds_top \
 	        equiv-dds_channel equiv-dds_top compare-views-dds_channel $(SIGNOFF_SCRIPTS)
 	$(MAKE) worst-paths
 
+signoff-eco:
+	$(MAKE) signoff-dds_top_eco
+	$(MAKE) scan-shift-dds_top_eco x-check-dds_top_eco equiv-dds_top_eco vt-dds_top_eco \
+	        check-floorplan-dds_top_eco reentry-on-released
+	$(MAKE) $(SIGNOFF_SCRIPTS) worst-paths $(eco_check_args)
+
 # ----------------------------------------------------------------------------
 # SLVT checks
 # ----------------------------------------------------------------------------
-$(foreach level,$(LEVELS),$(eval vt-$(level): $$($(level)_NETLIST) ; $$(PYTHON_KLAYOUT) scripts/check_vt.py $$<))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval vt-$(level): $$($(level)_NETLIST) ; $$(PYTHON_KLAYOUT) scripts/check_vt.py $$<))
 
 # The checker exits 1 on SLVT and 2 on a file it can't read.
 VT_CASES := tests/cases/vt

@@ -17,7 +17,9 @@ handoff_run := $(let THREADS,$(HANDOFF_THREADS),$(PNR_RUN))
 # The top is modelled in func mode from view.sdc, with scan_en free and no
 # input drivers as the partition is, and reads the partition's view of the
 # same corner.
-handoff_top_dir   := $(BUILD)/dds_top
+# Release 1.1: the top's views come from ECO 1's routed database. The
+# partition's are those of release 1.0.
+handoff_top_dir   := $(BUILD)/dds_top_eco
 handoff_top_views := $(handoff_top_dir)/views
 handoff_top_sdc   := constraints/dds_top/view.sdc
 handoff_top_libs  := $(foreach corner,$(handoff_corners),$(handoff_top_views)/dds_top_$(corner).lib)
@@ -55,11 +57,13 @@ views-dds_top: $(handoff_top_views)/dds_top.lef $(handoff_top_libs)
 # written in the session that writes that corner's Liberty, so the Liberty
 # stands for it here. The platform has one set of RC rules, so the three
 # SPEF of a level carry the same extraction.
+handoff_db_dds_channel    := $(BUILD)/dds_channel/route
 handoff_gds_dds_channel   := $(channel_views)/dds_channel.gds
 handoff_lef_dds_channel   := $(channel_views)/dds_channel.lef
 handoff_views_dds_channel := $(channel_views)
 handoff_spef_dds_channel   = $(channel_views)/dds_channel_$(1).lib
 
+handoff_db_dds_top        := $(handoff_top_dir)/route
 handoff_gds_dds_top       := $(handoff_top_dir)/final.gds
 handoff_lef_dds_top       := $(handoff_top_views)/dds_top.lef
 handoff_views_dds_top     := $(handoff_top_views)
@@ -171,15 +175,15 @@ $$(handoff_out_$(1))/$(1)_%.spef: $$(call handoff_spef_$(1),%)
 	cp $$(handoff_views_$(1))/$(1)_$$*.spef $$@
 
 # Netlists with every cell and without the physical-only ones
-$$(handoff_out_$(1))/netlist.sha256: FORCE $$(BUILD)/$(1)/route.odb
+$$(handoff_out_$(1))/netlist.sha256: FORCE $$(handoff_db_$(1)).odb
 	@mkdir -p $$(@D)
 	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(PNR_VERSION) $$(handoff_run)' \
-	    --files scripts/write_netlist.tcl $$(BUILD)/$(1)/route.odb
+	    --files scripts/write_netlist.tcl $$(handoff_db_$(1)).odb
 
 $$(handoff_out_$(1))/$(1).v $$(handoff_out_$(1))/$(1)_logic.v &: $$(handoff_out_$(1))/netlist.sha256
 	@mkdir -p $$(handoff_dir)/logs
 	@echo "netlist $(1): log in $$(handoff_dir)/logs/netlist_$(1).log"
-	@STAGE_DB=$$(BUILD)/$(1)/route.odb STAGE_NETLIST=$$(handoff_out_$(1))/$(1).v \
+	@STAGE_DB=$$(handoff_db_$(1)).odb STAGE_NETLIST=$$(handoff_out_$(1))/$(1).v \
 	    STAGE_LOGIC_NETLIST=$$(handoff_out_$(1))/$(1)_logic.v $$(handoff_run) scripts/write_netlist.tcl \
 	    > $$(handoff_dir)/logs/netlist_$(1).log 2>&1 \
 	    || { tail -n 20 $$(handoff_dir)/logs/netlist_$(1).log; echo "netlist $(1): FAILED"; exit 1; }
@@ -195,7 +199,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # routed DEFs and the hand-off's netlists and merged GDS, with the cell count
 # of each threshold flavour in vt_report.txt
 handoff_files := $(foreach level,$(LEVELS),$(handoff_files_$(level)))
-handoff_vt    := $(foreach level,$(LEVELS),$($(level)_NETLIST) $(BUILD)/$(level)/route.def) \
+handoff_vt    := $(foreach level,$(LEVELS) $(ECO_LEVELS),$($(level)_NETLIST)) \
+                 $(foreach level,$(LEVELS),$(handoff_db_$(level)).def) \
                  $(filter %.v %.def %.gds,$(handoff_files))
 
 $(handoff_dir)/vt.sha256: FORCE $(handoff_vt)
