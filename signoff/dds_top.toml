@@ -1,121 +1,10 @@
 # ============================================================================
 # dds_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/dds_top.limits.toml"
+include = ["signoff/dds_top.limits.toml", "signoff/dds_top_common.toml"]
 design  = "designs/dds_top.json"
 
 [files]
 synth = "build/dds_top/synth/dds_top.v"
 def   = "build/dds_top/route.def"
 gds   = "build/dds_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/dds_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dds_top/shift.sdc"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "dds_channel"
-lef  = "build/dds_channel/views/dds_channel.lef"
-gds  = "build/dds_channel/views/dds_channel.gds"
-lib  = { slow = "build/dds_channel/views/dds_channel_SS.lib", fast = "build/dds_channel/views/dds_channel_FF.lib", typical = "build/dds_channel/views/dds_channel_TT.lib" }
-
-# Scan pins in functional mode
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.2]
-output_ns = [0.0, 0.2]
-
-# Every pin in shift mode, 10 ns period
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the top's flops are swapped for scan flops and stitched into chains 0 to 7 in layout, and chains 8 to 71 pass the top as wire to the partitions' own"
-
-# ----------------------------------------------------------------------------
-# Allowed structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, and the slave takes SEQ and NONSEQ transfers alike, so htrans[1] alone decides"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb.command_request"]
-to     = ["u_command.u_request_sync.first_stage"]
-reason = "command request of the fabric side, a level held until acknowledged, two flops on core_clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb.command_type", "u_ahb.command_address", "u_ahb.command_data"]
-to     = ["u_command.captured_type", "u_command.captured_address", "u_command.captured_data", "u_command.profile_pending"]
-reason = "command words held stable by the fabric side from the request until the acknowledge, loaded on core_clk once the synchronized request starts the command"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_command.command_ack"]
-to     = ["u_ahb.u_ack_sync.first_stage"]
-reason = "command acknowledge of the core side, two flops on fabric_clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_command.command_error"]
-to     = ["u_ahb.error_first"]
-reason = "error flag of a command, held with the acknowledge and read on fabric_clk only once the synchronized acknowledge arrives"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset.core_ready", "u_hop.overrun", "u_command.run_word", "u_channel*.sts_fraction_error"]
-reason = "status levels of the core side (core ready, sticky hop overrun, applied run bits, fraction error of each channel), two flops each on fabric_clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-to     = ["u_core_reset.u_sync.first_stage", "u_ahb.u_core_rst_n_sync.first_stage"]
-modes  = ["func"]
-reason = "asynchronous core reset, synchronized on core_clk for the core and on fabric_clk for the fabric side's error window"
-
-[[crossing]]
-scheme = "reset"
-from   = ["ahb_hresetn"]
-to     = ["u_ahb.u_hresetn_sync.first_stage", "u_command.u_fabric_reset_sync.first_stage"]
-modes  = ["func"]
-reason = "bus reset, whose assertion may be asynchronous, synchronized on fabric_clk for the assertion and on core_clk where the core clears its run word"
-
-[[crossing]]
-scheme = "other"
-from   = ["ahb_hresetn"]
-to     = ["u_ahb.*"]
-modes  = ["func"]
-reason = "the release of the bus reset is synchronous to fabric_clk and timed as an AHB input, and its assertion reaches the fabric registers only through the OR with u_ahb.u_hresetn_sync, two fabric cycles late (the specification, section 6.3)"
