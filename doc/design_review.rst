@@ -15,9 +15,9 @@ R10 in a first review and S1 to S5 in a second, each with a failing case, and
 each was accepted. The table gives the case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 ``bench:run``, with ``channel`` for the partition's testbench and ``top`` for
-the top's. Every bench run named here, and every sign-off check, passed in
-the release sign-off run, one ``make signoff`` from a clean checkout at both
-levels, recorded in ``runs/release_1.0.rst``.
+the top's. Every bench run named in this section, and every sign-off check,
+passed in the release sign-off run, one ``make signoff`` from a clean
+checkout at both levels, recorded in ``runs/release_1.0.rst``.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -147,3 +147,74 @@ levels, recorded in ``runs/release_1.0.rst``.
      - Every accepted hop loads its profile and is acknowledged at the fixed
        latency, running or not, except during a core reset.
      - ``top:hop_while_stopped``
+
+2. ECO 1
+========
+
+ECO 1 (release 1.1) changes the core's internal reset so that it is asserted
+only when the synchronized ``core_rst_n`` and all 128 drain stages read low,
+and it is made on the signed-off top database. The review of the change read
+the change as planned, the specification's section 6.3 as released in 1.0,
+and the RTL of the core reset. The table gives each of its
+findings, E1 to E4, with the failing case, its severity, the fix and the test
+or run that covers it. The ECO's own bench run, ``top:reset_reentry``, is an
+extra run of the ECO's sign-off, and the ECO's run is recorded in
+``runs/eco_1.rst``.
+
+.. list-table:: ECO 1 review findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every row of the routed top is filled, so the new cells can only be
+       placed where released fill stands. The frozen placement check then
+       fails on the removed fill alone.
+     - major
+     - Fill and decap are removed only in the sites that the new cells take,
+       and the rest of each run is refilled. The ECO stage lists the removed
+       instances. Sign-off leaves fill and decap out of its placement
+       comparison and fails on an exception that matches no change, so the
+       frozen table lists none. The goals count logic cells, as sign-off
+       does.
+     - the ECO's sign-off run, where the frozen check finds no placement
+       change, and the list of the fill removed in ``runs/eco_1.rst``
+   * - E2
+     - The change's rules for short high times were one cycle out, and its
+       threshold of 128 consecutive low edges is one edge below what the OR
+       needs. At ``H`` = 3 core ready never rises, and a pulse registered
+       low on exactly 128 edges asserts no internal reset.
+     - minor
+     - The internal reset is asserted at the reset's own ``A + 130`` and not
+       before. Core ready does not rise for ``H`` of 3 or less, and the case
+       that must fail on the 1.0 RTL uses ``H`` from 4 to 127.
+     - ``top:reset_reentry``, which judges the outcome at every ``H`` from 1
+       to 130, and the same run recorded failing on the 1.0 RTL
+   * - E3
+     - The change left the outcome of the ERROR window undecided for ``H``
+       from 4 to 10. At ``H`` = 4 core ready is high for about 0.9 ns,
+       which no fabric edge sees, and from 6 to 10 the result depends on the
+       phase of the clocks.
+     - major
+     - The specification gives the outcome by ``H``. The window stays open
+       for 5 or less and closes for 11 or more. From 6 to 10 it may close
+       for one fabric cycle, and either result is correct if it is
+       consistent. The second reset's ERROR rows take precedence.
+     - ``top:reset_reentry`` at three or more phases of the clocks, which
+       accepts either outcome only from 6 to 10 and checks that a taken
+       transfer completes and one that got ERROR has no effect
+   * - E4
+     - The incremental route can move nets and clock trunks next to the new
+       cells, where the top keeps about 9 ps of margin, and no timing repair
+       was planned before the GDS.
+     - minor
+     - The ECO stage times the released and the changed top at SS and FF on
+       extracted wires, and stops on negative slack so that a repair of the
+       new cells and nets is added then. None was needed. The ECO's record
+       gives the setup and hold margins of the hop inputs and of the top
+       before and after the change.
+     - the ECO's sign-off run and ``runs/eco_1.rst``

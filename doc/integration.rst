@@ -31,11 +31,20 @@ FF      0.77 V   0 C          hold
 2.1 Views of the top
 --------------------
 
+The hand-off is release 1.1. ECO 1 changes the top's core reset
+(*Dunefield-DDS specification*, section 6.3) by adding cells to the routed
+top of release 1.0, and leaves the partition untouched. Every view of the
+top (GDS, LEF, Liberty, both netlists, SPEF and SDC) is therefore built from
+the ECO's database and belongs to release 1.1. The partition's views are
+those of release 1.0, and the top's GDS and timing models contain them
+unchanged.
+
 ``make handoff`` collects the views below in ``build/handoff/dds_top/``. The
 partition's own set is written beside them in ``build/handoff/dds_channel/``
 for reference, since the top's GDS and timing models already contain the
-four partitions. The last column names what each view rests on. Views that
-rest on the SRAMs' typical-only models are estimates (section 9).
+four partitions. The last column names what each view rests on, where the
+routed database is the ECO's. Views that rest on the SRAMs' typical-only
+models are estimates (section 9).
 
 =============================  =======================  =============================================
 File                           Built by                 Rests on
@@ -194,10 +203,16 @@ Reset             Minimum low time     Release
 ``ahb_hresetn``   8 fabric cycles      synchronous to ``fabric_clk``
 ================  ===================  ====================================================
 
-``core_rst_n`` must also stay high for at least 128 core cycles between two
-resets, the length of the drain that precedes the core's internal reset.
-After a shorter high time the internal reset is asserted at once, without
-the drain (*Dunefield-DDS specification*, section 6.3).
+A core reset may follow the last one after any high time. Every reset
+drains the core for 128 core cycles before its internal reset, and the
+outcome of a reset that follows closely is given in *Dunefield-DDS
+specification*, section 6.3. After a high time of 3 core cycles or less,
+core ready does not rise between the two resets.
+
+Release 1.0 required ``core_rst_n`` to stay high for at least 128 core cycles
+between two resets, because after a shorter high time its internal reset was
+asserted at once, without the drain. A chip that uses the views of release
+1.0 must keep that rule.
 
 The first hop strobe that can be accepted is registered 6 core edges after
 the first edge that registers ``core_rst_n`` high. A transfer is accepted in
@@ -360,6 +375,8 @@ Command                         Result
 ==============================  ==============================================================
 ``make signoff``                both levels through routing, GDS and the partition's views,
                                 signed off, with the project's own layout checks
+``make eco-dds_top``            the ECO 1 cells added to the routed top of release 1.0,
+                                routed incrementally, refilled and written to GDS
 ``make handoff``                the top's abstract, timing models and SPEF, both netlists and
                                 the plain SDC of each level, the SDC check and the SLVT check,
                                 all gathered in ``build/handoff``

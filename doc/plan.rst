@@ -354,13 +354,16 @@ Reset              Minimum low time    Reason
 ``ahb_hresetn``    8 fabric cycles     handshakes in flight settle
 =================  ==================  =========================================
 
-The drain is a 128-stage delay line of the synchronized pin, and the
-internal reset is asserted at every edge at which the pin was registered low
-2 and 130 edges before. ``core_rst_n`` should therefore stay high for at least
-128 core cycles between two resets. After a shorter high time of ``H``
-cycles, the next reset also asserts the internal reset at once, from core edge
-``A + 2`` for ``128 - H`` cycles, before its drain, and the channels stop
-there.
+The drain is a 128-stage delay line of the synchronized pin. The internal
+reset is asserted only at an edge at which the synchronized pin and all 128
+stages read low. Every reset therefore asserts it at its own edge ``A + 130``
+and not before, whatever the high time that preceded it, and releases it with
+the pin at ``E + 2``. A low pulse too short to reach ``A + 130`` asserts no
+internal reset, as in release 1.0, so a pulse registered low on exactly 128
+edges asserts none. A pulse registered low on 129 to 159 edges asserts it
+from ``A + 130`` until ``E + 2``, for 128 edges fewer than its low time, and
+clears every reset register of the core as a longer one does. Only the
+minimum low time makes sure that the fabric transfers in flight settle.
 
 A reset of one domain alone leaves the other consistent:
 
@@ -382,6 +385,45 @@ A reset of one domain alone leaves the other consistent:
   its run bits, so every channel stays stopped until software sets them
   again. The reset clears the phase, residue, loaded profile and sticky flags
   of every channel. The table and profile SRAMs keep their contents.
+
+A second core reset may follow the first after any high time. ``H`` is the
+number of core edges that register ``core_rst_n`` high between the two
+resets, so the second reset's ``A`` is the first reset's ``E + H``. From its
+own ``A + 2`` on, the second reset follows the event table above, counted
+from its own ``A``. The outcome before that depends on ``H`` as below.
+
+===========  ============================  ============================  ============================
+``H``        Core ready                    Hop strobes                   ERROR window
+===========  ============================  ============================  ============================
+3 or less    does not rise between the     none taken from the first     stays open
+             resets                        reset's ``A + 3`` to the
+                                           second reset's ``E + 5``
+4 and 5      rises at the first reset's    taken from the first reset's  stays open
+             ``E + 5`` and falls after     ``E + 6`` to the second
+             the second reset's ``A + 2``  reset's ``A + 2``, each
+                                           completed with its
+                                           ``hop_ack``
+6 to 10      as for 4 and 5                as for 4 and 5                stays open or closes for one
+                                                                         fabric cycle, depending on
+                                                                         the phase of the clocks
+11 or more   as for 4 and 5                as for 4 and 5                closes, and opens again with
+                                                                         the second reset
+===========  ============================  ============================  ============================
+
+Where a fabric edge meets both the second reset's ERROR rows of the window
+table and the first reset's "taken again" row, the ERROR rows take
+precedence. For ``H`` from 6 to 10 either outcome is correct, provided that a
+transfer that was taken completes with its effect and one that got ERROR has
+none.
+
+Release 1.0 asserted the internal reset from the last drain stage alone, at
+every edge at which the pin had been registered low 2 and 130 edges before.
+After a high time ``H`` of less than 128 cycles, the second reset asserted
+it at its ``A + 2`` for ``128 - H`` cycles, released it for ``H`` cycles and
+asserted it again at ``A + 130``. Requests that the core had received were
+cut off without their drain. The integration notes of release 1.0
+therefore required ``core_rst_n`` to stay high for at least 128 core cycles
+between two resets. Release 1.1 (ECO 1) removes that rule.
 
 6.4 Coefficient table writes
 ----------------------------
@@ -478,7 +520,8 @@ the run, both resets together at their minimum lengths, acts on a random
 state. Every run begins with that reset.
 
 The reset cases are mapped to the runs below, where ``,...`` stands for the
-random start of the run and ``A`` and ``E`` are the edges of section 6.3.
+random start of the run, ``A`` and ``E`` are the edges of section 6.3 and
+``H`` is the high time between two core resets defined there.
 
 ==========================  ===================================  ==================================================
 Case                        Run                                  What the run checks
@@ -534,15 +577,26 @@ of a transfer                                                    each round, fro
                                                                  over 36 core cycles, through its request, crossing,
                                                                  action in the core, acknowledge and error flag
 Core resets closer than     ``test=reset_minimum,...``           two resets 122 and 100 core cycles apart. The
-128 cycles                                                       internal reset falls at ``A + 2`` for 6 and 28
-                                                                 cycles and again after the drain, and the outputs
-                                                                 and valid bits follow it
+128 cycles                                                       run expects release 1.1, where the internal reset
+                                                                 is asserted only at each reset's own ``A + 130``,
+                                                                 and the outputs and valid bits follow it
+Second reset at any ``H``   ``test=reset_reentry``               ``H`` from 1 to 130 at three or more phases of the
+                            (extra run of the ECO's              fabric clock against the core clock, with a hop
+                            sign-off)                            strobe at the second reset's ``A + 2`` and an AHB
+                                                                 command in flight. The internal reset must be
+                                                                 asserted only at the second reset's ``A + 130``,
+                                                                 and core ready, the strobes and the ERROR window
+                                                                 must follow the table of the outcome by ``H``. A
+                                                                 taken transfer must complete with its effect and
+                                                                 one that gets ERROR must have none. The run must
+                                                                 fail on the 1.0 RTL for ``H`` from 4 to 127
 Both resets at random       ``test=both_resets,``                three rounds with both asserted at varied phases,
 phases                      ``verilator+rand+reset+2,``          161 and 9 edges low, with a ``CTRL`` write queued
                             ``verilator+seed+4``                 for the fabric release
 ==========================  ===================================  ==================================================
 
-No reset case fails.
+In the release 1.0 run no reset case failed, with the close resets judged
+by the 1.0 rule. Release 1.1 must pass every case above.
 
 9.2 Mutants
 -----------
