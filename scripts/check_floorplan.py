@@ -88,7 +88,10 @@ def read_def(path):
         if not statement.strip().startswith("-"):
             continue
         name = unescape(statement.split()[1])
-        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", statement)]
+        # Connections stand ahead of the first option; a routed net's wiring
+        # after it holds coordinates in the same brackets.
+        pins = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", pins)]
 
     for statement in section("SPECIALNETS"):
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(\S+)", statement))

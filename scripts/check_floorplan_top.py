@@ -22,6 +22,10 @@ PARTITION_CHAINS = 16
 HOP_REACH_UM = 15.0
 MIX_REACH_UM = 5.0
 MIX_ROWS = 3
+# Rows that the floorplan keeps for the alignment registers under the SRAMs.
+# A routed layout is held to these, because the route stage legalizes the
+# registers around its repair cells after the placement anchored them.
+MIX_BAND_ROWS = 8
 ROW_HEIGHT = 0.27
 CLOCKS = ("core_clk", "fabric_clk")
 ASYNC_PORTS = ("core_rst_n", "ahb_hresetn")
@@ -125,6 +129,14 @@ class Netlist:
             net = self.net_of.get((source[0], "A"))
         return None
 
+    def scan_out_gate(self, inst):
+        """An AND of a chain's end with scan_en, as the clock tree stage adds
+        ahead of each of the top's scan_out buffers."""
+        if not self.master(inst).startswith("AND2"):
+            return False
+        source = self.first_driver(self.net_of.get((inst, "B")))
+        return source == ("PIN", "scan_en")
+
     def data_source(self, net):
         source = self.first_driver(net)
         if source and (source[0] == "PIN" or FLOP.match(self.master(source[0]))):
@@ -136,22 +148,29 @@ class Netlist:
         if direction == "OUTPUT":
             source = self.data_source(net)
             return source[0] if source and source[0] != "PIN" else None
-        front = [net]
-        for _ in range(3):
-            following = []
-            for net in front:
-                for inst, pin in self.design["nets"].get(net, []):
-                    if inst == "PIN" or pin in self.outputs.get(self.master(inst), ()):
-                        continue
-                    master = self.master(inst)
-                    if FLOP.match(master):
-                        if pin == "D":
-                            return inst
-                        continue
-                    for out in self.outputs.get(master, ()):
-                        if (inst, out) in self.net_of:
-                            following.append(self.net_of[(inst, out)])
-            front = following
+        # Up to three cells of logic, and any number of buffers and delay
+        # cells, which hold repair adds in front of the register
+        front = [(net, 0)]
+        seen = set()
+        while front:
+            net, depth = front.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.design["nets"].get(net, []):
+                if inst == "PIN" or pin in self.outputs.get(self.master(inst), ()):
+                    continue
+                master = self.master(inst)
+                if FLOP.match(master):
+                    if pin == "D":
+                        return inst
+                    continue
+                step = 0 if PASS_CELL.match(master) else 1
+                if depth + step > 3:
+                    continue
+                for out in self.outputs.get(master, ()):
+                    if (inst, out) in self.net_of:
+                        front.append((self.net_of[(inst, out)], depth + step))
         return None
 
 
@@ -336,7 +355,7 @@ def check_layers(checks, design, settings):
                   f"{' '.join(sorted(supply_pins))}, supply wires up to M{supply_top}")
 
 
-def check_pin_registers(checks, design, netlist, directions, sizes):
+def check_pin_registers(checks, design, netlist, directions, sizes, routed):
     rows = design["rows"]
     core_y0 = min(r[1] for r in rows)
     far = []
@@ -355,7 +374,9 @@ def check_pin_registers(checks, design, netlist, directions, sizes):
     checks.report("hop registers", hop and not far,
                   f"{len(hop) - len(far)} of {len(hop)} within {HOP_REACH_UM} um of their pins {far[:3]}")
 
+    rows = MIX_BAND_ROWS if routed else MIX_ROWS
     off = []
+    moved = 0
     mix = [n for n in directions if n.startswith("mix")]
     for port in mix:
         flop = netlist.port_flop(port, directions[port])
@@ -365,10 +386,14 @@ def check_pin_registers(checks, design, netlist, directions, sizes):
         master, x, y, _ = design["components"][flop]
         width, _ = sizes[master]
         px, _ = pin_centre(design, port)
-        if y >= core_y0 + MIX_ROWS * ROW_HEIGHT - 0.001 or abs(x + width / 2 - px) > MIX_REACH_UM:
+        if y >= core_y0 + MIX_ROWS * ROW_HEIGHT - 0.001:
+            moved += 1
+        if y >= core_y0 + rows * ROW_HEIGHT - 0.001 or abs(x + width / 2 - px) > MIX_REACH_UM:
             off.append(port)
-    checks.report("alignment registers", mix and not off,
-                  f"{len(mix) - len(off)} of {len(mix)} in the {MIX_ROWS} south rows under their pins {off[:3]}")
+    text = f"{len(mix) - len(off)} of {len(mix)} in the {rows} south rows under their pins {off[:3]}"
+    if routed:
+        text += f", {moved} above the {MIX_ROWS} rows of their placement"
+    checks.report("alignment registers", mix and not off, text)
 
 
 def scan_successors(design, netlist, net):
@@ -386,6 +411,8 @@ def scan_successors(design, netlist, net):
             elif pin == "SI" and SCAN_FLOP.match(netlist.master(inst)):
                 found.append(inst)
             elif pin == "A" and PASS_CELL.match(netlist.master(inst)):
+                frontier.append(netlist.net_of.get((inst, "Y")))
+            elif pin == "A" and netlist.scan_out_gate(inst):
                 frontier.append(netlist.net_of.get((inst, "Y")))
     return found
 
@@ -495,7 +522,8 @@ def read_settings(flow):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the top's floorplan, pins and scan chains.")
-    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="placed", required=True, help="placed or routed DEF")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed (see MIX_BAND_ROWS)")
     parser.add_argument("--flow", default="flow/dds_top", help="folder of the stage scripts")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell, SRAM and partition views")
     args = parser.parse_args()
@@ -512,7 +540,7 @@ def main():
     check_srams(checks, design, sizes, partitions)
     check_pins(checks, design, partitions, channels)
     check_layers(checks, design, read_settings(args.flow))
-    check_pin_registers(checks, design, netlist, directions, sizes)
+    check_pin_registers(checks, design, netlist, directions, sizes, args.routed)
     check_chains(checks, design, netlist)
     if checks.failed:
         print(f"top floorplan check failed: {', '.join(checks.failed)}")
