@@ -157,8 +157,9 @@ and it is made on the signed-off top database. The review of the change read
 the change as planned, the specification's section 6.3 as released in 1.0,
 and the RTL of the core reset. The table gives each of its
 findings, E1 to E4, with the failing case, its severity, the fix and the test
-or run that covers it. The ECO's own bench run, ``top:reset_reentry``, is an
-extra run of the ECO's sign-off, and the ECO's run is recorded in
+or run that covers it. The ECO's sweep of the high time between two core
+resets runs in ``top:reset_minimum,reentry`` of the ECO's sign-off, and
+alone as ``top:reset_reentry``. The ECO's run is recorded in
 ``runs/eco_1.rst``.
 
 .. list-table:: ECO 1 review findings
@@ -192,7 +193,7 @@ extra run of the ECO's sign-off, and the ECO's run is recorded in
      - The internal reset is asserted at the reset's own ``A + 130`` and not
        before. Core ready does not rise for ``H`` of 3 or less, and the case
        that must fail on the 1.0 RTL uses ``H`` from 4 to 127.
-     - ``top:reset_reentry``, which judges the outcome at every ``H`` from 1
+     - ``top:reset_minimum,reentry``, which judges the outcome at every ``H`` from 1
        to 130, and the same run recorded failing on the 1.0 RTL
    * - E3
      - The change left the outcome of the ERROR window undecided for ``H``
@@ -204,7 +205,7 @@ extra run of the ECO's sign-off, and the ECO's run is recorded in
        for 5 or less and closes for 11 or more. From 6 to 10 it may close
        for one fabric cycle, and either result is correct if it is
        consistent. The second reset's ERROR rows take precedence.
-     - ``top:reset_reentry`` at three or more phases of the clocks, which
+     - ``top:reset_minimum,reentry`` at three phases of the clocks, which
        accepts either outcome only from 6 to 10 and checks that a taken
        transfer completes and one that got ERROR has no effect
    * - E4

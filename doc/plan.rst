@@ -361,9 +361,12 @@ and not before, whatever the high time that preceded it, and releases it with
 the pin at ``E + 2``. A low pulse too short to reach ``A + 130`` asserts no
 internal reset, as in release 1.0, so a pulse registered low on exactly 128
 edges asserts none. A pulse registered low on 129 to 159 edges asserts it
-from ``A + 130`` until ``E + 2``, for 128 edges fewer than its low time, and
-clears every reset register of the core as a longer one does. Only the
-minimum low time makes sure that the fabric transfers in flight settle.
+from ``A + 130`` until ``E + 2``, for 128 edges fewer than its low time.
+From 132 edges on it clears the core as a longer one does. After 129 to 131
+edges the partitions' run inputs come back for 3 to 1 cycles, because the
+cleared run word reaches them two register stages after the reset does, so
+the channels give up to 3 more cycles of samples. Only the minimum low time
+makes sure that the fabric transfers in flight settle.
 
 A reset of one domain alone leaves the other consistent:
 
@@ -576,27 +579,44 @@ Fabric reset in each cycle  ``test=fabric_reset_alone,...``      ``ahb_hresetn``
 of a transfer                                                    each round, from the address phase of the command
                                                                  over 36 core cycles, through its request, crossing,
                                                                  action in the core, acknowledge and error flag
-Core resets closer than     ``test=reset_minimum,...``           two resets 122 and 100 core cycles apart. The
-128 cycles                                                       run expects release 1.1, where the internal reset
-                                                                 is asserted only at each reset's own ``A + 130``,
-                                                                 and the outputs and valid bits follow it
-Second reset at any ``H``   ``test=reset_reentry``               ``H`` from 1 to 130 at three or more phases of the
-                            (extra run of the ECO's              fabric clock against the core clock, with a hop
-                            sign-off)                            strobe at the second reset's ``A + 2`` and an AHB
-                                                                 command in flight. The internal reset must be
-                                                                 asserted only at the second reset's ``A + 130``,
-                                                                 and core ready, the strobes and the ERROR window
-                                                                 must follow the table of the outcome by ``H``. A
-                                                                 taken transfer must complete with its effect and
-                                                                 one that gets ERROR must have none. The run must
-                                                                 fail on the 1.0 RTL for ``H`` from 4 to 127
+Core resets closer than     ``test=reset_minimum,...``           two resets 122 and 100 core cycles apart, with the
+128 cycles                                                       channels running again between them. Each internal
+                                                                 reset is asserted at its own ``A + 130`` and not
+                                                                 before, the outputs follow the run word until
+                                                                 ``A + 134`` and are zero from there, and the sticky
+                                                                 flags are cleared
+Core reset re-entry after   ``test=reset_minimum,reentry,...``   chains of resets of 160 core edges with high times
+every high time             in the ECO's sign-off, and           ``H`` of 1 to 130 core cycles, repeated with the
+                            ``test=reset_reentry`` alone         first fabric edge 0.667, 2.000 and 3.333 ns after
+                                                                 each release. Each release starts ``STATUS`` and
+                                                                 ``CTRL`` reads, a ``CTRL`` write and a ``PROF_CMD``
+                                                                 write sampled just after the next fall. Strobes
+                                                                 come at ``E + 5`` and ``E + 6`` and at the next
+                                                                 ``A + 2`` and ``A + 3``. Core ready, the strobes
+                                                                 and the ERROR window follow the table of the
+                                                                 outcome by ``H``, a transfer that was taken has
+                                                                 its effect and one that got ERROR has none, and
+                                                                 the outputs are zero from the second reset's
+                                                                 ``A + 134``. The run fails on the 1.0 RTL for
+                                                                 ``H`` from 4 to 127
+Core reset of 132 and 159   ``test=reset_minimum,...``           ``core_rst_n`` low for 132 and 159 core edges, each
+edges                                                            after at least 130 high, with the sticky flags set,
+                                                                 the channels running, strobes up to ``A + 2`` and
+                                                                 no transfer in flight. The internal reset lasts 4
+                                                                 and 31 cycles, from ``A + 130`` to ``E + 2``. The
+                                                                 outputs and valid bits are zero from ``A + 134``
+                                                                 until the run bits are set again, and the flags
+                                                                 are cleared. The strobe at ``E + 5`` is ignored,
+                                                                 and the one at ``E + 6`` loads its profile
 Both resets at random       ``test=both_resets,``                three rounds with both asserted at varied phases,
 phases                      ``verilator+rand+reset+2,``          161 and 9 edges low, with a ``CTRL`` write queued
                             ``verilator+seed+4``                 for the fabric release
 ==========================  ===================================  ==================================================
 
 In the release 1.0 run no reset case failed, with the close resets judged
-by the 1.0 rule. Release 1.1 must pass every case above.
+by the 1.0 rule. The cases of release 1.1 are judged by the ECO's sign-off
+run. Pulses of 129 to 131 edges, which the channels outlive by up to 3
+cycles, are not tested.
 
 9.2 Mutants
 -----------
@@ -619,10 +639,12 @@ channel 0, inverted                     rounding edge at the lane offsets that a
 Carry generate of bit 37, level 4, of   caught by ``test=horner_probe``, whose table words
 the final adder of V, sine of lane 7,   give the final adder a carry from bits 6 to 21
 channel 2, stuck at 0                   that runs through bits 22 to 37
-Reset of the valid pipe of channel 1    caught by ``test=reset_minimum,...``, where two core
-lost                                    resets 122 cycles apart give the partitions a reset
-                                        of 6 cycles, after which the pipe still holds valid
-                                        bits and ``mix1_valid`` rises
+Reset of the valid pipe of channel 1    caught by ``test=reset_minimum,...``. In release 1.0
+lost                                    two core resets 122 cycles apart gave the partitions a
+                                        reset of 6 cycles. In 1.1 a core reset of 132 low
+                                        edges gives them 4 cycles, after which the pipe still
+                                        holds valid bits and ``mix1_valid`` rises where the
+                                        outputs must be zero
 ``division_pending`` of channel 0       no port changes while ``scan_en`` is low. The
 stuck at 1                              mutant takes the division result in every cycle
                                         after one without a load, where the original keeps

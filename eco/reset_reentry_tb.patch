@@ -1,6 +1,6 @@
 --- a/tb/dds_top_tb.sv
 +++ b/tb/dds_top_tb.sv
-@@ -43,6 +43,7 @@ module dds_top_tb;
+@@ -43,6 +43,7 @@
      localparam int  OUTPUTS_ZERO_EDGE = 4;
      localparam int  ACK_CLEAR_LOW   = 2;
      localparam int  ACK_CLEAR_HIGH  = 3;
@@ -8,7 +8,11 @@
      localparam longint NEVER        = 64'sd1 << 60;
  
      localparam int WINDOW_CLOSED    = 0;
-@@ -129,6 +130,9 @@ module dds_top_tb;
+@@ -126,9 +127,13 @@
+     bit     load_holds_phase = 0;
+     bit     random_table   = 0;
+     bit     verbose        = 0;
++    bit     with_reentry   = 0;
      Random  rng;
  
      int     errors         = 0;
@@ -18,7 +22,15 @@
  
      longint core_cycle     = 0;
      longint fabric_cycle   = 0;
-@@ -171,10 +175,18 @@ module dds_top_tb;
+@@ -141,6 +146,7 @@
+         load_holds_phase = $test$plusargs("load_holds_phase");
+         random_table     = $test$plusargs("random_table");
+         verbose          = $test$plusargs("verbose");
++        with_reentry     = $test$plusargs("reentry");
+         rng = new(longint'(seed) * 64'd1000003 + longint'(test_name.len()) * 64'd7919 + longint'(test_name[0]));
+     end
+ 
+@@ -171,10 +177,18 @@
      // ========================================================================
      // Reporting
      // ========================================================================
@@ -40,7 +52,7 @@
              $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
              $finish;
          end
-@@ -242,8 +254,19 @@ module dds_top_tb;
+@@ -242,8 +256,19 @@
      bit      assert_race        = 0;
      longint  command_end_fabric = -100;
  
@@ -61,7 +73,7 @@
      typedef struct {
          longint fall;
          longint rise;
-@@ -386,6 +409,11 @@ module dds_top_tb;
+@@ -386,6 +411,11 @@
      longint pair_last  [CHANNELS];
      longint pair_count [CHANNELS];
  
@@ -73,7 +85,7 @@
      // ========================================================================
      // Sample computation
      // ========================================================================
-@@ -441,6 +469,7 @@ module dds_top_tb;
+@@ -441,6 +471,7 @@
          snapshot_hops(core_cycle);
          if (outputs_checked) check_outputs(core_cycle);
          if (outputs_checked && scan_out !== '0) fail($sformatf("scan_out = %h in functional mode", scan_out));
@@ -81,7 +93,7 @@
          drive_hop(core_cycle);
      end
  
-@@ -472,12 +501,15 @@ module dds_top_tb;
+@@ -472,12 +503,15 @@
  
          pin_history[n % 256] = core_rst_n;
          if (n >= 130) begin
@@ -98,7 +110,7 @@
              end
              if (!low && internal_low && internal_resets.size()) internal_resets[$].rise = n;
              internal_low = low;
-@@ -500,8 +532,13 @@ module dds_top_tb;
+@@ -500,8 +534,13 @@
          if (hop_strobe !== 1'b1) return;
          maybe = 0;
          // Core ready falls two edges after the pin is registered low, so a
@@ -113,7 +125,7 @@
              if (n - reset_assert_edge <= 1 || (n - reset_assert_edge == 2 && !assert_race)) maybe = 0;
              else if (n - reset_assert_edge <= 3 && assert_race) maybe = 1;
              else begin
-@@ -993,14 +1030,33 @@ module dds_top_tb;
+@@ -993,14 +1032,33 @@
              ready_fabric_edge = fabric_cycle;
              ready_race        = $realtime == ready_rise_at;
          end
@@ -149,7 +161,7 @@
          ready_rise_at     = -1.0;
          ready_fabric_edge = -1;
          ready_race        = 0;
-@@ -1207,15 +1263,27 @@ module dds_top_tb;
+@@ -1207,15 +1265,27 @@
      // closed again two edges past the first fabric edge after core ready
      // rises. A pin change in the time step of an edge may be taken at either
      // edge, so the boundary then moves by one.
@@ -183,7 +195,7 @@
      // A read is judged at its address phase. A write is judged there and
      // again where its request would rise, which waits for the acknowledge of
      // the previous command to fall.
-@@ -1415,7 +1483,10 @@ module dds_top_tb;
+@@ -1415,7 +1485,10 @@
              return;
          end
          run_request_deadline(run_id, finish + STOP_BOUND);
@@ -195,7 +207,7 @@
          run_software = request.data[3:0];
          if (!core_rst_n && core_cycle < ctrl_other_until) ctrl_other = request.data[3:0];
          else ctrl_value = request.data[3:0];
-@@ -1710,6 +1781,7 @@ module dds_top_tb;
+@@ -1710,6 +1783,7 @@
              "ahb_protocol":       test_ahb_protocol();
              "reset_minimum":      test_reset_minimum();
              "horner_probe":       test_horner_probe();
@@ -203,7 +215,21 @@
              default:              fail($sformatf("unknown test %s", test_name));
          endcase
      endtask
-@@ -2428,9 +2500,9 @@ module dds_top_tb;
+@@ -2319,8 +2393,13 @@
+         end
+         close_core_resets(122);
+         close_core_resets(100);
++        short_core_reset(132);
++        short_core_reset(159);
+         $display("table writes cut by a fabric reset: %0d entries held the new word, %0d the old one", table_new_seen, table_old_seen);
+         set_run(4'h0);
++
++        // re-entry sweep in the same run
++        if (with_reentry) reentry_sweeps();
+     endtask
+ 
+     task automatic set_sticky_flags();
+@@ -2428,9 +2507,9 @@
      endtask
  
      // A core reset that follows the last release within 128 core cycles
@@ -216,11 +242,66 @@
      task automatic close_core_resets(int high_cycles);
          longint release_edge;
          set_run(4'hF);
-@@ -2536,6 +2608,337 @@ module dds_top_tb;
-         set_run(4'h0);
+@@ -2456,6 +2535,55 @@
+         background(0);
      endtask
  
-+    // ------------------------------------------------------------------------
++    // A reset of 129 to 159 low edges asserts the internal reset from A + 130
++    // to E + 2 only, for its low edges less 128 cycles, which can be fewer
++    // than the stages of a partition's pipes. Such a pulse is given no
++    // transfer in flight, because only the minimum low time lets those
++    // settle. Background hops stop before it, so that the samples after the
++    // restart show the profile of the strobe at E + 6.
++    task automatic short_core_reset(int low_edges);
++        longint assert_edge;
++        longint zero_edge;
++
++        // channels running after a long high time
++        set_sticky_flags();
++        set_run(4'hF);
++        background(1, 2, 10);
++        while (core_cycle < reset_release_edge + DRAIN_CYCLES + 2) @(posedge core_clk);
++        wait_core(STOP_BOUND + 8);
++        ahb_idle();
++
++        // pulse, strobes at A + 2, E + 5 and E + 6
++        after_edge();
++        assert_edge    = core_cycle + 2;
++        zero_edge      = assert_edge + DRAIN_CYCLES + 2 + OUTPUTS_ZERO_EDGE;
++        hop_background = 0;
++        hop_at(assert_edge + 2, any_index(), 1'b0);
++        hop_at(assert_edge + low_edges + READY_EDGE, any_index(), 1'b0);
++        hop_at(assert_edge + low_edges + FIRST_HOP_AFTER, any_index(), 1'b1);
++        live_last     = -1;
++        reentry_watch = 1;
++        core_reset_pulse(low_edges);
++        if (reset_assert_edge != assert_edge)
++            fail($sformatf("bench: pulse registered low at core edge %0d, expected %0d", reset_assert_edge, assert_edge));
++
++        // stopped until the run bits are set again
++        wait_core_ready();
++        check_status_bits(32'h0000_0F1F, 32'h0, $sformatf("flags and run bits after a core reset of %0d low edges", low_edges));
++        while (core_cycle < assert_edge + low_edges + FIRST_HOP_AFTER + HOP_LATENCY + 8) @(posedge core_clk);
++        reentry_watch = 0;
++        if (internal_resets[$].fall != assert_edge + DRAIN_CYCLES + 2 || internal_resets[$].rise != assert_edge + low_edges + 2)
++            fail($sformatf("bench: internal reset of a %0d-edge pulse modelled from A + %0d to A + %0d", low_edges,
++                           internal_resets[$].fall - assert_edge, internal_resets[$].rise - assert_edge));
++        if (live_last != zero_edge - 1)
++            fail($sformatf("core reset of %0d low edges: outputs last nonzero at A + %0d, expected zero from A + %0d",
++                           low_edges, live_last - assert_edge, zero_edge - assert_edge));
++
++        // restart on the profile loaded at E + 6
++        set_run(4'hF);
++        wait_core(40);
++    endtask
++
+     // Even rounds assert both resets together, odd rounds release them
+     // within a fabric cycle of each other.
+     task automatic both_resets_minimum(int round);
+@@ -2537,6 +2665,341 @@
+     endtask
+ 
+     // ------------------------------------------------------------------------
 +    // reset_reentry: two core resets H core cycles apart, H from 1 to 130
 +    // ------------------------------------------------------------------------
 +    // The resets form a chain at the minimum low time, so that each one is
@@ -264,12 +345,16 @@
 +    bit       failed_at   [REENTRY_PHASES][REENTRY_HIGH_MAX + 1];
 +
 +    task automatic test_reset_reentry();
-+        // The sweep runs to its end on a faulty design, so that every
-+        // failing H is listed.
-+        error_limit = 1000000;
 +        load_table();
 +        define_profiles(8, 0);
 +        start_channels(known_indices[0]);
++        reentry_sweeps();
++    endtask
++
++    task automatic reentry_sweeps();
++        // The sweep runs to its end on a faulty design, so that every
++        // failing H is listed.
++        error_limit = 1000000;
 +        foreach (closed_at[phase, high]) begin
 +            closed_at[phase][high]   = 0;
 +            run_at[phase][high]      = 0;
@@ -551,16 +636,17 @@
 +        measured_at[point.phase][high] = point.measured;
 +    endtask
 +
-     // ------------------------------------------------------------------------
++    // ------------------------------------------------------------------------
      // table_write_running: table writes refused while any channel runs
      // ------------------------------------------------------------------------
-@@ -2819,10 +3222,12 @@ module dds_top_tb;
+     task automatic test_table_write_running();
+@@ -2819,10 +3282,12 @@
      endtask
  
      initial begin
 +        realtime limit;
          #1;
-+        limit = test_name == "reset_reentry" ? 120us : 80us;
++        limit = test_name == "reset_reentry" ? 120us : with_reentry ? 150us : 80us;
          fork
              begin
 -                #(80us);
