@@ -198,3 +198,23 @@ own in this folder.
      - 0
      - 8,619 and 1,151
      - ``release_1.0.rst``
+   * - 18
+     - ``dds_top`` ECO 1
+     - trial of the ECO stage on the 1.0 top, frozen and goals checks alone: frozen failed on the 59 removed fill instances listed as exceptions, which sign-off does not count as changes
+     - +13.6 (stage)
+     - 0
+     - +8.9 (stage)
+     - 0
+     - 0
+     - 1,155
+     - ``eco_1.rst``
+   * - 19
+     - both and ``dds_top`` ECO 1
+     - release 1.1 run at commit 8f9066a from an empty build, SIGNOFF PASS for both levels of 1.0 and for the ECO
+     - +98.2, +9.6 and +8.2
+     - 0
+     - +13.0, +9.0 and +9.1
+     - 0
+     - 0
+     - 8,619, 1,151 and 1,155
+     - ``eco_1.rst``

@@ -32,3 +32,20 @@ dds_top,setup_slack_ns,0.009571
 dds_top,synth_cells,4446
 dds_top,timed_endpoints,13490
 dds_top,wire_length_um,376581
+dds_top_eco,bench_hop_latency_cycles,18
+dds_top_eco,bench_pairs_per_cycle,8
+dds_top_eco,bench_pairs_per_lane_cycle,1
+dds_top_eco,cell_area_um2,1155.33
+dds_top_eco,channel_gsps,8.80088
+dds_top_eco,core_area_um2,76259.8
+dds_top_eco,die_area_um2,178543
+dds_top_eco,excepted_endpoints,638
+dds_top_eco,exceptions,8
+dds_top_eco,hold_slack_ns,0.009146
+dds_top_eco,max_delays_ns,3.818
+dds_top_eco,period_ns,0.909
+dds_top_eco,power_mw,490.193
+dds_top_eco,setup_slack_ns,0.008212
+dds_top_eco,synth_cells,4482
+dds_top_eco,timed_endpoints,13490
+dds_top_eco,wire_length_um,376932
