@@ -49,7 +49,7 @@ models are estimates (section 9).
 =============================  =======================  =============================================
 File                           Built by                 Rests on
 =============================  =======================  =============================================
-``dds_top.gds``                ``make gds-dds_top``     routed DEF, RVT and LVT cell layouts, the
+``dds_top.gds``                ``make eco-dds_top``     routed DEF, RVT and LVT cell layouts, the
                                                         partition's GDS, SRAMs as empty cells
 ``dds_top.lef``                ``make views-dds_top``   routed database, every used layer blocked,
                                                         the M8 and M9 grid included
@@ -141,15 +141,16 @@ Clock           Pin                                   ``func``     ``shift``
 
 The insertion delay is the mean clock arrival at the top's registers,
 counted from the pin with the driver of the constraints, midway between
-early and late. The table gives it as sign-off reads it in the release run
-(commit ``32f1e49``, ``runs/release_1.0.rst``). The head of the hand-off
+early and late. The table gives it as sign-off reads it on the ECO's layout
+in the release 1.1 run (``runs/eco_1.rst``), within 0.01 ps of release 1.0's.
+The head of the hand-off
 SDC gives the same figure from the hand-off SPEF, which is extracted without
 sign-off's own via resistances and reads 15 ps less for ``core_clk`` at SS.
 
 ==============  ====================  ====================  ====================
 Clock           SS (ps)               TT (ps)               FF (ps)
 ==============  ====================  ====================  ====================
-``core_clk``    531.3                 413.3                 345.4
+``core_clk``    531.3                 413.4                 345.4
 ``fabric_clk``  249.0                 182.9                 146.6
 ==============  ====================  ====================  ====================
 
@@ -302,7 +303,7 @@ share. The measured drops are given below.
 Level              Worst drop                Source
 =================  ========================  ==============================
 ``dds_channel``    1.11% (7.7 mV on VSS)     ``runs/dds_channel_signoff.txt``
-``dds_top``        0.86% (6.0 mV on VSS)     ``runs/dds_top_signoff.txt``
+``dds_top``        0.86% (6.0 mV on VSS)     ``runs/dds_top_eco_signoff.txt``
 Sum                1.97% (13.8 mV)
 =================  ========================  ==============================
 
@@ -346,8 +347,8 @@ them where they matter.
 * Crosstalk and signal integrity. No noise or coupling analysis is run, and
   the top's repair runs with its cures of crosstalk and its coupling hold
   padding turned off. The hold margin that the layouts keep at FF is
-  +13.0 ps in the partition and +9.0 ps at the top, by sign-off in the
-  release run, and +9.1 ps flat across both levels.
+  +13.0 ps in the partition and +9.1 ps at the top, by sign-off in the
+  release 1.1 run, and +9.2 ps flat across both levels.
 * Dynamic drop and electromigration. Only the static drop is computed.
 * Glitch power, as the activity comes from a run without cell delays.
 * Corners of the wires. One set of RC rules serves every corner.
