@@ -362,11 +362,13 @@ the pin at ``E + 2``. A low pulse too short to reach ``A + 130`` asserts no
 internal reset, as in release 1.0, so a pulse registered low on exactly 128
 edges asserts none. A pulse registered low on 129 to 159 edges asserts it
 from ``A + 130`` until ``E + 2``, for 128 edges fewer than its low time.
-From 132 edges on it clears the core as a longer one does. After 129 to 131
-edges the partitions' run inputs come back for 3 to 1 cycles, because the
-cleared run word reaches them two register stages after the reset does, so
-the channels give up to 3 more cycles of samples. Only the minimum low time
-makes sure that the fabric transfers in flight settle.
+From 132 edges on it clears the core as a longer one does. The cleared run
+word reaches the partitions four edges after their reset, so after a pulse
+of 129 to 131 edges their run inputs come back for 132 cycles less the low
+time. Every channel that was running then gives that many more cycles of
+samples from its cleared state (phase zero, so cosine ``0x7FFF`` and sine 0
+on every lane), launched from ``E + 17`` to ``A + 148``. Only the minimum low
+time makes sure that the fabric transfers in flight settle.
 
 A reset of one domain alone leaves the other consistent:
 
@@ -599,15 +601,19 @@ every high time             in the ECO's sign-off, and           ``H`` of 1 to 1
                                                                  the outputs are zero from the second reset's
                                                                  ``A + 134``. The run fails on the 1.0 RTL for
                                                                  ``H`` from 4 to 127
-Core reset of 132 and 159   ``test=reset_minimum,...``           ``core_rst_n`` low for 132 and 159 core edges, each
-edges                                                            after at least 130 high, with the sticky flags set,
-                                                                 the channels running, strobes up to ``A + 2`` and
-                                                                 no transfer in flight. The internal reset lasts 4
-                                                                 and 31 cycles, from ``A + 130`` to ``E + 2``. The
-                                                                 outputs and valid bits are zero from ``A + 134``
-                                                                 until the run bits are set again, and the flags
-                                                                 are cleared. The strobe at ``E + 5`` is ignored,
-                                                                 and the one at ``E + 6`` loads its profile
+Core reset of 129 to 159    ``test=reset_minimum,...``           ``core_rst_n`` low for 129, 130, 131, 132 and 159
+edges                                                            core edges, each after at least 130 high, with the
+                                                                 sticky flags set, every channel running (channels
+                                                                 1 and 2 alone for 130 edges), strobes up to
+                                                                 ``A + 2`` and no transfer in flight. The internal
+                                                                 reset lasts 1 to 4 and 31 cycles, from ``A + 130``
+                                                                 to ``E + 2``. The outputs and valid bits are zero
+                                                                 from ``A + 134`` until the run bits are set again,
+                                                                 except that after 129 to 131 edges the running
+                                                                 channels give samples at phase zero from
+                                                                 ``E + 17`` to ``A + 148``. The flags are cleared.
+                                                                 The strobe at ``E + 5`` is ignored, and the one at
+                                                                 ``E + 6`` loads its profile
 Both resets at random       ``test=both_resets,``                three rounds with both asserted at varied phases,
 phases                      ``verilator+rand+reset+2,``          161 and 9 edges low, with a ``CTRL`` write queued
                             ``verilator+seed+4``                 for the fabric release

@@ -1,14 +1,18 @@
 --- a/tb/dds_top_tb.sv
 +++ b/tb/dds_top_tb.sv
-@@ -43,6 +43,7 @@
+@@ -41,8 +41,11 @@
+     localparam int  READY_EDGE      = 5;
+     localparam int  FABRIC_SWEEP    = 36;
      localparam int  OUTPUTS_ZERO_EDGE = 4;
++    localparam int  TAIL_AFTER_RISE   = 15;
++    localparam int  TAIL_AFTER_FALL   = 18;
      localparam int  ACK_CLEAR_LOW   = 2;
      localparam int  ACK_CLEAR_HIGH  = 3;
 +    localparam int  CONTEXT_LINES   = 3;
      localparam longint NEVER        = 64'sd1 << 60;
  
      localparam int WINDOW_CLOSED    = 0;
-@@ -126,9 +127,13 @@
+@@ -126,9 +129,13 @@
      bit     load_holds_phase = 0;
      bit     random_table   = 0;
      bit     verbose        = 0;
@@ -22,7 +26,7 @@
  
      longint core_cycle     = 0;
      longint fabric_cycle   = 0;
-@@ -141,6 +146,7 @@
+@@ -141,6 +148,7 @@
          load_holds_phase = $test$plusargs("load_holds_phase");
          random_table     = $test$plusargs("random_table");
          verbose          = $test$plusargs("verbose");
@@ -30,7 +34,7 @@
          rng = new(longint'(seed) * 64'd1000003 + longint'(test_name.len()) * 64'd7919 + longint'(test_name[0]));
      end
  
-@@ -171,10 +177,18 @@
+@@ -171,10 +179,18 @@
      // ========================================================================
      // Reporting
      // ========================================================================
@@ -52,7 +56,7 @@
              $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
              $finish;
          end
-@@ -242,8 +256,19 @@
+@@ -242,11 +258,23 @@
      bit      assert_race        = 0;
      longint  command_end_fabric = -100;
  
@@ -71,9 +75,15 @@
 -    // registered low at edges t - 2 and t - 130.
 +    // registered low at every edge from t - 130 to t - 2.
      typedef struct {
-         longint fall;
-         longint rise;
-@@ -386,6 +411,11 @@
+-        longint fall;
+-        longint rise;
++        longint     fall;
++        longint     rise;
++        logic [3:0] word_before;
+     } internal_t;
+     bit        pin_history [256];
+     bit        internal_low = 0;
+@@ -386,6 +414,11 @@
      longint pair_last  [CHANNELS];
      longint pair_count [CHANNELS];
  
@@ -85,7 +95,7 @@
      // ========================================================================
      // Sample computation
      // ========================================================================
-@@ -441,6 +471,7 @@
+@@ -441,6 +474,7 @@
          snapshot_hops(core_cycle);
          if (outputs_checked) check_outputs(core_cycle);
          if (outputs_checked && scan_out !== '0) fail($sformatf("scan_out = %h in functional mode", scan_out));
@@ -93,7 +103,7 @@
          drive_hop(core_cycle);
      end
  
-@@ -472,12 +503,15 @@
+@@ -472,12 +506,16 @@
  
          pin_history[n % 256] = core_rst_n;
          if (n >= 130) begin
@@ -102,15 +112,18 @@
 +            for (int back = 2; back <= 130; back++) if (pin_history[(n - back) % 256]) low = 0;
              if (low && !internal_low) begin
                  internal_t period;
-                 period.fall = n;
-                 period.rise = NEVER;
+-                period.fall = n;
+-                period.rise = NEVER;
++                period.fall        = n;
++                period.rise        = NEVER;
++                period.word_before = '0;
                  internal_resets.push_back(period);
 +                // clears a run word that a command applied after the fall
 +                for (int b = 8; b < 12; b++) status_set(b, 0, n + 2 + status_lag());
              end
              if (!low && internal_low && internal_resets.size()) internal_resets[$].rise = n;
              internal_low = low;
-@@ -500,8 +534,13 @@
+@@ -500,8 +538,13 @@
          if (hop_strobe !== 1'b1) return;
          maybe = 0;
          // Core ready falls two edges after the pin is registered low, so a
@@ -125,7 +138,45 @@
              if (n - reset_assert_edge <= 1 || (n - reset_assert_edge == 2 && !assert_race)) maybe = 0;
              else if (n - reset_assert_edge <= 3 && assert_race) maybe = 1;
              else begin
-@@ -993,14 +1032,33 @@
+@@ -579,6 +622,8 @@
+         bit          reset_span;
+         bit          all_zero;
+         bit          ack_expected;
++        bit          tail;
++        logic [3:0]  tail_word;
+         logic [3:0]  valid_next;
+ 
+         all_zero = seen_valid == '0 && hop_ack == 1'b0;
+@@ -597,10 +642,28 @@
+         end
+         zero_latched = reset_span;
+ 
++        // An internal reset of 1 to 3 cycles ends before the cleared run
++        // word reaches the partitions, which then run for 4 cycles less its
++        // length from their cleared state. Those samples leave the south
++        // edge from the release + 15 to the assertion + 18.
++        tail      = 0;
++        tail_word = '0;
++        foreach (internal_resets[i]) begin
++            if (launch == internal_resets[i].fall + OUTPUTS_ZERO_EDGE - 2) internal_resets[i].word_before = run_current;
++            if (launch >= internal_resets[i].rise + TAIL_AFTER_RISE && launch <= internal_resets[i].fall + TAIL_AFTER_FALL) begin
++                tail      = 1;
++                tail_word = internal_resets[i].word_before;
++            end
++        end
++
+         // run word from the valid bits
+         if (zero_latched) begin
+             valid_next = '0;
+             run_current = '0;
++        end else if (tail) begin
++            if (seen_valid !== tail_word)
++                fail($sformatf("mixC_valid = %b, expected %b from the run word before a short core reset", seen_valid, tail_word));
++            valid_next = tail_word;
+         end else begin
+             if (seen_valid != run_current) begin
+                 int match = -1;
+@@ -993,14 +1056,33 @@
              ready_fabric_edge = fabric_cycle;
              ready_race        = $realtime == ready_rise_at;
          end
@@ -161,7 +212,7 @@
          ready_rise_at     = -1.0;
          ready_fabric_edge = -1;
          ready_race        = 0;
-@@ -1207,15 +1265,27 @@
+@@ -1207,15 +1289,27 @@
      // closed again two edges past the first fabric edge after core ready
      // rises. A pin change in the time step of an edge may be taken at either
      // edge, so the boundary then moves by one.
@@ -195,7 +246,7 @@
      // A read is judged at its address phase. A write is judged there and
      // again where its request would rise, which waits for the acknowledge of
      // the previous command to fall.
-@@ -1415,7 +1485,10 @@
+@@ -1415,7 +1509,10 @@
              return;
          end
          run_request_deadline(run_id, finish + STOP_BOUND);
@@ -207,7 +258,7 @@
          run_software = request.data[3:0];
          if (!core_rst_n && core_cycle < ctrl_other_until) ctrl_other = request.data[3:0];
          else ctrl_value = request.data[3:0];
-@@ -1710,6 +1783,7 @@
+@@ -1710,6 +1807,7 @@
              "ahb_protocol":       test_ahb_protocol();
              "reset_minimum":      test_reset_minimum();
              "horner_probe":       test_horner_probe();
@@ -215,10 +266,13 @@
              default:              fail($sformatf("unknown test %s", test_name));
          endcase
      endtask
-@@ -2319,8 +2393,13 @@
+@@ -2319,8 +2417,16 @@
          end
          close_core_resets(122);
          close_core_resets(100);
++        short_core_reset(129);
++        short_core_reset(130, 4'b0110);
++        short_core_reset(131);
 +        short_core_reset(132);
 +        short_core_reset(159);
          $display("table writes cut by a fabric reset: %0d entries held the new word, %0d the old one", table_new_seen, table_old_seen);
@@ -229,7 +283,7 @@
      endtask
  
      task automatic set_sticky_flags();
-@@ -2428,9 +2507,9 @@
+@@ -2428,9 +2534,9 @@
      endtask
  
      // A core reset that follows the last release within 128 core cycles
@@ -242,7 +296,7 @@
      task automatic close_core_resets(int high_cycles);
          longint release_edge;
          set_run(4'hF);
-@@ -2456,6 +2535,55 @@
+@@ -2456,6 +2562,59 @@
          background(0);
      endtask
  
@@ -252,13 +306,14 @@
 +    // transfer in flight, because only the minimum low time lets those
 +    // settle. Background hops stop before it, so that the samples after the
 +    // restart show the profile of the strobe at E + 6.
-+    task automatic short_core_reset(int low_edges);
++    task automatic short_core_reset(int low_edges, logic [3:0] word = 4'hF);
 +        longint assert_edge;
 +        longint zero_edge;
++        longint last_live;
 +
 +        // channels running after a long high time
 +        set_sticky_flags();
-+        set_run(4'hF);
++        set_run(word);
 +        background(1, 2, 10);
 +        while (core_cycle < reset_release_edge + DRAIN_CYCLES + 2) @(posedge core_clk);
 +        wait_core(STOP_BOUND + 8);
@@ -268,6 +323,9 @@
 +        after_edge();
 +        assert_edge    = core_cycle + 2;
 +        zero_edge      = assert_edge + DRAIN_CYCLES + 2 + OUTPUTS_ZERO_EDGE;
++        last_live      = zero_edge - 1;
++        if (low_edges < DRAIN_CYCLES + 4 && word != '0)
++            last_live = assert_edge + DRAIN_CYCLES + 2 + TAIL_AFTER_FALL;
 +        hop_background = 0;
 +        hop_at(assert_edge + 2, any_index(), 1'b0);
 +        hop_at(assert_edge + low_edges + READY_EDGE, any_index(), 1'b0);
@@ -286,9 +344,9 @@
 +        if (internal_resets[$].fall != assert_edge + DRAIN_CYCLES + 2 || internal_resets[$].rise != assert_edge + low_edges + 2)
 +            fail($sformatf("bench: internal reset of a %0d-edge pulse modelled from A + %0d to A + %0d", low_edges,
 +                           internal_resets[$].fall - assert_edge, internal_resets[$].rise - assert_edge));
-+        if (live_last != zero_edge - 1)
-+            fail($sformatf("core reset of %0d low edges: outputs last nonzero at A + %0d, expected zero from A + %0d",
-+                           low_edges, live_last - assert_edge, zero_edge - assert_edge));
++        if (live_last != last_live)
++            fail($sformatf("core reset of %0d low edges: outputs last nonzero at A + %0d, expected A + %0d",
++                           low_edges, live_last - assert_edge, last_live - assert_edge));
 +
 +        // restart on the profile loaded at E + 6
 +        set_run(4'hF);
@@ -298,7 +356,7 @@
      // Even rounds assert both resets together, odd rounds release them
      // within a fabric cycle of each other.
      task automatic both_resets_minimum(int round);
-@@ -2537,6 +2665,341 @@
+@@ -2537,6 +2696,341 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -640,7 +698,7 @@
      // table_write_running: table writes refused while any channel runs
      // ------------------------------------------------------------------------
      task automatic test_table_write_running();
-@@ -2819,10 +3282,12 @@
+@@ -2819,10 +3313,12 @@
      endtask
  
      initial begin
