@@ -621,8 +621,8 @@ phases                      ``verilator+rand+reset+2,``          161 and 9 edges
 
 In the release 1.0 run no reset case failed, with the close resets judged
 by the 1.0 rule. The cases of release 1.1 are judged by the ECO's sign-off
-run. Pulses of 129 to 131 edges, which the channels outlive by up to 3
-cycles, are not tested.
+run. The pulses of 129 to 131 edges were added to the ECO's bench after
+release 1.1, and pass in its sign-off run at commit ``1fb74ad``.
 
 9.2 Mutants
 -----------

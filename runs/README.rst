@@ -218,3 +218,13 @@ own in this folder.
      - 0
      - 8,619, 1,151 and 1,155
      - ``eco_1.rst``
+   * - 20
+     - ``dds_top`` ECO 1
+     - sign-off of the release 1.1 database at commit 1fb74ad, with core reset pulses of 129 to 131 edges in the bench, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,155
+     - ``short_reset_pulses.rst``

@@ -233,8 +233,10 @@ under the SRAMs, and reports the count.
 ==============
 
 * Pulses of ``core_rst_n`` of 129 to 131 low edges, after which the
-  channels run on for up to 3 cycles (specification, section 6.3), are not
-  tested. The behaviour is the same in release 1.0.
+  channels run on for up to 3 cycles (specification, section 6.3), were not
+  tested in this run. The behaviour is the same in release 1.0. The bench
+  patch applies them since commit ``1fb74ad``, whose sign-off run is in
+  ``short_reset_pulses.rst``.
 * The removed fill and decap are not listed in the frozen table, for the
   reason given in section 4.
 * DRC samples 374 of the die's 1,870 windows. No crosstalk analysis is run.
