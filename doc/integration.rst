@@ -210,6 +210,13 @@ outcome of a reset that follows closely is given in *Dunefield-DDS
 specification*, section 6.3. After a high time of 3 core cycles or less,
 core ready does not rise between the two resets.
 
+A ``core_rst_n`` pulse below the minimum is not a supported reset. One of
+128 low edges or fewer asserts no internal reset. One of 129 to 131 edges
+clears the core, but the channels that were running then give 3 to 1 more
+cycles of samples at phase zero, and only the minimum low time lets the
+fabric transfers in flight settle. A reset supervisor must therefore hold
+the pin low for the full 160 core cycles.
+
 Release 1.0 required ``core_rst_n`` to stay high for at least 128 core cycles
 between two resets, because after a shorter high time its internal reset was
 asserted at once, without the drain. A chip that uses the views of release
