@@ -63,6 +63,20 @@ sim_shift_args_dds_top_eco = --top dds_top --netlist $(call sim_layout,dds_top_e
 sim_shift_inputs_dds_top_eco = $(sim_cells) $(call sim_layout,dds_top_eco) $(call sim_layout,dds_channel) \
     $(sim_chains_dds_channel) $(BUILD)/dds_top/place.odb
 
+# The grade's levels, on their own layouts and chain files
+sim_chains_dds_channel_1200 := $(BUILD)/dds_channel_1200/scan_chains.json
+sim_shift_args_dds_channel_1200 = --top dds_channel --netlist $(call sim_layout,dds_channel_1200) \
+    --chains $(sim_chains_dds_channel_1200) --clock core_clk --reset rst_n
+sim_shift_inputs_dds_channel_1200 = $(sim_cells) $(call sim_layout,dds_channel_1200) $(sim_chains_dds_channel_1200)
+
+sim_shift_args_dds_top_1200 = --top dds_top --netlist $(call sim_layout,dds_top_1200) \
+    --chains $(BUILD)/dds_top_1200/reports/scan_chains.json --domains $(BUILD)/dds_top_1200/reports/scan_domains.json \
+    --clock core_clk --clock fabric_clk --reset core_rst_n --reset ahb_hresetn \
+    --partition dds_channel --partition-netlist $(call sim_layout,dds_channel_1200) \
+    --partition-chains $(sim_chains_dds_channel_1200)
+sim_shift_inputs_dds_top_1200 = $(sim_cells) $(call sim_layout,dds_top_1200) $(call sim_layout,dds_channel_1200) \
+    $(sim_chains_dds_channel_1200) $(BUILD)/dds_top_1200/place.odb
+
 # $(call sim_shift_run,OUT): runs the shift testbench in OUT, log in OUT/sim.log
 define sim_shift_run
 	@start=$$(date +%s); $(SIM_RUN) -f $(1)/files.f --top scan_shift_tb > $(1)/sim.log 2>&1 || true; \
@@ -85,7 +99,7 @@ scan-shift-$(1): $$(sim_shift_inputs_$(1))
 	fi
 endef
 
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call sim_shift_level,$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval $(call sim_shift_level,$(level))))
 
 # One link of a partition chain is broken in a copy of the netlist, and the
 # check must fail on that chain alone.
@@ -115,6 +129,10 @@ sim_x_layout_dds_channel = $(call sim_layout,dds_channel)
 sim_x_layout_dds_top     = $(call sim_layout,dds_channel) $(call sim_layout,dds_top)
 sim_x_synth_dds_top_eco  = $(dds_channel_NETLIST) $(dds_top_eco_NETLIST)
 sim_x_layout_dds_top_eco = $(call sim_layout,dds_channel) $(call sim_layout,dds_top_eco)
+sim_x_synth_dds_channel_1200  = $(dds_channel_1200_NETLIST)
+sim_x_layout_dds_channel_1200 = $(call sim_layout,dds_channel_1200)
+sim_x_synth_dds_top_1200      = $(dds_channel_1200_NETLIST) $(dds_top_1200_NETLIST)
+sim_x_layout_dds_top_1200     = $(call sim_layout,dds_channel_1200) $(call sim_layout,dds_top_1200)
 
 # $(call sim_x_run,LEVEL,NETLISTS,OUT,EXTRA): writes the file list, runs the
 # level's testbench with the log in OUT/sim.log and prints its report
@@ -152,8 +170,8 @@ x-check-$(1): $$(sim_cells) $$(sim_x_synth_$(1)) $$(if $$(call sim_stages_presen
 	@$$(call sim_x_verdict,x-check-synth-$(1) $$(if $$(call sim_stages_present,$(1)),x-check-layout-$(1)))
 endef
 
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(foreach kind,synth layout,$(eval $(call sim_x_kind,$(level),$(kind)))))
-$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call sim_x_level,$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(foreach kind,synth layout,$(eval $(call sim_x_kind,$(level),$(kind)))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),$(eval $(call sim_x_level,$(level))))
 
 # The partition's flag register loses its reset in a copy of the netlist,
 # and the check must fail on that output alone.
