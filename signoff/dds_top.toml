@@ -1,7 +1,7 @@
 # ============================================================================
 # dds_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = ["signoff/dds_top.limits.toml", "signoff/dds_top_common.toml"]
+include = ["signoff/dds_top.limits.toml", "signoff/dds_top_common.toml", "signoff/dds_top_structure.toml"]
 design  = "designs/dds_top.json"
 
 [files]

@@ -1,7 +1,7 @@
 # ============================================================================
 # dds_top_eco.toml : sign-off configuration of ECO 1 on the top
 # ============================================================================
-include = ["signoff/dds_top.limits.toml", "signoff/dds_top_common.toml"]
+include = ["signoff/dds_top.limits.toml", "signoff/dds_top_common.toml", "signoff/dds_top_structure.toml"]
 design  = "designs/dds_top_eco.json"
 
 [files]

@@ -1,0 +1,55 @@
+# ============================================================================
+# dds_top_1200.toml : sign-off configuration of the 1.2 GHz top
+# ============================================================================
+include = ["signoff/dds_top_1200.limits.toml", "signoff/dds_top_structure.toml"]
+design  = "designs/dds_top_1200.json"
+
+[files]
+synth = "build/dds_top_1200/synth/dds_top_1200.v"
+def   = "build/dds_top_1200/route.def"
+gds   = "build/dds_top_1200/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dds_top_1200/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dds_top_1200/shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The grade's partition, signed off at its own level
+[[macro]]
+name   = "dds_channel"
+lef    = "build/dds_channel_1200/views/dds_channel.lef"
+gds    = "build/dds_channel_1200/views/dds_channel.gds"
+lib    = { slow = "build/dds_channel_1200/views/dds_channel_SS.lib", fast = "build/dds_channel_1200/views/dds_channel_FF.lib", typical = "build/dds_channel_1200/views/dds_channel_TT.lib" }
+report = "build/signoff_channel_1200_full/report.json"
+
+# Scan pins in functional mode. The chain of u_channel0 crosses the die to
+# the east edge, so the budget is set from that route (the specification,
+# section 10.3).
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.14]
+output_ns = [0.0, 0.14]
+
+# Every pin in shift mode, 10 ns period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
