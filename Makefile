@@ -82,6 +82,26 @@ MACRO_LEFS_dds_top_eco   := $(MACRO_LEFS_dds_top)
 SDC_FILES_dds_top_eco    := $(SDC_FILES_dds_top)
 $(foreach mode,$(MODES),$(eval SDC_$(mode)_dds_top_eco := $(SDC_$(mode)_dds_top)))
 
+# 1.2 GHz grade (release 2.0). The same RTL, the top's with ECO 1 applied
+# to its copy as above, is built as two levels of its own with their own
+# constraints, so that the released levels stay as they are.
+GRADE_LEVELS              := dds_channel_1200 dds_top_1200
+TOP_dds_channel_1200      := dds_channel
+RTL_F_dds_channel_1200    := $(RTL_F_dds_channel)
+MACROS_dds_channel_1200   := $(MACROS_dds_channel)
+RESETS_dds_channel_1200   := $(RESETS_dds_channel)
+TOP_dds_top_1200          := dds_top
+RTL_F_dds_top_1200        := $(RTL_F_dds_top_eco)
+TB_DIR_dds_top_1200       := $(TB_DIR_dds_top_eco)
+MACROS_dds_top_1200       := $(MACROS_dds_top)
+RESETS_dds_top_1200       := $(RESETS_dds_top)
+BLACKBOX_dds_top_1200     := $(BLACKBOX_dds_top)
+$(foreach level,$(GRADE_LEVELS),\
+  $(eval MACRO_LIBS_$(level) := $(MACRO_LIBS_$(TOP_$(level))))\
+  $(eval MACRO_LEFS_$(level) := $(MACRO_LEFS_$(TOP_$(level))))\
+  $(eval SDC_FILES_$(level) := $(sort $(wildcard constraints/$(level)/*.sdc)))\
+  $(foreach mode,$(MODES),$(eval SDC_$(mode)_$(level) := constraints/$(level)/$(mode).sdc)))
+
 # Budget view of the partition
 # Until the partition has its own views, the top is timed against arcs made
 # from the partition's func port budgets. scan_in and scan_en get no arc,
@@ -91,6 +111,11 @@ CHANNEL_BUDGET_ARGS := --top dds_channel --clock core_clk --period 909 --uncerta
                        --untimed scan_in --untimed scan_en
 STA_EXTRA_LIBS_dds_top := $(or $(CHANNEL_LIB),$(CHANNEL_BUDGET_LIB))
 STA_EXTRA_LIBS_dds_top_eco := $(STA_EXTRA_LIBS_dds_top)
+
+# The grade's budget view, at its own period
+GRADE_BUDGET_LIB  := $(BUILD)/dds_channel_1200/budget/dds_channel_budget.lib
+GRADE_BUDGET_ARGS := $(subst --period 909,--period 833,$(CHANNEL_BUDGET_ARGS))
+STA_EXTRA_LIBS_dds_top_1200 := $(or $(GRADE_CHANNEL_LIB),$(GRADE_BUDGET_LIB))
 
 # CI steps, extended by the included make files
 CI_STEPS := test-model test-vt $(addprefix vt-,$(LEVELS)) $(addprefix sta-,$(LEVELS)) \
@@ -103,6 +128,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/dds_top/top.mk
 include flow/dds_top/eco.mk
+include flow/dds_channel_1200/grade.mk
+include flow/dds_top_1200/grade.mk
 -include flow/lib/checks.mk
 -include flow/lib/handoff.mk
 
@@ -139,6 +166,13 @@ $(CHANNEL_BUDGET_LIB).sha256: FORCE $(dds_channel_NETLIST)
 
 $(CHANNEL_BUDGET_LIB): $(CHANNEL_BUDGET_LIB).sha256
 	@$(PYTHON) scripts/budget_lib.py $(dds_channel_NETLIST) $(CHANNEL_BUDGET_ARGS) -o $@
+
+$(GRADE_BUDGET_LIB).sha256: FORCE $(dds_channel_1200_NETLIST)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ --text '$(GRADE_BUDGET_ARGS)' --files scripts/budget_lib.py $(dds_channel_1200_NETLIST)
+
+$(GRADE_BUDGET_LIB): $(GRADE_BUDGET_LIB).sha256
+	@$(PYTHON) scripts/budget_lib.py $(dds_channel_1200_NETLIST) $(GRADE_BUDGET_ARGS) -o $@
 
 # ----------------------------------------------------------------------------
 # Reference model
