@@ -219,3 +219,93 @@ alone as ``top:reset_reentry``. The ECO's run is recorded in
        gives the setup and hold margins of the hop inputs and of the top
        before and after the change.
      - the ECO's sign-off run and ``runs/eco_1.rst``
+
+3. 1.2 GHz grade
+================
+
+The 1.2 GHz grade (release 2.0) closes the block of release 1.1 at a core
+period of 0.833 ns as two sign-off levels of its own, ``dds_channel_1200``
+and ``dds_top_1200``. Its review read the requirements and the whole plan,
+with the plan of the grade under review, and recomputed the grade's budgets.
+It confirmed the period, the port budgets, the hop room of 289.1 and
+261.7 ps, the derate terms, the partition's projected +22.4 ps, the
+throughput, the rise in power and the IR drop. The table gives each of its
+findings, G1 to G5, with the failing case, its severity, the fix and the run
+or record that covers it. The grade's specification is *Dunefield-DDS
+specification*, section 10.
+
+.. list-table:: 1.2 GHz grade review findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top's limiter was taken from the ranking of release 1.1, which the
+       shorter period reorders, because a path loses only what its own budget
+       gives up. A register-to-register, partition boundary or fixed-budget
+       port path loses 75.8 ps, a sample port 41.6 ps and a hop port 27.4 ps.
+       A path with +40 ps at 0.909 ns ends at -35.8 ps, and the functional
+       scan-port path goes from +22.5 to -53.3 ps, so the hop inputs' -19.2 ps
+       is no longer the worst.
+     - major
+     - The grade's first placed run projects the top and flat reports of
+       release 1.1 by class, with the loss of each class, and lists every
+       failing class with the lever that closes it.
+     - the grade's first placed-run record, ``runs/grade_placed.rst``
+       (projection table and the measured worst path of each class)
+   * - G2
+     - The grade was taken for a drop-in part, but the chip's side of each
+       interface and its clock balance do not get faster with the clock. A
+       hop route of 560 ps from the chip's timing controller meets 590 ps
+       but misses 541.7 ps by 18.3 ps. A chip balanced to the 531 ps
+       insertion of release 1.1 clocks a grade with about 454 ps some 77 ps
+       early, which costs hold at the sample and ``hop_ack`` captures.
+     - major
+     - The grade keeps the outline and the top's pins, so the chip's
+       floorplan stays. The integration notes give the grade's budgets and
+       its measured insertion delay, to which the chip closes its paths and
+       balances ``core_clk`` again.
+     - the grade's integration notes, section on the 1.2 GHz grade, against
+       the grade's sign-off run
+   * - G3
+     - The path from a chain output of ``u_channel0`` to its ``scan_out``
+       port on the east edge uses 656.6 ps. With the functional scan-port
+       budget scaled with the period to 183.3 ps, the room is 620.0 ps, a
+       miss of 36.6 ps.
+     - minor
+     - The budget is derived from that path, at most 146.4 ps, and set to
+       140 ps (*Dunefield-DDS specification*, section 10.3). The scan ports
+       carry no data in ``func`` mode, because ``scan_en`` holds every
+       chain's output gate low.
+     - the grade's top sign-off, functional setup at SS, and the grade's
+       worst-path tables
+   * - G4
+     - A setting of the grade that leaks into the released floorplan or
+       clock tree changes the rebuilt top of release 1.0, so its recorded
+       figures and the frozen comparison of ECO 1 move. At the fixed outline
+       the faster netlist also starts above 63%.
+     - minor
+     - The grade's floorplan, pins and clock tree are set in its own scripts,
+       and the released scripts are not edited. The grade holds the outline
+       and reports its starting utilization as measured.
+     - the release 2.0 ``make signoff``, in which release 1.0 and ECO 1 give
+       their recorded figures, and the grade's floorplan check
+   * - G5
+     - Five core cycles are 4.165 ns at the grade against the 4.0 ns fabric
+       period, so the row that closes the ERROR window between two core
+       resets for ``H`` of 11 or more keeps only 165 ps for the crossings
+       into the fabric synchronizers, their sampling window and the clocks'
+       skew. Core ready's clock-to-output alone takes most of it at SS.
+     - minor
+     - The specification derives the row again at the grade's clock ratio
+       (section 10.5). At the grade the window closes for ``H`` of 12 or
+       more, and ``H`` = 11 joins the band that may close for one fabric
+       cycle. Core ready's crossing and the excess of ``core_rst_n``'s path
+       into the core's synchronizer over its path into the fabric side's are
+       each bounded to 416 ps.
+     - the re-entry sweep of the ECO bench at the grade's period (bench of
+       ``dds_top_1200``), and the crossing bounds in the grade's sign-off

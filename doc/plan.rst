@@ -419,7 +419,8 @@ Where a fabric edge meets both the second reset's ERROR rows of the window
 table and the first reset's "taken again" row, the ERROR rows take
 precedence. For ``H`` from 6 to 10 either outcome is correct, provided that a
 transfer that was taken completes with its effect and one that got ERROR has
-none.
+none. At the 1.2 GHz grade the window closes from ``H`` = 12, as section 10.5
+derives.
 
 Release 1.0 asserted the internal reset from the last drain stage alone, at
 every edge at which the pin had been registered low 2 and 130 edges before.
@@ -661,3 +662,316 @@ stuck at 1                              mutant takes the division result in ever
                                         ``tools/``). Only scan shift, which opens the
                                         profile clock gate without a load, shows the mutant
 ======================================  ==================================================
+
+10. 1.2 GHz grade
+=================
+
+The 1.2 GHz grade (release 2.0) is the block of release 1.1 closed at a core
+period of 0.833 ns, for DACs that sample at 9.6 GS/s a channel. It is built
+from the same RTL, the frozen RTL with the ECO 1 change of section 6.3, and
+from the same benches, as two sign-off levels of its own. The released levels
+stay as they are, with their figures. The grade's floorplan, pin placement and
+clock tree are set by its own scripts, so that neither the rebuilt database of
+release 1.0 nor the frozen start of ECO 1 moves.
+
+A chip that integrates release 1.1 keeps its floorplan. Its own side of each
+interface does not get faster with the clock, so the chip must close it to the
+budgets of section 10.3 and balance ``core_clk`` to the grade's insertion
+delay, which the integration notes give.
+
+10.1 Levels
+-----------
+
+The grade's levels are named below. Clock, mode and port names are those of
+section 2 and of the interface specification.
+
+=================  ======================  ==================================================
+Item               Name                    Value
+=================  ======================  ==================================================
+Partition level    ``dds_channel_1200``    module ``dds_channel``, instances ``u_channel0``
+                                           to ``u_channel3`` of the grade's top
+Top level          ``dds_top_1200``        module ``dds_top`` with the ECO 1 change
+=================  ======================  ==================================================
+
+The grade keeps the items below from release 1.1.
+
+======================  ==============================================================
+Item                    As in release 1.1
+======================  ==============================================================
+Function                sections 3 to 6, with the core reset of section 6.3
+RTL                     the frozen RTL with the ECO 1 change applied to a copy
+Lanes                   8 (``LANES``, not overridden by the top)
+SRAMs                   68: 16 ``fakeram7_128x64`` in each partition and four
+                        ``fakeram_256x128`` in the spine
+Partition outline       202.392 x 113.400 um, the partition's abstract
+Die outline             that of release 1.1, about 848 x 210 um
+Top pins                the same edges, order and places
+Routing layers          M1 to M6 in the partition and M1 to M7 in the top, with M8 and
+                        M9 for power only
+Threshold voltages      RVT and LVT, with no SLVT cell or shape
+Scan                    72 chains: 8 of the top split by clock domain and 16 in each
+                        partition, every chain output gated by ``scan_en``
+======================  ==============================================================
+
+The partition's pins stay on its south edge and may move along it where the
+grade's clock tree or data flow needs it. At the fixed outline the partition,
+synthesized again for the shorter period, starts above the 63% of section 8,
+and its starting utilization is reported as measured.
+
+10.2 Clocks and targets
+-----------------------
+
+The grade's clocks and timing corners are listed below.
+
+===========================  ================================================================
+Item                         Value
+===========================  ================================================================
+``core_clk`` in ``func``     0.833 ns (1.2 GHz)
+``fabric_clk`` in ``func``   4.0 ns, asynchronous to ``core_clk``
+Both clocks in ``shift``     10 ns
+Uncertainty                  30 ps setup and 8 ps hold on ``core_clk``, 120 ps and 8 ps on
+                             ``fabric_clk``, in both modes
+Setup                        closed at SS (0.63 V, 100 C)
+Hold                         closed at FF
+On-chip variation            5% on cells and nets, 10% on the SRAM arcs
+Clock ratio                  4.8 core cycles a fabric cycle (4.4 in release 1.1)
+===========================  ================================================================
+
+The targets are given below. Throughput is counted from each channel's first
+valid sample, as the benches' workload runs count it, because 8 pairs a cycle
+passes 9.6 GS/s by only 0.04%.
+
+==========================  ========================================  ==========================
+Figure                      Grade                                     Required
+==========================  ========================================  ==========================
+Throughput of a channel     8 pairs a cycle, 9.6038 GS/s              at least 9.6 GS/s
+Pairs a lane a cycle        1                                         at least 1
+Hop latency                 18 cycles (15.0 ns), the same on every    at most 19 cycles
+                            channel and lane
+==========================  ========================================  ==========================
+
+The output frequency of section 3.1 scales with the sample rate, so a profile
+gives 9.1% more output frequency at the grade than at release 1.1.
+
+10.3 Port budgets
+-----------------
+
+The port budgets of ``func`` mode are listed below. Every minimum budget is
+0 ps, and in ``shift`` mode every port of both levels has 2000 ps in both
+directions.
+
+=================================================  ==============  ===========  ===========
+Ports                                              Clock           Input max    Output max
+=================================================  ==============  ===========  ===========
+``hop_strobe``, ``hop_profile``                    ``core_clk``    541.7 ps
+``hop_phase_reset``                                ``core_clk``    541.7 ps
+``hop_ack``                                        ``core_clk``                 541.7 ps
+``mixC_data``, ``mixC_valid``                      ``core_clk``                 375.8 ps
+AHB inputs, ``ahb_hresetn`` included               ``fabric_clk``  2000 ps
+AHB outputs                                        ``fabric_clk``               2000 ps
+``scan_en``, scan ports of chains 0 to 5, 8 to 71  ``core_clk``    140 ps       140 ps
+Scan ports of chains 6 and 7                       ``fabric_clk``  140 ps       140 ps
+Partition, every functional and scan port          ``core_clk``    450 ps       450 ps
+=================================================  ==============  ===========  ===========
+
+The hop/sync budgets keep the share of the period that 590 ps has of 909 ps
+(64.9%, taken as 65%), which is 541.7 ps of the 1.2 GHz period. The sample bus
+keeps the share that 410 ps has, 45.1%, which is 375.8 ps. Both are taken of
+833.3 ps and rounded up to 0.1 ps, so they lie a fraction of a picosecond
+above the same shares of the 833 ps that the constraints use. The AHB budgets
+stay at 2.0 ns, because the fabric clock is unchanged.
+
+The partition's budgets stay at 450 ps in and out. They are the profile SRAM's
+derated clock-to-output of 240 ps, about 150 ps of spine and 60 ps of margin,
+none of which scales with the clock. They leave 353 ps inside the partition,
+after the 30 ps uncertainty, for the port buffer and the register at the pin.
+
+The scan ports carry no data in ``func`` mode, because ``scan_en`` holds the
+output gate of every chain low, but they stay constrained. In release 1.1 the
+path from a chain output of ``u_channel0`` across the die to its ``scan_out``
+port on the east edge uses 656.6 ps. The room of 833 ps less 30 ps and the
+budget must be at least that, so the budget can be at most 146.4 ps, and it is
+set to 140 ps. The 200 ps of release 1.1 scaled with the period, 183.3 ps,
+would miss by 36.6 ps.
+
+``core_rst_n`` has no port budget. Its paths and the crossings between the
+clocks are bounded as section 10.5 gives. The path of ``ahb_hresetn`` into
+the core's synchronizer is bounded to 2833 ps, its AHB budget plus one core
+period.
+
+10.4 Reset and crossing figures
+-------------------------------
+
+The reset and crossing rules of section 6 and of the interface specification
+are counted in clock cycles, and stay as they are at the grade. The table
+gives the figures in time at both core periods.
+
+================================================  ==========  ==========================  ==========================
+Figure                                            Cycles      Release 1.1 (0.909 ns)      Grade (0.833 ns)
+================================================  ==========  ==========================  ==========================
+Drain line before the internal reset              128 core    116.4 ns, 29.1 fabric       106.6 ns, 26.7 fabric
+                                                              cycles                      cycles
+Minimum low time of ``core_rst_n``                160 core    145.4 ns, 36.4 fabric       133.3 ns, 33.3 fabric
+                                                              cycles                      cycles
+Internal reset asserted, from ``A``               130 core    118.2 ns                    108.3 ns
+Core ready rises, from ``E``                      5 core      4.5 ns                      4.2 ns
+First hop strobe taken, from ``E``                6 core      5.5 ns                      5.0 ns
+Minimum low time of ``ahb_hresetn``               8 fabric    32 ns, 35.2 core cycles     32 ns, 38.4 core cycles
+Command held on the bus, at most                  16 fabric   64 ns                       64 ns
+Channels stopped after a fabric reset, at most    22 core     20.0 ns                     18.3 ns
+================================================  ==========  ==========================  ==========================
+
+The drain of 26.7 fabric cycles still outlasts a command that was raised
+before the ERROR window opened, which is answered within 16 fabric cycles. A
+command request cut by a fabric reset stays high for at least one fabric
+cycle, which is 4.8 core cycles at the grade, so the core's synchronizer
+registers it as in release 1.1. Among the rules of section 6.3, the outcome
+of the ERROR window between two close core resets is the one whose margin
+rests on the ratio of the clocks, and section 10.5 derives it again.
+
+10.5 Second core reset after a high time
+----------------------------------------
+
+The outcome of a second core reset by its high time ``H`` (section 6.3) is
+counted in core cycles for core ready and the hop strobes, so those rows stay
+as they are. The ERROR window is different, because it closes between the
+resets only if a single fabric edge registers both the pin and core ready
+high.
+
+The window is the OR of two synchronized lows: ``core_rst_n`` through
+``u_ahb.u_core_rst_n_sync`` and core ready through
+``u_ahb.u_core_ready_sync``. Both synchronizers have two stages, so the window
+is closed after a fabric edge exactly when their first stages registered both
+signals high at the edge before. Core ready is launched high by
+``u_core_reset.core_ready`` at the first reset's edge ``E + 5`` and launched
+low at the second reset's ``A + 2``. The pin is registered high by the core's
+own synchronizer, ``u_core_reset.u_sync``, at ``E + H - 1`` and low at
+``A = E + H``, so it falls at the input of that synchronizer's first stage
+between those two edges. The quantities that decide the row are listed below.
+
+=========  ===========================================================================
+Symbol     Meaning
+=========  ===========================================================================
+``T``      core period, 0.833 ns
+``F``      fabric period, 4.0 ns
+``d_r``    core ready's crossing, from the clock pin of ``u_core_reset.core_ready``
+           to the D pin of ``u_ahb.u_core_ready_sync.first_stage``, clock-to-output
+           included
+``d_c``    from the ``core_rst_n`` port to the D pin of
+           ``u_core_reset.u_sync.first_stage``
+``d_f``    from the ``core_rst_n`` port to the D pin of
+           ``u_ahb.u_core_rst_n_sync.first_stage``
+``s_c``    clock arrival at ``u_core_reset.core_ready`` less the arrival at
+           ``u_core_reset.u_sync.first_stage``
+``t_s``    setup time of ``u_core_reset.u_sync.first_stage`` for a falling input
+``W``      sampling window of the two fabric first stages: setup for a rising
+           input (about 40 ps at SS), hold for a falling one (about 10 ps) and
+           20 ps of ``fabric_clk`` skew between them, 70 ps in all
+``D``      crossing skew, ``d_r + s_c + d_c - d_f``
+=========  ===========================================================================
+
+Time at the fabric first stages is counted from the core edges as they reach
+``u_core_reset.u_sync.first_stage``, shifted by ``d_f - d_c``. Core ready then
+rises ``D`` after edge ``E + 5``, and the pin falls between the edges
+``E + H - 1`` and ``E + H``, at least ``t_s`` before the later one. Both
+therefore read high for at least ``(H - 6) * T - D`` and for at most
+``(H - 5) * T - D - t_s``. The window closes at every phase of the clocks when
+the shorter time holds ``F + W``, and at none when the longer one is below
+``-W``.
+
+For ``H`` = 5 the longer time is ``-D - t_s``, so no fabric edge registers
+both when ``D`` is at least ``W - t_s``, about 30 ps. Core ready's own
+clock-to-output gives this whenever the pin reaches the fabric side's
+synchronizer no later than the core's (``d_f`` no larger than ``d_c``) and
+``u_core_reset.core_ready`` is clocked no more than 10 ps before the core's
+first stage. The condition does not depend on the clock ratio, and the rows
+for ``H`` of 5 or less hold at the grade as in release 1.1, provided that the
+layout keeps it.
+
+The time that the closing condition leaves for ``D`` and ``W``,
+``(H - 6) * T - F``, is given below at both core periods.
+
+=======  ======================  ======================
+``H``    Release 1.1 (0.909 ns)  Grade (0.833 ns)
+=======  ======================  ======================
+10       -364 ps                 -668 ps
+11       +545 ps                 +165 ps
+12       +1454 ps                +998 ps
+=======  ======================  ======================
+
+At ``H`` = 11 the grade leaves 165 ps, and ``W`` takes 70 ps of it, so ``D``
+would have to stay under 95 ps at SS with no allowance for the clocks' period
+variation. Core ready's clock-to-output alone is 60 to 100 ps at SS, by the
+flop's threshold voltage and drive, which leaves almost nothing for the wire,
+the pin's paths and the period variation, so the row of release 1.1 cannot be
+promised at the grade. For example, with equal pin paths and 30 ps of wire
+after 90 ps of clock-to-output, ``D`` is 120 ps. At the phase where a fabric
+edge meets core ready inside the setup time of its first stage, and that stage
+resolves low, the next fabric edge falls only 5 ps before the pin's fall
+reaches the other first stage, inside its hold time, and may register the pin
+low. The window then stays open at ``H`` = 11.
+
+The grade therefore closes the window for ``H`` of 12 or more, and ``H`` = 11
+joins the band in which it may close for one fabric cycle. At ``H`` = 12 the
+998 ps are divided as below.
+
+=========================================================================  =========
+Item                                                                       Time
+=========================================================================  =========
+Six core periods less one fabric period                                    998 ps
+Core ready's crossing ``d_r``, bound                                       416 ps
+Excess of the pin's path into the core's synchronizer, ``d_c - d_f``,      416 ps
+bound
+Core clock skew ``s_c``                                                    20 ps
+Sampling window ``W``                                                      70 ps
+Left for the period variation of six core cycles and one fabric cycle      76 ps
+=========================================================================  =========
+
+Each crossing is bounded to half a core period, rounded down, so that together
+they take one core period, and the row at ``H`` = 12 keeps about the 165 ps
+that ``H`` = 11 would keep with no crossing delay at all. The outcome of the
+ERROR window at the grade is given below. The rows for core ready and the hop
+strobes, and the precedence of the second reset's ERROR rows, are those of
+section 6.3.
+
+==============  ========================================================================
+``H``           ERROR window at the grade
+==============  ========================================================================
+5 or less       stays open
+6 to 11         stays open or closes for one fabric cycle, depending on the phase of
+                the clocks
+12 or more      closes, and opens again with the second reset
+==============  ========================================================================
+
+For ``H`` from 6 to 11 either outcome is correct, provided that a transfer
+that was taken completes with its effect and one that got ERROR has none.
+
+The grade's constraints bound core ready's crossing, from
+``u_core_reset.core_ready`` to ``u_ahb.u_core_ready_sync.first_stage``, to 416
+ps, and the path of ``core_rst_n`` into ``u_core_reset.u_sync.first_stage`` to
+416 ps of wire and logic. As ``d_f`` cannot be negative, the second bound also
+holds ``d_c - d_f``. Both bounds count the delay alone, from the launching
+register's clock pin or from the pin, and leave clock latency out. The other
+crossings between the clocks keep the bound of one core period, 833 ps, since
+they do not enter the row. So does the path of ``core_rst_n`` into
+``u_ahb.u_core_rst_n_sync.first_stage``, because a longer ``d_f`` only
+lengthens the time in which both signals read high. The rule that ``d_f`` is
+no larger than ``d_c`` cannot be written as a bound, and is read from the
+grade's timing reports, which list both paths of the pin.
+
+Neither clock's insertion delay enters the row. ``H`` is counted at the core's
+own synchronizer, which shares the core tree with ``u_core_reset.core_ready``,
+and both fabric first stages are clocked by the same fabric edge, so the two
+insertion delays only shift the phase between the clocks, which is arbitrary.
+Only the skew within each domain enters, as ``s_c`` and as part of ``W``, and
+the budget above allows 20 ps for each. The grade's core insertion, planned
+well under the 531 ps of release 1.1 at SS, therefore changes neither the row
+nor the bounds. The clocks are taken at their nominal periods, and the 76 ps
+left at ``H`` = 12 covers the period variation of six core cycles and one
+fabric cycle together.
+
+The benches run unchanged at the grade's core period, with the runs and seeds
+of release 1.1. The re-entry sweep runs without wire delays, where ``D`` is
+zero, so the window already closes from ``H`` = 11 at every phase there, as
+the bench expects. The band limit of 12 rests on the crossing bounds, which
+the grade's sign-off checks.
