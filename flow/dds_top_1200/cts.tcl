@@ -14,11 +14,6 @@ source flow/dds_top_1200/balance.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The grade's trees route mostly on M6 and M7. With M5's values the
-# register tree reads about 70 ps slower on placement estimates than on
-# routed wires, and repair then pads hold against partitions that look
-# early, so the trees are estimated with M6.
-set_wire_rc -clock -layer M6
 set views [dict create ss $channel_lib ff [dict get $channel_libs ff]]
 
 proc to_um {value} { return [expr {double($value) / $::dbu}] }
