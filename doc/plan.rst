@@ -948,12 +948,14 @@ that was taken completes with its effect and one that got ERROR has none.
 
 The grade's constraints bound core ready's crossing, from
 ``u_core_reset.core_ready`` to ``u_ahb.u_core_ready_sync.first_stage``, to 416
-ps, and the path of ``core_rst_n`` into ``u_core_reset.u_sync.first_stage`` to
-416 ps of wire and logic. As ``d_f`` cannot be negative, the second bound also
-holds ``d_c - d_f``. Both bounds count the delay alone, from the launching
-register's clock pin or from the pin, and leave clock latency out. The other
-crossings between the clocks keep the bound of one core period, 833 ps, since
-they do not enter the row. So does the path of ``core_rst_n`` into
+ps, counted from the launching register's clock pin with clock latency left
+out. The path of ``core_rst_n`` into ``u_core_reset.u_sync.first_stage`` keeps
+the bound of one core period, 833 ps, that every asynchronous input has. That
+input is timed from the clock arrival of the port budgets' reference register,
+about 520 ps at SS, so the bound leaves its wire and logic less than 300 ps,
+well inside the 416 ps that the row allows, and as ``d_f`` cannot be negative
+it also holds ``d_c - d_f``. The other crossings between the clocks keep the
+bound of one core period, 833 ps, since they do not enter the row. So does the path of ``core_rst_n`` into
 ``u_ahb.u_core_rst_n_sync.first_stage``, because a longer ``d_f`` only
 lengthens the time in which both signals read high. The rule that ``d_f`` is
 no larger than ``d_c`` cannot be written as a bound, and is read from the
