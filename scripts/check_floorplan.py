@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -109,10 +110,13 @@ def pin_box(rect, place, units):
     return ((px + x0) / units, (py + y0) / units, (px + x1) / units, (py + y1) / units)
 
 
-def read_settings(flow):
+def read_settings(flows):
+    """Settings of the stage scripts, each script taken from the first folder that holds it."""
     settings = {}
     for script in ("setup.tcl", "floorplan.tcl", "place.tcl"):
-        for line in open(f"{flow}/{script}"):
+        path = next((f"{flow}/{script}" for flow in flows if os.path.isfile(f"{flow}/{script}")),
+                    f"{flows[-1]}/{script}")
+        for line in open(path):
             found = re.match(r"\s*set\s+(utilization|aspect|halo|chains|signal_layers|clock_layers|sram_gap_y)\s+(\S+)", line)
             if found:
                 settings[found.group(1)] = found.group(2)
@@ -155,18 +159,37 @@ def cell_area(design, sizes, as_scan):
     return area
 
 
-def check_utilization(checks, start, placed, sizes, settings):
+def check_utilization(checks, start, placed, sizes, settings, outline=None):
     x0, y0, x1, y1 = core_box(start)
     core = (x1 - x0) * (y1 - y0)
     utilization = cell_area(start, sizes, True) / core
     aspect = (x1 - x0) / (y1 - y0)
-    checks.report("utilization setting", float(settings.get("utilization", 0)) == TARGET_UTILIZATION,
-                  f"{settings.get('utilization')} (target {TARGET_UTILIZATION})")
-    checks.report("start utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"{100 * utilization:.1f}% with scan flops, core {x1 - x0:.2f} x {y1 - y0:.2f} um")
+    if outline:
+        check_outline(checks, start, placed, outline)
+        taps = sum(sizes[master][0] * sizes[master][1] for master, *_ in start["components"].values()
+                   if master.startswith("TAPCELL"))
+        print(f"INFO  start utilization    {100 * utilization:.1f}% with scan flops, "
+              f"{100 * (utilization - taps / core):.1f}% without taps, core {x1 - x0:.2f} x {y1 - y0:.2f} um")
+    else:
+        checks.report("utilization setting", float(settings.get("utilization", 0)) == TARGET_UTILIZATION,
+                      f"{settings.get('utilization')} (target {TARGET_UTILIZATION})")
+        checks.report("start utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"{100 * utilization:.1f}% with scan flops, core {x1 - x0:.2f} x {y1 - y0:.2f} um")
     checks.report("aspect", abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE, f"{aspect:.2f}")
     x0, y0, x1, y1 = core_box(placed)
     print(f"INFO  placed utilization   {100 * cell_area(placed, sizes, False) / ((x1 - x0) * (y1 - y0)):.1f}%")
+
+
+def check_outline(checks, start, placed, outline):
+    """Die of both DEFs against a fixed outline at the origin, to one DEF unit."""
+    width, height = outline
+    wrong = []
+    for label, design in (("start", start), ("placed", placed)):
+        x0, y0, x1, y1 = design["die"]
+        if max(abs(x0), abs(y0), abs(x1 - width), abs(y1 - height)) > 0.5 / design["units"]:
+            wrong.append(f"{label} die ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f})")
+    checks.report("outline", not wrong,
+                  "; ".join(wrong) or f"die {width:.3f} x {height:.3f} um at the origin in both DEFs")
 
 
 def sram_list(design, sizes):
@@ -335,18 +358,22 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF at the start of placement")
     parser.add_argument("--chains", required=True, help="scan chain list (JSON)")
-    parser.add_argument("--flow", default="flow/dds_channel", help="folder of the stage scripts")
+    parser.add_argument("--flow", action="append",
+                        help="folder of the stage scripts, repeated to search several in order "
+                             "(default flow/dds_channel)")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell and SRAM sizes")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed die in um, checked in place of the utilization target")
     args = parser.parse_args()
 
     # A file that can't be read, or a cell without a LEF, is no verdict: exit 2
     checks = Checks()
     try:
         sizes = read_lef_sizes(args.lef)
-        settings = read_settings(args.flow)
+        settings = read_settings(args.flow or ["flow/dds_channel"])
         placed = read_def(args.placed)
         start = read_def(args.floorplan)
-        check_utilization(checks, start, placed, sizes, settings)
+        check_utilization(checks, start, placed, sizes, settings, args.outline)
         srams = check_srams(checks, placed, sizes, float(settings.get("sram_gap_y", 0)))
         check_halos(checks, placed, sizes, srams, float(settings.get("halo", 0)))
         check_pins(checks, placed)

@@ -337,6 +337,31 @@ def check_pins(checks, design, partitions, channels):
     checks.report("all pins on edges", not loose, f"{len(signals)} signal pins, {len(loose)} off the edges {loose[:3]}")
 
 
+def check_reference_pins(checks, design, reference, path):
+    """Layer, edge and place of every port's pin against a reference DEF, to one DEF unit."""
+    tolerance = 0.5 / min(design["units"], reference["units"])
+    names = sorted(set(design["pins"]) | set(reference["pins"]))
+    differ = []
+    for name in names:
+        pin, old = design["pins"].get(name), reference["pins"].get(name)
+        if pin is None or old is None:
+            differ.append(f"{name} only in {'the reference' if pin is None else 'the design'}")
+        elif not pin["boxes"] or not old["boxes"]:
+            differ.append(f"{name} without a place")
+        elif pin["layers"] != old["layers"]:
+            differ.append(f"{name} on {' '.join(pin['layers'])} (reference {' '.join(old['layers'])})")
+        elif edge_of(design, name) != edge_of(reference, name):
+            differ.append(f"{name} on the {edge_of(design, name)} edge (reference {edge_of(reference, name)})")
+        elif any(abs(a - b) > tolerance for box, was in zip(pin["boxes"], old["boxes"]) for a, b in zip(box, was)):
+            (x, y), (old_x, old_y) = pin_centre(design, name), pin_centre(reference, name)
+            differ.append(f"{name} at ({x:.3f} {y:.3f}) (reference ({old_x:.3f} {old_y:.3f}))")
+    if differ:
+        detail = "; ".join(differ[:3]) + (f" and {len(differ) - 3} more" if len(differ) > 3 else "")
+    else:
+        detail = f"{len(names)} ports with the layer, edge and place of their pins in {path}"
+    checks.report("reference pins", names and not differ, detail)
+
+
 def check_layers(checks, design, settings):
     signal_layers = set(design["route_layers"])
     supply_layers = set()
@@ -526,6 +551,7 @@ def main():
     parser.add_argument("--routed", action="store_true", help="the DEF is routed (see MIX_BAND_ROWS)")
     parser.add_argument("--flow", default="flow/dds_top", help="folder of the stage scripts")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell, SRAM and partition views")
+    parser.add_argument("--pins-from", metavar="DEF", help="DEF whose pins every port must keep")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -534,11 +560,18 @@ def main():
     directions = read_port_directions(args.placed)
     netlist = Netlist(design, outputs, directions)
     checks = Checks()
+    try:
+        reference = read_def(args.pins_from) if args.pins_from else None
+    except (OSError, AttributeError, ValueError) as error:
+        print(f"top floorplan check could not run: {error}")
+        return 2
 
     partitions, core_top = check_outline(checks, design, sizes)
     channels = check_channels(checks, design, sizes, partitions, core_top, read_blockages(args.placed))
     check_srams(checks, design, sizes, partitions)
     check_pins(checks, design, partitions, channels)
+    if reference is not None:
+        check_reference_pins(checks, design, reference, args.pins_from)
     check_layers(checks, design, read_settings(args.flow))
     check_pin_registers(checks, design, netlist, directions, sizes, args.routed)
     check_chains(checks, design, netlist)

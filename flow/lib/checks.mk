@@ -7,6 +7,11 @@ SIGNOFF_SCRIPTS := flat-timing clock-skew
 
 flat_dir := $(BUILD)/flat_timing
 
+# The top's constraints, their func core_clk period and the test's cut period (ps)
+flat_sdc_dir     := constraints/dds_top
+flat_period      := 909
+flat_test_period := 700
+
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
@@ -41,6 +46,8 @@ flat_inputs = $(flat_channel_netlist) $(flat_top_netlist) \
               $(sort $(foreach corner,$(flat_corners),$(call flat_channel_spef,$(corner)) $(call flat_top_spef,$(corner))))
 
 # The route's DEF is read where it stands and never remade from here.
+flat_def_dds_channel          := $(BUILD)/dds_channel/route.def
+flat_def_dds_top              := $(BUILD)/dds_top/route.def
 flat_extract_lefs_dds_channel := $(channel_lefs)
 flat_extract_lefs_dds_top     := $(top_lefs)
 
@@ -49,12 +56,12 @@ flat_extract_lefs_dds_top     := $(top_lefs)
 $(flat_dir)/route/%.sha256: FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(PNR_RUN) $(flat_extract_lefs_$*)' \
-	    --files flow/lib/extract_level.tcl $(BUILD)/$*/route.def $(flat_extract_lefs_$*) \
+	    --files flow/lib/extract_level.tcl $(flat_def_$*) $(flat_extract_lefs_$*) \
 	            $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(flat_dir)/route/%.spef $(flat_dir)/route/%.v: $(flat_dir)/route/%.sha256
-	@echo "extract $*: $(BUILD)/$*/route.def (log in $(@D)/$*.log)"
-	@EXTRACT_DEF=$(BUILD)/$*/route.def EXTRACT_LEFS="$(flat_extract_lefs_$*)" \
+	@echo "extract $*: $(flat_def_$*) (log in $(@D)/$*.log)"
+	@EXTRACT_DEF=$(flat_def_$*) EXTRACT_LEFS="$(flat_extract_lefs_$*)" \
 	    EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(@D)/$*.spef EXTRACT_NETLIST=$(@D)/$*.v \
 	    $(PNR_RUN) flow/lib/extract_level.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.log; echo "extract $*: FAILED"; exit 1; }
@@ -132,7 +139,7 @@ flat-timing: $(flat_needs)
 	@for session in $(flat_timing_sessions); do \
 	    IFS=: read -r mode corner check <<< "$$session"; \
 	    echo "flat-timing: $$check of $$mode at $$corner (log in $(flat_timing_out)/$$mode/$$corner/session.log)"; \
-	    $(call flat_session,flow/lib/flat_timing.tcl,$(flat_timing_out)/$$mode/$$corner,constraints/dds_top/$$mode.sdc); \
+	    $(call flat_session,flow/lib/flat_timing.tcl,$(flat_timing_out)/$$mode/$$corner,$(flat_sdc_dir)/$$mode.sdc); \
 	done
 	@$(PYTHON) scripts/check_flat_timing.py $(flat_timing_summaries)
 
@@ -141,14 +148,14 @@ flat_test_timing := $(flat_dir)/test_timing
 
 test-flat-timing: $(flat_needs)
 	@rm -rf $(flat_test_timing) && mkdir -p $(flat_test_timing)/sdc
-	@cp constraints/dds_top/*.sdc $(flat_test_timing)/sdc/
-	@sed -i 's/? 909 :/? 700 :/' $(flat_test_timing)/sdc/common.sdc
-	@if cmp -s constraints/dds_top/common.sdc $(flat_test_timing)/sdc/common.sdc; then \
-	    echo "test-flat-timing: no core period of 909 ps in the top's SDC to cut"; exit 1; fi
+	@cp $(flat_sdc_dir)/*.sdc $(flat_test_timing)/sdc/
+	@sed -i 's/? $(flat_period) :/? $(flat_test_period) :/' $(flat_test_timing)/sdc/common.sdc
+	@if cmp -s $(flat_sdc_dir)/common.sdc $(flat_test_timing)/sdc/common.sdc; then \
+	    echo "test-flat-timing: no core period of $(flat_period) ps in the top's SDC to cut"; exit 1; fi
 	@mode=func corner=SS check=setup; \
 	    $(call flat_session,flow/lib/flat_timing.tcl,$(flat_test_timing)/func/SS,$(flat_test_timing)/sdc/func.sdc)
 	@if $(PYTHON) scripts/check_flat_timing.py $(flat_test_timing)/func/SS/timing.summary; then got=0; else got=$$?; fi; \
-	if [ $$got -eq 1 ]; then echo "test-flat-timing: ok, exit 1 with core_clk at 700 ps"; \
+	if [ $$got -eq 1 ]; then echo "test-flat-timing: ok, exit 1 with core_clk at $(flat_test_period) ps"; \
 	else echo "test-flat-timing: WRONG, exit $$got where 1 was expected"; exit 1; fi
 
 # ----------------------------------------------------------------------------
@@ -162,7 +169,7 @@ clock-skew: $(flat_needs)
 	@for corner in $(flat_corners); do \
 	    mode=func check=; \
 	    echo "clock-skew: $$corner (log in $(flat_skew_out)/$$corner/session.log)"; \
-	    $(call flat_session,flow/lib/clock_skew.tcl,$(flat_skew_out)/$$corner,constraints/dds_top/func.sdc); \
+	    $(call flat_session,flow/lib/clock_skew.tcl,$(flat_skew_out)/$$corner,$(flat_sdc_dir)/func.sdc); \
 	done
 	@$(PYTHON) scripts/check_clock_skew.py $(foreach corner,$(flat_corners),$(flat_skew_out)/$(corner)/skew.summary)
 
@@ -172,7 +179,7 @@ flat_test_skew := $(flat_dir)/test_skew
 
 test-clock-skew: $(flat_needs)
 	@rm -rf $(flat_test_skew) && mkdir -p $(flat_test_skew)/sdc
-	@cp constraints/dds_top/*.sdc $(flat_test_skew)/sdc/
+	@cp $(flat_sdc_dir)/*.sdc $(flat_test_skew)/sdc/
 	@echo 'set_clock_latency 600 [get_pins u_channel2/core_clk]' >> $(flat_test_skew)/sdc/func.sdc
 	@mode=func corner=TT check=; \
 	    $(call flat_session,flow/lib/clock_skew.tcl,$(flat_test_skew)/TT,$(flat_test_skew)/sdc/func.sdc)
@@ -190,13 +197,18 @@ paths_sessions := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach co
                     $(foreach check,setup hold,$(level):$(mode):$(corner):$(check)))))
 paths_db_dds_channel        := $(BUILD)/dds_channel/route.odb
 paths_db_dds_top            := $(BUILD)/dds_top/route.odb
+paths_sdc_dir_dds_channel   := constraints/dds_channel
+paths_sdc_dir_dds_top       := constraints/dds_top
+paths_views                 := $(channel_views)
 paths_libs_dds_channel       = $(call flat_libs,$(1))
-paths_libs_dds_top           = $(call flat_libs,$(1)) $(channel_views)/dds_channel_$(1).lib
+paths_libs_dds_top           = $(call flat_libs,$(1)) $(paths_views)/dds_channel_$(1).lib
 paths_spef_dds_channel       = $(call flat_channel_spef,$(1))
 paths_spef_dds_top           = $(call flat_top_spef,$(1))
+paths_needs                 := $(paths_db_dds_channel) $(paths_db_dds_top) \
+                               $(foreach corner,SS TT FF,$(paths_views)/dds_channel_$(corner).lib)
 
 .PHONY: worst-paths
-worst-paths: $(flat_needs) $(paths_db_dds_channel) $(paths_db_dds_top) $(channel_view_libs)
+worst-paths: $(flat_needs) $(paths_needs)
 	@mkdir -p $(paths_dir)
 	@$(call flat_record,$(paths_dir)/inputs.txt)
 	@$(foreach session,$(paths_sessions),$(call paths_session,$(subst :, ,$(session))))
@@ -212,6 +224,6 @@ define paths_run
 echo "worst-paths: $(1) $(2) $(3) $(4)"; \
 PATHS_CHECK=$(4) PATHS_THREADS=$(FLAT_THREADS) PATHS_OUT=$(paths_dir)/$(1)_$(2)_$(3)_$(4).tsv \
 PATHS_LIBS="$(strip $(call paths_libs_$(1),$(3)))" PATHS_DB=$(paths_db_$(1)) PATHS_SPEF=$(call paths_spef_$(1),$(3)) \
-PATHS_SDC=constraints/$(1)/$(2).sdc $(PNR_RUN) flow/lib/worst_paths.tcl > $(paths_dir)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
+PATHS_SDC=$(paths_sdc_dir_$(1))/$(2).sdc $(PNR_RUN) flow/lib/worst_paths.tcl > $(paths_dir)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
     || { tail -n 20 $(paths_dir)/$(1)_$(2)_$(3)_$(4).log; echo "worst-paths $(1) $(2) $(3) $(4): FAILED"; exit 1; };
 endef

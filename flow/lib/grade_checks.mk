@@ -1,0 +1,147 @@
+# ============================================================================
+# grade_checks.mk : own checks of the 1.2 GHz grade
+# ============================================================================
+
+# The grade's layouts, views and reference DEF are read where they stand and
+# never remade from here. A stage's stamp holds the thread count of its run,
+# so a rule behind a check started with another count would remake a layout
+# that has been signed off.
+
+# ----------------------------------------------------------------------------
+# Flat timing, clock skew and worst paths
+# ----------------------------------------------------------------------------
+# checks.mk runs again on the grade's sign-off runs, or its routed DEFs
+# where a run's netlist or SPEF is missing, with the grade's views and
+# constraints and a folder of its own. The clock skew bound follows the
+# period that the grade's SDC gives core_clk. The worst-path files keep the
+# modules' names, which worst_paths_table.py reads. Every session and
+# extraction runs on FLAT_THREADS.
+grade_flat_dir := $(BUILD)/flat_timing_1200
+
+grade_check_args := FLAT_CHANNEL_RUN=$(BUILD)/signoff_channel_1200_full FLAT_TOP_RUN=$(BUILD)/signoff_top_1200_full \
+                    flat_dir=$(grade_flat_dir) flat_sdc_dir=constraints/dds_top_1200 flat_period=833 \
+                    flat_def_dds_channel=$(grade_channel_dir)/route.def flat_def_dds_top=$(grade_top_dir)/route.def \
+                    'flat_extract_lefs_dds_top=$(grade_top_lefs)' \
+                    paths_db_dds_channel=$(grade_channel_dir)/route.odb paths_db_dds_top=$(grade_top_dir)/route.odb \
+                    paths_sdc_dir_dds_channel=constraints/dds_channel_1200 \
+                    paths_sdc_dir_dds_top=constraints/dds_top_1200 \
+                    paths_views=$(grade_channel_views) paths_needs= THREADS=$(FLAT_THREADS)
+
+grade_paths_files := $(grade_channel_dir)/route.odb $(grade_top_dir)/route.odb $(grade_channel_view_libs)
+
+.PHONY: flat-timing-1200 clock-skew-1200 test-flat-timing-1200 test-clock-skew-1200 worst-paths-1200
+flat-timing-1200 clock-skew-1200 test-flat-timing-1200 test-clock-skew-1200: %-1200:
+	@$(MAKE) --no-print-directory $* $(grade_check_args)
+
+worst-paths-1200:
+	@for file in $(grade_paths_files); do \
+	    [ -r $$file ] || { echo "worst-paths-1200: missing $$file"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory worst-paths $(grade_check_args)
+
+# The bound must follow the period in the summary: the same 43 ps gap
+# passes at 909 ps (45.5 ps bound) and fails at 833 ps (41.7 ps bound).
+grade_skew_test := $(grade_flat_dir)/test_skew_bound
+
+.PHONY: test-clock-skew-bound
+test-clock-skew-bound:
+	@mkdir -p $(grade_skew_test)
+	@for period in 909 833; do \
+	    printf '%s\n' 'session func TT' 'partitions u_channel0' 'unannotated 0' \
+	        "clock core_clk period $$period.0" 'unreached core_clk 0' \
+	        'sinks core_clk top register count 4 min 390.00 max 410.00 mean 400.00' \
+	        'sinks core_clk u_channel0 register count 4 min 433.00 max 453.00 mean 443.00' 'end' \
+	        > $(grade_skew_test)/skew_$$period.summary; \
+	done
+	@if $(PYTHON) scripts/check_clock_skew.py $(grade_skew_test)/skew_909.summary > $(grade_skew_test)/909.log; \
+	then got909=0; else got909=$$?; fi; \
+	if $(PYTHON) scripts/check_clock_skew.py $(grade_skew_test)/skew_833.summary > $(grade_skew_test)/833.log; \
+	then got833=0; else got833=$$?; fi; \
+	if [ $$got909 -eq 0 ] && [ $$got833 -eq 1 ]; then \
+	    echo "test-clock-skew-bound: ok: a 43 ps gap passes at 909 ps and fails at 833 ps"; \
+	else \
+	    cat $(grade_skew_test)/909.log $(grade_skew_test)/833.log; \
+	    echo "test-clock-skew-bound: WRONG: exit $$got909 at 909 ps and $$got833 at 833 ps, 0 and 1 expected"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# SLVT checks
+# ----------------------------------------------------------------------------
+# The synthesized netlists, as for the released levels, and the routed DEFs
+# and merged GDS of both levels
+grade_vt_layouts := $(grade_channel_dir)/route.def $(grade_channel_dir)/final.gds \
+                    $(grade_top_dir)/route.def $(grade_top_dir)/final.gds
+
+.PHONY: $(addprefix vt-,$(GRADE_LEVELS)) vt-layout-1200
+$(foreach level,$(GRADE_LEVELS),$(eval vt-$(level): $$($(level)_NETLIST) ; $$(PYTHON_KLAYOUT) scripts/check_vt.py $$<))
+
+vt-layout-1200:
+	$(PYTHON_KLAYOUT) scripts/check_vt.py $(grade_vt_layouts)
+
+# ----------------------------------------------------------------------------
+# Floorplan checks of the partition
+# ----------------------------------------------------------------------------
+# Release 1.1's die takes the place of the 63% utilization target, and the
+# start utilization is reported as measured. The grade's floorplan script is
+# searched ahead of the partition's stage scripts.
+GRADE_CHANNEL_OUTLINE := 202.392 113.400
+
+grade_channel_check = $(PYTHON) scripts/check_floorplan.py --flow $(grade_channel_flow) --flow $(channel_flow) \
+                      $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_dds_channel),--lef $(lef)) \
+                      --outline $(GRADE_CHANNEL_OUTLINE) --chains $(grade_channel_dir)/scan_chains.json
+grade_channel_test := $(BUILD)/test-floorplan-1200/dds_channel
+
+.PHONY: check-floorplan-dds_channel_1200 test-floorplan-dds_channel_1200
+check-floorplan-dds_channel_1200:
+	$(grade_channel_check) --def $(grade_channel_dir)/place.def --floorplan $(grade_channel_dir)/floorplan.def
+
+# A copy of the floorplan DEF with the die 1 um wider must fail on the
+# outline alone.
+test-floorplan-dds_channel_1200:
+	@mkdir -p $(grade_channel_test)
+	@awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ && units && !done { $$7 += units; done = 1 } { print } \
+	     END { exit !done }' $(grade_channel_dir)/floorplan.def > $(grade_channel_test)/wide.def
+	@if $(grade_channel_check) --def $(grade_channel_dir)/place.def --floorplan $(grade_channel_test)/wide.def \
+	        > $(grade_channel_test)/wide.log; then \
+	    cat $(grade_channel_test)/wide.log; echo "test-floorplan-dds_channel_1200: WRONG: the wider die passed"; exit 1; \
+	fi
+	@failed="$$(grep '^FAIL' $(grade_channel_test)/wide.log | cut -c7-28 | sed 's/ *$$//' | paste -sd,)"; \
+	if [ "$$failed" = "outline" ]; then \
+	    grep '^FAIL' $(grade_channel_test)/wide.log; \
+	    echo "test-floorplan-dds_channel_1200: ok: the wider die fails on $$failed"; \
+	else \
+	    cat $(grade_channel_test)/wide.log; echo "test-floorplan-dds_channel_1200: WRONG: failed on '$$failed'"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Floorplan checks of the top
+# ----------------------------------------------------------------------------
+# The routed DEF is held to the top's targets and to release 1.1's pins,
+# which ECO 1's routed DEF carries.
+GRADE_PINS_DEF ?= $(eco_dir)/route.def
+
+grade_top_check = $(PYTHON) scripts/check_floorplan_top.py --flow $(top_flow) --routed \
+                  $(foreach lef,$(grade_top_lefs),--lef $(lef)) --pins-from $(GRADE_PINS_DEF)
+grade_top_test  := $(BUILD)/test-floorplan-1200/dds_top
+grade_moved_pin := scan_en
+
+.PHONY: check-floorplan-dds_top_1200 test-floorplan-dds_top_1200
+check-floorplan-dds_top_1200:
+	$(grade_top_check) --def $(grade_top_dir)/route.def
+
+# A copy of the routed DEF with one pin moved 1 um along its edge must fail
+# on the reference pins alone.
+test-floorplan-dds_top_1200:
+	@mkdir -p $(grade_top_test)
+	@$(PYTHON) scripts/spoil_floorplan_top.py $(grade_top_dir)/route.def $(grade_top_test)/moved.def \
+	    --move-pin $(grade_moved_pin)
+	@if $(grade_top_check) --def $(grade_top_test)/moved.def > $(grade_top_test)/moved.log; then \
+	    cat $(grade_top_test)/moved.log; echo "test-floorplan-dds_top_1200: WRONG: the moved pin passed"; exit 1; \
+	fi
+	@failed="$$(grep '^FAIL' $(grade_top_test)/moved.log | cut -c7-28 | sed 's/ *$$//' | paste -sd,)"; \
+	if [ "$$failed" = "reference pins" ]; then \
+	    grep '^FAIL' $(grade_top_test)/moved.log; \
+	    echo "test-floorplan-dds_top_1200: ok: the moved pin fails on $$failed"; \
+	else \
+	    cat $(grade_top_test)/moved.log; echo "test-floorplan-dds_top_1200: WRONG: failed on '$$failed'"; exit 1; \
+	fi
