@@ -132,6 +132,7 @@ include flow/dds_channel_1200/grade.mk
 include flow/dds_top_1200/grade.mk
 -include flow/lib/checks.mk
 -include flow/lib/handoff.mk
+-include flow/lib/grade_checks.mk
 
 # Placed design held to its floorplan, scan and constraint targets
 CI_STEPS += check-floorplan-dds_channel early-dds_channel \
@@ -140,11 +141,30 @@ CI_STEPS += check-floorplan-dds_channel early-dds_channel \
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: all platform synth test-vt $(addprefix vt-,$(LEVELS)) clean-synth ci ci-steps
+.PHONY: all platform synth test-vt $(addprefix vt-,$(LEVELS)) clean-synth ci ci-steps ci-grade-steps ci-setup-steps ci-joined-steps
 
-# Layout first, so that the checks of the newest netlist see the routed one
+# Layout first, so that the checks of the newest netlist see the routed one.
+# The grade's steps run beside the released ones, after the shared inputs
+# (platform, netlists and the ECO's sources) are built.
+CI_GRADE_STEPS += $(addprefix vt-,$(GRADE_LEVELS)) $(addprefix x-check-synth-,$(GRADE_LEVELS)) \
+                  $(addprefix scan-shift-,$(GRADE_LEVELS)) $(addprefix equiv-,$(GRADE_LEVELS)) \
+                  check-floorplan-dds_channel_1200 test-floorplan-dds_channel_1200 test-clock-skew-bound
+CI_SETUP_STEPS := platform synth $(addprefix synth-,$(ECO_LEVELS) $(GRADE_LEVELS))
+# The grade's top pins are held to the ECO's routed top, so these wait for
+# both lanes.
+CI_JOINED_STEPS := check-floorplan-dds_top_1200 test-floorplan-dds_top_1200
+
 ci-steps:
 	@echo $(filter route-%,$(CI_STEPS)) $(filter-out route-%,$(CI_STEPS))
+
+ci-grade-steps:
+	@echo $(filter route-%,$(CI_GRADE_STEPS)) $(filter-out route-%,$(CI_GRADE_STEPS))
+
+ci-setup-steps:
+	@echo $(CI_SETUP_STEPS)
+
+ci-joined-steps:
+	@echo $(CI_JOINED_STEPS)
 
 ci:
 	@bash scripts/ci.sh
@@ -213,10 +233,11 @@ SIGNOFF_FLAGS ?=
 eco_check_args := FLAT_SOURCE=signoff FLAT_TOP_RUN=$(BUILD)/signoff_eco_full flat_dir=$(BUILD)/flat_timing_eco \
                   paths_db_dds_top=$(BUILD)/dds_top_eco/route.odb
 
-.PHONY: signoff signoff-release-1.0 signoff-eco
+.PHONY: signoff signoff-release-1.0 signoff-eco signoff-1200
 signoff:
 	$(MAKE) signoff-release-1.0
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-1200
 
 signoff-release-1.0:
 	$(MAKE) signoff-dds_channel
@@ -230,6 +251,18 @@ signoff-eco:
 	$(MAKE) scan-shift-dds_top_eco x-check-dds_top_eco equiv-dds_top_eco vt-dds_top_eco \
 	        check-floorplan-dds_top_eco reentry-on-released
 	$(MAKE) $(SIGNOFF_SCRIPTS) worst-paths $(eco_check_args)
+
+# The 1.2 GHz grade after ECO 1, whose routed top holds the grade's pins:
+# both levels signed off, then the own checks on their layouts
+signoff-1200:
+	$(MAKE) signoff-dds_channel_1200
+	$(MAKE) signoff-dds_top_1200
+	$(MAKE) scan-shift-dds_channel_1200 scan-shift-dds_top_1200 x-check-dds_channel_1200 x-check-dds_top_1200 \
+	        equiv-dds_channel_1200 equiv-dds_top_1200 compare-views-dds_channel_1200 \
+	        vt-dds_channel_1200 vt-dds_top_1200 vt-layout-1200 \
+	        check-floorplan-dds_channel_1200 check-floorplan-dds_top_1200
+	$(MAKE) flat-timing-1200 clock-skew-1200 FLAT_SOURCE=signoff
+	$(MAKE) worst-paths-1200 FLAT_SOURCE=signoff
 
 # ----------------------------------------------------------------------------
 # SLVT checks

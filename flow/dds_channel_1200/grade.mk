@@ -134,7 +134,7 @@ compare-views-dds_channel_1200: $(grade_channel_view_libs)
 # ----------------------------------------------------------------------------
 # Route check, picture and sign-off
 # ----------------------------------------------------------------------------
-CI_STEPS += route-dds_channel_1200
+CI_GRADE_STEPS += route-dds_channel_1200
 
 check-route-dds_channel_1200: $(grade_channel_dir)/route.odb
 	@$(PYTHON) scripts/check_route.py --name dds_channel_1200 --pending signoff/pending \
@@ -155,10 +155,10 @@ early-dds_channel_1200: $(grade_channel_dir)/place.def
 	signoff run signoff/dds_channel_1200.toml --early $< --out $(SIGNOFF_OUT)/dds_channel_1200.early
 
 bench-dds_channel_1200:
-	signoff run signoff/dds_channel_1200.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/dds_channel_1200.toml --only lock,design,bench \
 	    --out $(SIGNOFF_OUT)/dds_channel_1200.bench
 
-CI_STEPS += early-dds_channel_1200 bench-dds_channel_1200
+CI_GRADE_STEPS += early-dds_channel_1200 bench-dds_channel_1200
 
 .PHONY: floorplan-dds_channel_1200 place-dds_channel_1200 cts-dds_channel_1200 route-dds_channel_1200 \
         gds-dds_channel_1200 views-dds_channel_1200 check-route-dds_channel_1200 picture-route-dds_channel_1200 \

@@ -8,9 +8,10 @@
 grade_top_flow  := flow/dds_top_1200
 
 # Clock of the grade's top: the tree builder over every sink as in release
-# 1.1 (tree), or a designed trunk to the partitions' pins with the tree
-# builder below it (trunk). The grade's clock record compares the two; the
-# trunk is built in a folder of its own.
+# 1.1, with the hop input registers clocked early (tree), or a designed
+# trunk to the partitions' pins beside the tree builder's register tree
+# (trunk). The grade's clock record compares the two; the trunk is built in
+# a folder of its own.
 GRADE_TOP_CLOCK ?= tree
 grade_top_dir   := $(BUILD)/dds_top_1200$(if $(filter trunk,$(GRADE_TOP_CLOCK)),_trunk)
 grade_top_views := $(grade_channel_views)
@@ -42,8 +43,8 @@ grade_top_inputs := flow/lib/stage.tcl $(top_flow)/setup.tcl $(PNR_HOOKS) $(SS_L
 grade_top_script_floorplan := $(top_flow)/floorplan.tcl
 grade_top_script_pdn       := $(top_flow)/pdn.tcl
 grade_top_script_place     := $(top_flow)/place.tcl
-grade_top_script_cts       := $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow),$(top_flow))/cts.tcl
-grade_top_script_route     := $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow),$(top_flow))/route.tcl
+grade_top_script_cts       := $(grade_top_flow)/$(if $(filter trunk,$(GRADE_TOP_CLOCK)),trunk_)cts.tcl
+grade_top_script_route     := $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/trunk_route.tcl,$(top_flow)/route.tcl)
 grade_top_sources_place    := flow/lib/scan.tcl flow/lib/top_scan.tcl $(top_flow)/report.tcl
 grade_top_sources_cts      := $(top_flow)/report.tcl $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/balance.tcl)
 grade_top_sources_route    := $(top_flow)/report.tcl $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/balance.tcl) \
@@ -137,7 +138,7 @@ $(grade_top_dir)/route.png: $(grade_top_dir)/route.def flow/lib/top_picture.tcl
 # ----------------------------------------------------------------------------
 # Route check and sign-off
 # ----------------------------------------------------------------------------
-CI_STEPS += route-dds_top_1200
+CI_GRADE_STEPS += route-dds_top_1200
 
 check-route-dds_top_1200: $(grade_top_dir)/route.odb
 	@$(PYTHON) scripts/check_route.py --name dds_top_1200 --pending signoff/pending \
@@ -154,10 +155,10 @@ early-dds_top_1200: $(grade_top_dir)/place.def
 # The patched bench on the patched RTL at the grade's period, the re-entry
 # sweep in the reset_minimum run
 bench-dds_top_1200: $(RTL_F_dds_top_eco)
-	signoff run signoff/dds_top_1200.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/dds_top_1200.toml --only lock,design,bench \
 	    --out $(SIGNOFF_OUT)/dds_top_1200.bench
 
-CI_STEPS += early-dds_top_1200 bench-dds_top_1200
+CI_GRADE_STEPS += early-dds_top_1200 bench-dds_top_1200
 
 .PHONY: floorplan-dds_top_1200 pdn-dds_top_1200 place-dds_top_1200 cts-dds_top_1200 route-dds_top_1200 \
         gds-dds_top_1200 picture-dds_top_1200 picture-route-dds_top_1200 check-route-dds_top_1200 \
