@@ -53,3 +53,10 @@ output_ns = [0.0, 2.0]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Registers clocked apart
+# ----------------------------------------------------------------------------
+[[timing.offset]]
+name   = ["u_hop.strobe_pin*", "u_hop.profile_pin*", "u_hop.phase_reset_pin*"]
+reason = "the hop input registers hang from a tree net that clocks them about 60 ps ahead of the mean at SS, so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps about 20 ps of setup, where on the mean it kept about 10 ps behind five hold buffers (the grade's clock record)"
