@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trunk, register trees and repair of the grade's top
+# trunk_cts.tcl : clock trunk, register tree and repair of the top
 # ============================================================================
 
 set from_stage place

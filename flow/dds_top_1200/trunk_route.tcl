@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : routing, balance, routed repair and fill of the grade's top
+# trunk_route.tcl : routing, balance and routed repair of the trunk
 # ============================================================================
 
 set from_stage cts
