@@ -133,6 +133,7 @@ include flow/dds_top_1200/grade.mk
 -include flow/lib/checks.mk
 -include flow/lib/handoff.mk
 -include flow/lib/grade_checks.mk
+-include flow/lib/handoff_1200.mk
 
 # Placed design held to its floorplan, scan and constraint targets
 CI_STEPS += check-floorplan-dds_channel early-dds_channel \

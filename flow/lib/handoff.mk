@@ -5,6 +5,13 @@
 handoff_dir     := $(BUILD)/handoff
 handoff_corners := SS TT FF
 
+# Each level's views are written in a folder named after its module, in the
+# hand-off folder of its release (handoff_home_LEVEL, build/handoff where
+# none is set), and keep the module's name.
+handoff_home   = $(or $(handoff_home_$(1)),$(handoff_dir))
+handoff_module = $(or $(TOP_$(1)),$(1))
+handoff_stem   = $(call handoff_home,$(1))/$(call handoff_module,$(1))/$(call handoff_module,$(1))
+
 # The hand-off sessions run on four threads. THREADS is bound for this one
 # command line alone, because a target-specific value would pass down to the
 # layout stages behind these targets and change their stamps.
@@ -78,15 +85,13 @@ handoff_spef_dds_top       = $(handoff_top_views)/dds_top_$(1).spef
 # copies of the flat timing check), and the top reads the partition's view
 # of each corner.
 handoff_libs_dds_channel = $(call flat_libs,$(1))
-handoff_libs_dds_top     = $(call flat_libs,$(1)) $(handoff_dir)/dds_channel/dds_channel_$(1).lib
+handoff_libs_dds_top     = $(call flat_libs,$(1)) $(call handoff_stem,dds_channel)_$(1).lib
 
-handoff_design_env = HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(handoff_dir)/$(1)/$(1)_logic.v \
+handoff_design_env = HANDOFF_TOP=$(call handoff_module,$(1)) HANDOFF_NETLIST=$(call handoff_stem,$(1))_logic.v \
     $(foreach corner,$(handoff_corners),HANDOFF_LIBS_$(corner)="$(strip $(call handoff_libs_$(1),$(corner)))" \
-      HANDOFF_SPEF_$(corner)=$(handoff_dir)/$(1)/$(1)_$(corner).spef)
-handoff_design_files = flow/lib/handoff_design.tcl $(handoff_dir)/$(1)/$(1)_logic.v \
-    $(foreach corner,$(handoff_corners),$(call handoff_libs_$(1),$(corner)) $(handoff_dir)/$(1)/$(1)_$(corner).spef)
-
-handoff_check_dir := $(handoff_dir)/checks
+      HANDOFF_SPEF_$(corner)=$(call handoff_stem,$(1))_$(corner).spef)
+handoff_design_files = flow/lib/handoff_design.tcl $(call handoff_stem,$(1))_logic.v \
+    $(foreach corner,$(handoff_corners),$(call handoff_libs_$(1),$(corner)) $(call handoff_stem,$(1))_$(corner).spef)
 
 # $(call handoff_slack,LEVEL,SDC,OUT): worst slack of each clock and the
 # constraints as the timer holds them, log in OUT/session.log
@@ -104,10 +109,19 @@ handoff_slack = rm -rf $(3) && mkdir -p $(3) && \
 # times the source constraints and the plain SDC in two sessions and fails
 # where a worst slack differs by more than 0.1 ps or the timer holds other
 # constraints.
+
+# The script names the source folder after the module. A level built under
+# a name of its own gets that name written into the head of its plain SDC.
+handoff_sdc_source = $(if $(filter-out $(call handoff_module,$(1)),$(1)),\
+    @sed -i 's|^\(# Written by .* from constraints/\)$(call handoff_module,$(1))/$(2)\.sdc$$|\1$(1)/$(2).sdc|' $@ \
+    && grep -q '^# Written by .* from constraints/$(1)/$(2)\.sdc$$' $@ \
+    || { echo "sdc $(1) $(2): the head of $@ does not name constraints/$(1)/$(2).sdc"; rm -f $@; exit 1; })
+
 # $(call handoff_mode,LEVEL,MODE)
 define handoff_mode
-handoff_sdc_$(1)_$(2) := $(handoff_dir)/$(1)/$(1)_$(2).sdc
-handoff_check_$(1)_$(2) := $(handoff_check_dir)/$(1)_$(2)
+handoff_sdc_$(1)_$(2)     := $(call handoff_stem,$(1))_$(2).sdc
+handoff_check_$(1)_$(2)   := $(call handoff_home,$(1))/checks/$(call handoff_module,$(1))_$(2)
+handoff_sdc_log_$(1)_$(2) := $(call handoff_home,$(1))/logs/sdc_$(call handoff_module,$(1))_$(2).log
 
 $$(handoff_sdc_$(1)_$(2)).sha256: FORCE $$(call handoff_design_files,$(1)) $$(flat_gate_libs)
 	@mkdir -p $$(@D)
@@ -115,12 +129,13 @@ $$(handoff_sdc_$(1)_$(2)).sha256: FORCE $$(call handoff_design_files,$(1)) $$(fl
 	    --files flow/lib/handoff_sdc.tcl $$(call handoff_design_files,$(1)) $$(SDC_FILES_$(1)) $$(SDC_HELPER)
 
 $$(handoff_sdc_$(1)_$(2)): $$(handoff_sdc_$(1)_$(2)).sha256
-	@mkdir -p $$(handoff_dir)/logs
-	@echo "sdc $(1) $(2): log in $$(handoff_dir)/logs/sdc_$(1)_$(2).log"
+	@mkdir -p $(call handoff_home,$(1))/logs
+	@echo "sdc $(1) $(2): log in $$(handoff_sdc_log_$(1)_$(2))"
 	@$$(call handoff_design_env,$(1)) HANDOFF_SDC=constraints/$(1)/$(2).sdc HANDOFF_PLAIN_SDC=$$@ \
-	    $$(handoff_run) flow/lib/handoff_sdc.tcl > $$(handoff_dir)/logs/sdc_$(1)_$(2).log 2>&1 \
-	    || { tail -n 20 $$(handoff_dir)/logs/sdc_$(1)_$(2).log; echo "sdc $(1) $(2): FAILED"; rm -f $$@; exit 1; }
-	@grep '^handoff_sdc:' $$(handoff_dir)/logs/sdc_$(1)_$(2).log
+	    $$(handoff_run) flow/lib/handoff_sdc.tcl > $$(handoff_sdc_log_$(1)_$(2)) 2>&1 \
+	    || { tail -n 20 $$(handoff_sdc_log_$(1)_$(2)); echo "sdc $(1) $(2): FAILED"; rm -f $$@; exit 1; }
+	$$(call handoff_sdc_source,$(1),$(2))
+	@grep '^handoff_sdc:' $$(handoff_sdc_log_$(1)_$(2))
 	@if grep -nE '[{][*][}]|^[[:space:]]*source[[:space:]]|mean_arrival|mean_clock_arrival|(^|[[:space:]])[$$$$]' $$@; then \
 	    echo "sdc $(1) $(2): Tcl expansion, a variable or a sourced file is left in $$@"; rm -f $$@; exit 1; \
 	fi
@@ -152,27 +167,28 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(l
 # ----------------------------------------------------------------------------
 # $(call handoff_level,LEVEL)
 define handoff_level
-handoff_out_$(1)   := $(handoff_dir)/$(1)
-handoff_files_$(1) := $$(addprefix $$(handoff_out_$(1))/$(1),.gds .lef .v _logic.v \
-                        $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) \
-                        $(foreach mode,$(MODES),_$(mode).sdc))
-handoff_checks_$(1) := $(foreach mode,$(MODES),$(handoff_check_dir)/$(1)_$(mode)/pass)
+handoff_out_$(1)         := $(call handoff_home,$(1))/$(call handoff_module,$(1))
+handoff_files_$(1)       := $$(addprefix $(call handoff_stem,$(1)),.gds .lef .v _logic.v \
+                              $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) \
+                              $(foreach mode,$(MODES),_$(mode).sdc))
+handoff_checks_$(1)      := $(foreach mode,$(MODES),$$(handoff_check_$(1)_$(mode))/pass)
+handoff_netlist_log_$(1) := $(call handoff_home,$(1))/logs/netlist_$(call handoff_module,$(1)).log
 
-$$(handoff_out_$(1))/$(1).gds: $$(handoff_gds_$(1))
+$(call handoff_stem,$(1)).gds: $$(handoff_gds_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(handoff_out_$(1))/$(1).lef: $$(handoff_lef_$(1))
+$(call handoff_stem,$(1)).lef: $$(handoff_lef_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(handoff_out_$(1))/$(1)_%.lib: $$(handoff_views_$(1))/$(1)_%.lib
+$(call handoff_stem,$(1))_%.lib: $$(handoff_views_$(1))/$(call handoff_module,$(1))_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(handoff_out_$(1))/$(1)_%.spef: $$(call handoff_spef_$(1),%)
+$(call handoff_stem,$(1))_%.spef: $$(call handoff_spef_$(1),%)
 	@mkdir -p $$(@D)
-	cp $$(handoff_views_$(1))/$(1)_$$*.spef $$@
+	cp $$(handoff_views_$(1))/$(call handoff_module,$(1))_$$*.spef $$@
 
 # Netlists with every cell and without the physical-only ones
 $$(handoff_out_$(1))/netlist.sha256: FORCE $$(handoff_db_$(1)).odb
@@ -180,14 +196,14 @@ $$(handoff_out_$(1))/netlist.sha256: FORCE $$(handoff_db_$(1)).odb
 	@$$(PYTHON) scripts/stamp.py $$@ --text '$$(PNR_VERSION) $$(handoff_run)' \
 	    --files scripts/write_netlist.tcl $$(handoff_db_$(1)).odb
 
-$$(handoff_out_$(1))/$(1).v $$(handoff_out_$(1))/$(1)_logic.v &: $$(handoff_out_$(1))/netlist.sha256
-	@mkdir -p $$(handoff_dir)/logs
-	@echo "netlist $(1): log in $$(handoff_dir)/logs/netlist_$(1).log"
-	@STAGE_DB=$$(handoff_db_$(1)).odb STAGE_NETLIST=$$(handoff_out_$(1))/$(1).v \
-	    STAGE_LOGIC_NETLIST=$$(handoff_out_$(1))/$(1)_logic.v $$(handoff_run) scripts/write_netlist.tcl \
-	    > $$(handoff_dir)/logs/netlist_$(1).log 2>&1 \
-	    || { tail -n 20 $$(handoff_dir)/logs/netlist_$(1).log; echo "netlist $(1): FAILED"; exit 1; }
-	@grep 'physical-only' $$(handoff_dir)/logs/netlist_$(1).log | sed 's/^write_netlist/netlist $(1)/'
+$(call handoff_stem,$(1)).v $(call handoff_stem,$(1))_logic.v &: $$(handoff_out_$(1))/netlist.sha256
+	@mkdir -p $(call handoff_home,$(1))/logs
+	@echo "netlist $(1): log in $$(handoff_netlist_log_$(1))"
+	@STAGE_DB=$$(handoff_db_$(1)).odb STAGE_NETLIST=$(call handoff_stem,$(1)).v \
+	    STAGE_LOGIC_NETLIST=$(call handoff_stem,$(1))_logic.v $$(handoff_run) scripts/write_netlist.tcl \
+	    > $$(handoff_netlist_log_$(1)) 2>&1 \
+	    || { tail -n 20 $$(handoff_netlist_log_$(1)); echo "netlist $(1): FAILED"; exit 1; }
+	@grep 'physical-only' $$(handoff_netlist_log_$(1)) | sed 's/^write_netlist/netlist $(1)/'
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
@@ -203,12 +219,17 @@ handoff_vt    := $(foreach level,$(LEVELS) $(ECO_LEVELS),$($(level)_NETLIST)) \
                  $(foreach level,$(LEVELS),$(handoff_db_$(level)).def) \
                  $(filter %.v %.def %.gds,$(handoff_files))
 
-$(handoff_dir)/vt.sha256: FORCE $(handoff_vt)
-	@$(PYTHON) scripts/stamp.py $@ --files scripts/check_vt.py $(handoff_vt)
+# $(call handoff_vt_check,FOLDER,FILES)
+define handoff_vt_check
+$(1)/vt.sha256: FORCE $(2)
+	@$$(PYTHON) scripts/stamp.py $$@ --files scripts/check_vt.py $(2)
 
-$(handoff_dir)/vt.done: $(handoff_dir)/vt.sha256
-	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(handoff_vt) | tee $(handoff_dir)/vt_report.txt
-	@touch $@
+$(1)/vt.done: $(1)/vt.sha256
+	@$$(PYTHON_KLAYOUT) scripts/check_vt.py $(2) | tee $(1)/vt_report.txt
+	@touch $$@
+endef
+
+$(eval $(call handoff_vt_check,$(handoff_dir),$(handoff_vt)))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -223,26 +244,27 @@ check-handoff-sdc: $(handoff_checks)
 
 # A copy of each level's func SDC with its first input budget raised by 1 ps
 # must fail the check.
-handoff_test_dir := $(handoff_check_dir)/test
 
 # $(call handoff_test,LEVEL)
 define handoff_test
+handoff_test_out_$(1) := $(call handoff_home,$(1))/checks/test/$(call handoff_module,$(1))
+
 .PHONY: test-handoff-sdc-$(1)
-test-handoff-sdc-$(1): $$(handoff_sdc_$(1)_func) $$(handoff_check_dir)/$(1)_func/reference/slack.summary
-	@mkdir -p $$(handoff_test_dir)
+test-handoff-sdc-$(1): $$(handoff_sdc_$(1)_func) $$(handoff_check_$(1)_func)/reference/slack.summary
+	@mkdir -p $(call handoff_home,$(1))/checks/test
 	@awk '!done && /^set_input_delay / && match($$$$0, / -max [0-9.]+ /) { \
 	         budget = substr($$$$0, RSTART + 6, RLENGTH - 7); \
 	         $$$$0 = substr($$$$0, 1, RSTART + 5) (budget + 1) substr($$$$0, RSTART + RLENGTH - 1); done = 1 } \
-	     { print } END { exit !done }' $$< > $$(handoff_test_dir)/$(1)_func.sdc
-	@diff $$< $$(handoff_test_dir)/$(1)_func.sdc | grep '^>' | cut -c1-110 || true
-	@echo "test-handoff-sdc $(1): timing $$(handoff_test_dir)/$(1)_func.sdc"
-	@$$(call handoff_slack,$(1),$$(handoff_test_dir)/$(1)_func.sdc,$$(handoff_test_dir)/$(1))
+	     { print } END { exit !done }' $$< > $$(handoff_test_out_$(1))_func.sdc
+	@diff $$< $$(handoff_test_out_$(1))_func.sdc | grep '^>' | cut -c1-110 || true
+	@echo "test-handoff-sdc $(1): timing $$(handoff_test_out_$(1))_func.sdc"
+	@$$(call handoff_slack,$(1),$$(handoff_test_out_$(1))_func.sdc,$$(handoff_test_out_$(1)))
 	@if $$(PYTHON) scripts/compare_handoff_sdc.py --name "test $(1)" --tolerance 0.1 \
-	        --reference $$(handoff_check_dir)/$(1)_func/reference --plain $$(handoff_test_dir)/$(1) \
-	        > $$(handoff_test_dir)/$(1).log; then \
-	    cat $$(handoff_test_dir)/$(1).log; echo "test-handoff-sdc $(1): WRONG: the spoiled SDC passed"; exit 1; \
+	        --reference $$(handoff_check_$(1)_func)/reference --plain $$(handoff_test_out_$(1)) \
+	        > $$(handoff_test_out_$(1)).log; then \
+	    cat $$(handoff_test_out_$(1)).log; echo "test-handoff-sdc $(1): WRONG: the spoiled SDC passed"; exit 1; \
 	fi
-	@grep -E 'MISMATCH|differ|FAIL' $$(handoff_test_dir)/$(1).log
+	@grep -E 'MISMATCH|differ|FAIL' $$(handoff_test_out_$(1)).log
 	@echo "test-handoff-sdc $(1): ok: the spoiled SDC fails"
 endef
 
