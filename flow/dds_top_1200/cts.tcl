@@ -139,7 +139,7 @@ foreach register $hop_registers {
   incr sum_y $y
 }
 set lead [odb::dbInst_create $block [[ord::get_db] findMaster $lead_buffer] hop_clock_lead]
-set lead_net [odb::dbNet_create $block hop_clock_lead]
+set lead_net [odb::dbNet_create $block hop_clock_lead_net]
 $lead_net setSigType CLOCK
 [$lead findITerm Y] connect $lead_net
 foreach register $hop_registers {
