@@ -15,6 +15,22 @@ dds_channel,setup_slack_ns,0.098163
 dds_channel,synth_cells,55498
 dds_channel,timed_endpoints,37702
 dds_channel,wire_length_um,255664
+dds_channel_1200,bench_cycles,4767
+dds_channel_1200,bench_pairs_per_cycle,8
+dds_channel_1200,bench_pairs_per_lane_cycle,1
+dds_channel_1200,cell_area_um2,8676.08
+dds_channel_1200,channel_gsps,9.60384
+dds_channel_1200,core_area_um2,22273.8
+dds_channel_1200,die_area_um2,22951.3
+dds_channel_1200,excepted_endpoints,0
+dds_channel_1200,exceptions,1
+dds_channel_1200,hold_slack_ns,0.011811
+dds_channel_1200,period_ns,0.833
+dds_channel_1200,power_mw,124.07
+dds_channel_1200,setup_slack_ns,0.075645
+dds_channel_1200,synth_cells,55952
+dds_channel_1200,timed_endpoints,37702
+dds_channel_1200,wire_length_um,255660
 dds_top,bench_hop_latency_cycles,18
 dds_top,bench_pairs_per_cycle,8
 dds_top,bench_pairs_per_lane_cycle,1
