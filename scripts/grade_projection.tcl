@@ -37,9 +37,16 @@ set loss_hop     27.4
 set loss_sample  41.6
 set loss_scaled  59.1
 set loss_grade   15.8
-# Core ready's crossing and core_rst_n into the core's synchronizer go from
-# the 909 ps bound of release 1.1 to the grade's 416 ps.
+# Core ready's crossing goes from the 909 ps bound of release 1.1 to the
+# grade's 416 ps.
 set loss_half_period [expr {909 - 416.0}]
+
+# The grade's own layouts are measured with their own constraints, so no
+# class loses anything there.
+set measured [expr {[info exists ::env(PROJECTION_LOSSES)] && $::env(PROJECTION_LOSSES) eq "none"}]
+if {$measured} {
+  foreach name {loss_fixed loss_hop loss_sample loss_scaled loss_grade loss_half_period} { set $name 0.0 }
+}
 
 # ----------------------------------------------------------------------------
 # Worst path of a query
@@ -147,7 +154,7 @@ proc top_classes {} {
       "scan outputs from partitions" [list -through $partition_outputs -to [get_ports scan_out*]]] {
     set found [worst_by_group {*}$options]
     group_row $class $found core_clk $::loss_fixed
-    if {$::check eq "setup" && [dict exists $found core_clk]} {
+    if {$::check eq "setup" && !$::measured && [dict exists $found core_clk]} {
       group_row "$class, budget scaled to 183.3 ps" $found core_clk $::loss_scaled
       group_row "$class, grade's 140 ps budget" $found core_clk $::loss_grade
     }
@@ -176,7 +183,7 @@ proc top_classes {} {
   set found [worst_by_group -from [get_ports core_rst_n] -to $fabric_sync]
   group_row "core_rst_n to the fabric synchronizer" $found max_delay $::loss_fixed
   set found [worst_by_group -from [get_ports core_rst_n] -to $core_sync]
-  group_row "core_rst_n to the core synchronizer, 416 ps" $found max_delay $::loss_half_period
+  group_row "core_rst_n to the core synchronizer" $found max_delay $::loss_fixed
   set found [worst_by_group -from [get_cells {u_core_reset.core_ready*}] \
                -to [get_pins {u_ahb.u_core_ready_sync.first_stage*/D}]]
   group_row "core ready crossing, 416 ps" $found max_delay $::loss_half_period

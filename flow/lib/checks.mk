@@ -227,3 +227,26 @@ PATHS_LIBS="$(strip $(call paths_libs_$(1),$(3)))" PATHS_DB=$(paths_db_$(1)) PAT
 PATHS_SDC=$(paths_sdc_dir_$(1))/$(2).sdc $(PNR_RUN) flow/lib/worst_paths.tcl > $(paths_dir)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
     || { tail -n 20 $(paths_dir)/$(1)_$(2)_$(3)_$(4).log; echo "worst-paths $(1) $(2) $(3) $(4): FAILED"; exit 1; };
 endef
+
+# ----------------------------------------------------------------------------
+# Slack by class
+# ----------------------------------------------------------------------------
+# The worst path of each class of the grade's projection in func mode, setup
+# at SS and hold at FF, on the netlists and parasitics of the worst-path
+# tables, with no loss applied
+classes_dir := $(flat_dir)/classes
+
+# $(call classes_run,LEVEL,CORNER,CHECK)
+define classes_run
+echo "classes: $(1) $(3) at $(2)"; \
+PROJECTION_LEVEL=$(1) PROJECTION_CHECK=$(3) PROJECTION_LOSSES=none PROJECTION_OUT=$(classes_dir)/$(1)_$(3).tsv \
+PROJECTION_LIBS="$(strip $(call paths_libs_$(1),$(2)))" PROJECTION_DB=$(paths_db_$(1)) \
+PROJECTION_SPEF=$(call paths_spef_$(1),$(2)) PROJECTION_SDC=$(paths_sdc_dir_$(1))/func.sdc \
+    $(PNR_RUN) scripts/grade_projection.tcl > $(classes_dir)/$(1)_$(3).log 2>&1 \
+    || { tail -n 20 $(classes_dir)/$(1)_$(3).log; echo "classes $(1) $(3): FAILED"; exit 1; };
+endef
+
+.PHONY: classes
+classes: $(flat_needs) $(paths_needs)
+	@mkdir -p $(classes_dir)
+	@$(foreach level,dds_channel dds_top,$(call classes_run,$(level),SS,setup) $(call classes_run,$(level),FF,hold))

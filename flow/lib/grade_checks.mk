@@ -39,6 +39,14 @@ worst-paths-1200:
 	done
 	@$(MAKE) --no-print-directory worst-paths $(grade_check_args)
 
+# Slack of each class of the grade's projection, measured on its layouts
+.PHONY: classes-1200
+classes-1200:
+	@for file in $(grade_paths_files); do \
+	    [ -r $$file ] || { echo "classes-1200: missing $$file"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory classes $(grade_check_args)
+
 # The bound must follow the period in the summary: the same 43 ps gap
 # passes at 909 ps (45.5 ps bound) and fails at 833 ps (41.7 ps bound).
 grade_skew_test := $(grade_flat_dir)/test_skew_bound
