@@ -395,3 +395,101 @@ Command                         Result
 ``make views-dds_channel``, ``make views-dds_top`` and ``make gds-dds_top``
 rebuild a single group of views. A view is rebuilt only when one of its
 inputs has changed.
+
+13. The 1.2 GHz grade
+=====================
+
+13.1 Views
+----------
+
+The 1.2 GHz grade (release 2.0) is the block of release 1.1 closed at a
+0.833 ns core clock (*Dunefield-DDS specification*, section 10). It has the
+same function, outline, pins and pin order, and a chip that integrates
+release 1.1 keeps its floorplan. Its views are built from the grade's own
+routed databases of both levels and gathered by ``make handoff`` in
+``build/handoff_1200/dds_top/`` and ``build/handoff_1200/dds_channel/``,
+with the same files, names and checks as sections 2.1 to 2.3. The grade's
+top leaves out the same physical-only masters as release 1.1, in RVT and
+LVT, and the grade's partition leaves out ``TAPCELL``, ``FILLER`` and
+``FILLERxp5``.
+
+13.2 What the chip must close
+-----------------------------
+
+The chip's own side of each interface does not get faster with the block's
+clock, so a chip that moves from release 1.1 to the grade must close its
+paths to the grade's budgets and balance ``core_clk`` to the grade's
+insertion delay. The budgets of ``func`` mode are given below, with what
+each takes from the chip against release 1.1. Every minimum is 0 ps.
+
+==========================================  ==============  =========  ==========  ===========
+Ports                                       Clock           Input max  Output max  Less than
+                                                                                   release 1.1
+==========================================  ==============  =========  ==========  ===========
+``hop_strobe``, ``hop_profile``,            ``core_clk``    541.7 ps               48.3 ps
+``hop_phase_reset``
+``hop_ack``                                 ``core_clk``               541.7 ps    48.3 ps
+``mixC_data``, ``mixC_valid``               ``core_clk``               375.8 ps    34.2 ps
+AHB ports, ``ahb_hresetn`` included         ``fabric_clk``  2000 ps    2000 ps     0
+``scan_en``, scan ports of chains 0 to 5    ``core_clk``    140 ps     140 ps      60 ps
+and 8 to 71
+Scan ports of chains 6 and 7                ``fabric_clk``  140 ps     140 ps      60 ps
+==========================================  ==============  =========  ==========  ===========
+
+``core_rst_n`` keeps its bound of one core period, now 833 ps, and the path
+from ``ahb_hresetn`` into the core domain is bounded to 2833 ps. In
+``shift`` mode every port keeps 2000 ps at 10 ns.
+
+The insertion delay of the grade's top, measured as in section 3, is given
+below beside release 1.1's. The chip's tree must deliver ``core_clk`` to the
+block's pin ahead of its own registers by the grade's figure. It lies within
+10 ps of release 1.1's at every corner, because the partitions' own trees
+and the 840 um from the pin to the farthest partition set it in both
+releases (``runs/grade_clock.rst``).
+
+==============  =========  =========  =========  ===========================
+Clock           SS (ps)    TT (ps)    FF (ps)    Release 1.1, SS / TT / FF
+==============  =========  =========  =========  ===========================
+``core_clk``    528.4      405.9      336.2      531.3 / 413.4 / 345.4
+``fabric_clk``  223.5      164.8      132.4      249.0 / 182.9 / 146.6
+==============  =========  =========  =========  ===========================
+
+The ten hop input registers are clocked about 85 ps ahead of the mean at SS
+inside the block, so that their pins need fewer hold buffers. The hop
+budgets still count from the mean arrival, as every port budget does, and
+the chip sees no difference at the pins.
+
+13.3 Resets
+-----------
+
+The resets keep their rules in clock cycles: ``core_rst_n`` must stay low
+for 160 core cycles (133.3 ns at the grade) and ``ahb_hresetn`` for 8 fabric
+cycles. The one outcome that moves is that of the ERROR window between two
+close core resets: at the grade it closes between them only for a high time
+of 12 core cycles or more, where release 1.1 closes it from 11
+(*Dunefield-DDS specification*, section 10.5).
+
+13.4 Power and IR drop
+----------------------
+
+The figures below come from the grade's sign-off runs, at TT on the
+``workload`` test at 833 ps. They are estimates for the reasons of
+section 9.
+
+========================  ==========  ===========  ============================
+Block                     Power       Static drop  Release 1.1
+========================  ==========  ===========  ============================
+``dds_channel``           124.1 mW    0.72%        116.7 mW, 1.11%
+``dds_top`` (the die)     521.0 mW    0.92%        490.2 mW, 0.86%
+========================  ==========  ===========  ============================
+
+The drops of the two levels add to 1.63%, within the 3% of the supply.
+
+13.5 What the grade leaves open
+-------------------------------
+
+The grade's top is not signed off: its bench's re-entry run fails at the
+grade's clock ratio because of a wait in the bench that is counted in core
+cycles, and the gate-level, coverage and mutant checks that need that run
+stay open with it. The README lists these items. The hand-off views are
+built from the grade's routed databases all the same.
