@@ -270,7 +270,8 @@ specification*, section 10.
        its measured insertion delay, to which the chip closes its paths and
        balances ``core_clk`` again.
      - the grade's integration notes, section on the 1.2 GHz grade, against
-       the grade's sign-off run
+       the grade's sign-off run; the measured insertion is 528.4 ps at SS,
+       within 3 ps of release 1.1's, not 454 ps (``runs/grade_clock.rst``)
    * - G3
      - The path from a chain output of ``u_channel0`` to its ``scan_out``
        port on the east edge uses 656.6 ps. With the functional scan-port
@@ -289,9 +290,12 @@ specification*, section 10.
        figures and the frozen comparison of ECO 1 move. At the fixed outline
        the faster netlist also starts above 63%.
      - minor
-     - The grade's floorplan, pins and clock tree are set in its own scripts,
-       and the released scripts are not edited. The grade holds the outline
-       and reports its starting utilization as measured.
+     - The grade's partition floorplan and the top's clock tree are set in
+       the grade's own scripts. The top's floorplan and pins must equal
+       release 1.1's, so the released script runs unchanged on the grade's
+       netlist in the grade's folder. No released script is edited. The
+       grade holds the outline and reports its starting utilization as
+       measured (63.4%).
      - the release 2.0 ``make signoff``, in which release 1.0 and ECO 1 give
        their recorded figures, and the grade's floorplan check
    * - G5
@@ -304,8 +308,10 @@ specification*, section 10.
      - The specification derives the row again at the grade's clock ratio
        (section 10.5). At the grade the window closes for ``H`` of 12 or
        more, and ``H`` = 11 joins the band that may close for one fabric
-       cycle. Core ready's crossing and the excess of ``core_rst_n``'s path
-       into the core's synchronizer over its path into the fabric side's are
-       each bounded to 416 ps.
-     - the re-entry sweep of the ECO bench at the grade's period (bench of
-       ``dds_top_1200``), and the crossing bounds in the grade's sign-off
+       cycle. Core ready's crossing is bounded to 416 ps, and
+       ``core_rst_n`` keeps its bound of one core period, which leaves its
+       wire and logic under 300 ps.
+     - the crossing bounds in the grade's sign-off. The re-entry sweep of the
+       ECO bench at the grade's period (bench of ``dds_top_1200``) fails on
+       a wait of the locked bench that is counted in core cycles, and stays
+       open
