@@ -966,8 +966,8 @@ own synchronizer, which shares the core tree with ``u_core_reset.core_ready``,
 and both fabric first stages are clocked by the same fabric edge, so the two
 insertion delays only shift the phase between the clocks, which is arbitrary.
 Only the skew within each domain enters, as ``s_c`` and as part of ``W``, and
-the budget above allows 20 ps for each. The grade's core insertion, planned
-well under the 531 ps of release 1.1 at SS, therefore changes neither the row
+the budget above allows 20 ps for each. The grade's core insertion, about
+528 ps at SS against 531 ps in release 1.1, therefore changes neither the row
 nor the bounds. The clocks are taken at their nominal periods, and the 76 ps
 left at ``H`` = 12 covers the period variation of six core cycles and one
 fabric cycle together.
@@ -977,3 +977,26 @@ of release 1.1. The re-entry sweep runs without wire delays, where ``D`` is
 zero, so the window already closes from ``H`` = 11 at every phase there, as
 the bench expects. The band limit of 12 rests on the crossing bounds, which
 the grade's sign-off checks.
+
+10.6 Clock trees
+----------------
+
+Each partition keeps the tree of release 1.1, built by the partition's own
+stage, with an insertion delay of about 199 ps at SS. The top's
+``core_clk`` tree is built by the tree builder over every sink, as in
+release 1.1, and balances the top's registers against the partitions'
+registers, which the tree reaches at their pin's arrival plus the
+partition's own delay. The farthest partition pin lies about 840 um from
+the ``core_clk`` pin, and at SS a stage of repeater and wire costs about
+37 ps a 100 um, so the insertion delay cannot fall far below the 531 ps of
+release 1.1 while the partitions are balanced. A designed trunk to the
+partitions' pins reached them later than the tree builder and was not
+taken.
+
+The ten hop input registers (``u_hop.strobe_pin``, ``u_hop.profile_pin``
+and ``u_hop.phase_reset_pin``) hang from a clock buffer of their own on a
+tree net that clocks them about 85 ps ahead of the mean at SS. Their pins'
+hold window is then met with two small buffers where the mean needed five,
+and the hop input budget keeps more setup. They are the only registers
+clocked apart from the mean. The insertion delays at each corner are given
+in the integration notes.
