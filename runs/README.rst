@@ -228,3 +228,53 @@ own in this folder.
      - 0
      - 1,155
      - ``short_reset_pulses.rst``
+   * - 21
+     - ``dds_channel_1200``
+     - placement and route of the grade at release 1.1's outline, 63.4% at start; flow's route stage
+     - +72.7 (placed +80.0)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 8,676
+     - ``grade_placed.rst``
+   * - 22
+     - ``dds_top_1200``
+     - route with the tree builder as in release 1.1, then the whole sign-off: FAIL on the locked bench's re-entry run at the grade's clock ratio and its gate-level, coverage and mutant items, every layout and timing check passing
+     - +14.3 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 1,174
+     - ``grade_clock.rst``
+   * - 23
+     - ``dds_top_1200``
+     - three designed trunks to the partitions' pins, routed (GRADE_TOP_CLOCK=trunk): pins reached at 363 to 413 ps against 315 to 332 ps, not taken
+     - +10.1 (third)
+     - 0
+     - +8.5 (third)
+     - 0
+     - 0
+     - not recorded
+     - ``grade_clock.rst``
+   * - 24
+     - ``dds_top_1200``
+     - tree builder with the hop input registers clocked early; sign-off of the timing, layout and logic checks
+     - +19.6 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 1,174
+     - ``grade_clock.rst``
+   * - 25
+     - ``dds_channel_1200``
+     - whole sign-off with the figures recorded, SIGNOFF PASS
+     - +75.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 8,676
+     - ``grade_placed.rst``
