@@ -1000,3 +1000,9 @@ hold window is then met with two small buffers where the mean needed five,
 and the hop input budget keeps more setup. They are the only registers
 clocked apart from the mean. The insertion delays at each corner are given
 in the integration notes.
+
+Each partition copy's registers must meet the top's on the mean within 5%
+of the period, 41.7 ps at the grade against 45.5 ps in release 1.1, at SS,
+TT and FF. The other registers at the ports must lie within sign-off's
+bound of the mean, and the clock slew at every register pin within its
+60 ps at TT. The constraints set no clock slew limit of their own.
