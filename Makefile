@@ -150,7 +150,7 @@ CI_STEPS += check-floorplan-dds_channel early-dds_channel \
 CI_GRADE_STEPS += $(addprefix vt-,$(GRADE_LEVELS)) $(addprefix x-check-synth-,$(GRADE_LEVELS)) \
                   $(addprefix scan-shift-,$(GRADE_LEVELS)) $(addprefix equiv-,$(GRADE_LEVELS)) \
                   check-floorplan-dds_channel_1200 test-floorplan-dds_channel_1200 test-clock-skew-bound
-CI_SETUP_STEPS := platform synth $(addprefix synth-,$(ECO_LEVELS) $(GRADE_LEVELS))
+CI_SETUP_STEPS := platform synth $(addprefix synth-,$(ECO_LEVELS) $(GRADE_LEVELS)) $(sim_cells)
 # The grade's top pins are held to the ECO's routed top, so these wait for
 # both lanes.
 CI_JOINED_STEPS := check-floorplan-dds_top_1200 test-floorplan-dds_top_1200
