@@ -232,7 +232,29 @@ the fabric side's synchronizer is no longer than its path into the core's,
 was read from the 1.1 paths (section 2.2) and must be read again from the
 grade's reports.
 
-5. Measured on the grade's layouts
+5. Synthesis at 0.833 ns
+========================
+
+Both levels were synthesized at the grade's period by the unchanged
+synthesis script, with the same 150 ps of extra setup uncertainty on
+``core_clk`` above sign-off's 30 ps. The counts of the first synthesis at
+commit ``9c5d380`` are compared with release 1.1's below.
+
+=========================  ===============  ===============  ===============  ===============
+Item                       Partition, 1.1   Partition, 1.2   Top, 1.1         Top, 1.2
+=========================  ===============  ===============  ===============  ===============
+Cells (macros included)    55,514           55,968           4,490            4,490
+Flip-flops                 8,712            8,712            2,087            2,087
+Buffers, inverters         25, 9,630        315, 9,349       8, 1,963         8, 1,963
+RVT, LVT cells             41,209, 14,289   30,700, 25,252   3,025, 1,457     3,404, 1,078
+Standard-cell area (um2)   7,626.3          7,716.2          746.0            746.0
+=========================  ===============  ===============  ===============  ===============
+
+The partition grows by 0.8% in cells and 1.2% in area, and takes 76% more
+LVT cells, so it starts at 63.4% of release 1.1's outline against 63.0%.
+The top's logic is the same size, since its own paths had room at 1.1.
+
+6. Measured on the grade's layouts
 ===================================
 
 The grade's first placement at commit ``9c5d380`` (``make
