@@ -278,3 +278,13 @@ own in this folder.
      - 0
      - 8,676
      - ``grade_placed.rst``
+   * - 26
+     - all five
+     - release 2.0 run at commit 9c5d380 from an empty build: SIGNOFF PASS for dds_channel, dds_top, dds_top_eco and dds_channel_1200, SIGNOFF OPEN for dds_top_1200 (the locked bench's re-entry run)
+     - +98.2, +9.6, +8.2, +75.6 and +19.6
+     - 0
+     - +13.0, +9.0, +9.1, +11.8 and +6.0
+     - 0
+     - 0
+     - 8,619, 1,151, 1,155, 8,676 and 1,160
+     - ``release_2.0.rst``

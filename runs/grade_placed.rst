@@ -257,8 +257,8 @@ The top's logic is the same size, since its own paths had room at 1.1.
 6. Measured on the grade's layouts
 ===================================
 
-The grade's first placement at commit ``9c5d380`` (``make
-route-dds_channel_1200 route-dds_top_1200``) put the partition at +80.0 ps
+The grade's first placement (``make route-dds_channel_1200
+route-dds_top_1200``, at the scripts of commit ``9c5d380``) put the partition at +80.0 ps
 of setup at SS and the top at -162.7 ps, with ideal clocks. The top's 66
 failing endpoints were the partitions' scan ports in functional mode, whose
 view arcs carry the partitions' own insertion delay while the top has no
@@ -266,41 +266,38 @@ tree yet, as in release 1.1. The clock tree stage and the repair on global
 routes closed them.
 
 The table compares each class's projection with its worst path on the
-grade's routed layouts, written by ``make classes-1200`` (the script of
-section 1 with no loss, on the grade's databases, extraction and
-constraints, in the flow's session). Slacks are in ps, setup at SS and hold
-at FF. The flow's session picks its own reference register for the port
-budgets, and reads the hop inputs 7.5 ps below sign-off's +19.6 ps
-(the grade's clock record, section 4).
+grade's routed layouts of the release 2.0 run, written by ``make
+classes-1200 FLAT_SOURCE=signoff`` (the script of section 1 with no loss, on
+the grade's databases, sign-off's SPEF and the grade's constraints). Slacks
+are in ps, setup at SS and hold at FF.
 
 ==========================================  ==========  =========  ========
 Class                                       Projected   Measured   Hold FF
 ==========================================  ==========  =========  ========
-Hop inputs                                  -19.2       +12.1      +11.0
-``hop_ack``                                 +62.2       +84.6      +35.7
-Sample outputs                              +122.4      +121.8     +28.0
-Top registers, ``core_clk``                 +120.0      +182.8     +9.0
-Scan outputs from partitions, 140 ps        +6.7        +50.1      +74.6
-Scan inputs to partition pins               +17.6       +59.6      +27.5
-Top to partition pins                       +237.3      +260.8     +55.7
-Partition pins to top                       +502.5      +507.2     +12.9
-Core ready crossing, 416 ps                 +211.6      +249.3     none
-``core_rst_n`` to the core synchronizer     +138.1      +100.2     none
-Horner product trees                        +22.4       +72.1      +14.0
-Horner sums, sign and rounding              +25.9       +110.4     +14.0
-Accumulator remainder                       +26.8       +107.3     +15.0
-Accumulator lane offsets                    +40.2       +79.6      +15.6
-Partition input ports, 450 ps               +75.2       +72.3      +16.7
+Hop inputs                                  -19.2       +19.5      +6.0
+``hop_ack``                                 +62.2       +84.1      +31.9
+Sample outputs                              +122.4      +126.6     +29.8
+Top registers, ``core_clk``                 +120.0      +196.4     +6.4
+Scan outputs from partitions, 140 ps        +6.7        +41.3      +83.8
+Scan inputs to partition pins               +17.6       +71.3      +25.7
+Top to partition pins                       +237.3      +280.4     +51.6
+Partition pins to top                       +502.5      +505.2     +16.3
+Core ready crossing, 416 ps                 +211.6      +255.4     none
+``core_rst_n`` to the core synchronizer     +138.1      +112.9     none
+Horner product trees                        +22.4       +80.9      +14.4
+Horner sums, sign and rounding              +25.9       +116.7     +13.8
+Accumulator remainder                       +26.8       +117.3     +14.6
+Accumulator lane offsets                    +40.2       +87.7      +15.1
+Partition input ports, 450 ps               +75.2       +76.3      +15.2
 ==========================================  ==========  =========  ========
 
-Every class passes. The partition's internal classes gained about 50 to 80
+Every class passes. The partition's internal classes gained about 50 to 90
 ps over the projection, because the grade's netlist is synthesized at 0.833
 ns (55,968 cells against release 1.1's 55,514, with 25,252 LVT cells
 against 14,289). The hop inputs close through the early hop registers of
 the grade's clock record, not through a lower insertion delay. The scan
 outputs gain from the grade's 140 ps budget and from routes that the top's
-repair buffers. ``core_rst_n`` keeps +100.2 ps against its one-period bound in
-the flow's session. In sign-off's timing of the same layout both of its
-paths reach their synchronizers 116.1 ps after the pin, through the same
-buffers, so the pin reaches the fabric side's synchronizer no later than
+repair buffers. ``core_rst_n`` keeps +112.9 ps against its one-period bound. In
+sign-off's timing both of its paths reach their synchronizers 116.1 ps
+after the pin, through the same buffers, so the pin reaches the fabric side's synchronizer no later than
 the core's, as the specification, section 10.5, requires.
