@@ -31,7 +31,9 @@ FF      0.77 V   0 C          hold
 2.1 Views of the top
 --------------------
 
-The hand-off is release 1.1. ECO 1 changes the top's core reset
+The hand-off of the 1.1 GHz grade is release 1.1, described in sections 2 to
+12. The 1.2 GHz grade, release 2.0, has views of its own (section 13).
+ECO 1 changes the top's core reset
 (*Dunefield-DDS specification*, section 6.3) by adding cells to the routed
 top of release 1.0, and leaves the partition untouched. Every view of the
 top (GDS, LEF, Liberty, both netlists, SPEF and SDC) is therefore built from
@@ -387,7 +389,8 @@ Command                         Result
                                 routed incrementally, refilled and written to GDS
 ``make handoff``                the top's abstract, timing models and SPEF, both netlists and
                                 the plain SDC of each level, the SDC check and the SLVT check,
-                                all gathered in ``build/handoff``
+                                all gathered in ``build/handoff``, and the same for the
+                                1.2 GHz grade in ``build/handoff_1200``
 ``make check-handoff-sdc``      the SDC check alone
 ``make test-handoff-sdc``       the SDC check on a budget raised by 1 ps, which must fail
 ==============================  ==============================================================
