@@ -78,8 +78,10 @@ for this job, so the run stays failing and the four items stand in
 (55 ns, its 1.1 GHz length in time) cleared these errors at 0.833 ns and
 stopped at one later error of the same run, "phase 0, profile check: first
 sample on channel 1 lane 1 after 12 cycles, expected 18", which was not
-analysed. The same copy passes at 0.909 ns. The copy is not part of the
-project.
+analysed further. The same copy passes at 0.909 ns. A second copy that
+also waits 60 core cycles in place of 30 between starting the channels and
+the check's first hop gives the same error for that hop, so it does not
+come from the start of the channels. Neither copy is part of the project.
 
 3. Own checks of the grade
 ==========================
