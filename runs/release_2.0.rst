@@ -77,11 +77,15 @@ for this job, so the run stays failing and the four items stand in
 ``signoff/pending``. A scratch copy of the bench with the wait at 66 cycles
 (55 ns, its 1.1 GHz length in time) cleared these errors at 0.833 ns and
 stopped at one later error of the same run, "phase 0, profile check: first
-sample on channel 1 lane 1 after 12 cycles, expected 18", which was not
-analysed further. The same copy passes at 0.909 ns. A second copy that
-also waits 60 core cycles in place of 30 between starting the channels and
-the check's first hop gives the same error for that hop, so it does not
-come from the start of the channels. Neither copy is part of the project.
+sample on channel 1 lane 1 after 12 cycles, expected 18". The same copy
+passes at 0.909 ns. A second copy that also waits 60 core cycles in place
+of 30 before the check's first hop, and prints that lane's samples, gives
+the same error and shows its cause: the lane's sample 12 cycles after the
+strobe, still from the old profile, equals the new profile's first pair
+(``f23380c0``) by chance, and the new profile's first sample follows at
+18 cycles, as specified. The later error is therefore a false match of the
+bench's latency measurement on a 16-bit sine and cosine pair, not a late or
+early hop. Neither copy is part of the project.
 
 3. Own checks of the grade
 ==========================
