@@ -356,7 +356,7 @@
      // Even rounds assert both resets together, odd rounds release them
      // within a fabric cycle of each other.
      task automatic both_resets_minimum(int round);
-@@ -2537,6 +2696,341 @@
+@@ -2537,6 +2696,350 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -372,7 +372,15 @@
 +    localparam int REENTRY_HIGH_MAX = 130;
 +    localparam int REENTRY_PHASES   = 3;
 +    localparam int REENTRY_SETTLED  = 140;
-+    localparam int TRAIN_DEADLINE   = 60;
++    // The last train is waited for in fabric edges after the fall, because
++    // it runs on the bus. A command write is taken only if its address phase
++    // ended before the fall, and it holds the bus for at most COMMAND_WAITS
++    // cycles, so it ends by the 17th edge. Behind it are at most the profile
++    // command and four reads, alternately of STATUS and CTRL, which the open
++    // ERROR window answers in 2 + 1 + 2 + 1 + 2 edges, and the bus is idle
++    // one edge later. The next point then still has room for its staging
++    // writes and fabric alignment before its release at 0.833 ns.
++    localparam int TRAIN_DEADLINE   = COMMAND_WAITS + 1 + 8 + 1;
 +
 +    typedef struct {
 +        int     number;
@@ -539,6 +547,7 @@
 +        logic [7:0]   previous     = known_indices[(point_count + count - 1) % count];
 +        logic [127:0] bits         = random_profile(rng.below(2));
 +        reentry_t     point;
++        longint       fall_fabric  = fabric_cycle;
 +
 +        point.number     = point_count;
 +        point.high       = high;
@@ -547,9 +556,9 @@
 +        point_count++;
 +
 +        // the last train ends once the window is open again
-+        while (train_running && core_cycle < assert_edge + TRAIN_DEADLINE) @(posedge core_clk);
++        while (train_running && fabric_cycle < fall_fabric + TRAIN_DEADLINE) @(posedge fabric_clk);
 +        if (train_running) begin
-+            fail($sformatf("transfers still in flight at A + %0d, so the next point has none", TRAIN_DEADLINE), 1);
++            fail($sformatf("transfers still in flight %0d fabric cycles after the fall, so the next point has none", TRAIN_DEADLINE), 1);
 +        end else begin
 +            // staging words of the profile write, taken inside the window
 +            ahb_idle();
@@ -698,7 +707,7 @@
      // table_write_running: table writes refused while any channel runs
      // ------------------------------------------------------------------------
      task automatic test_table_write_running();
-@@ -2819,10 +3313,12 @@
+@@ -2819,10 +3322,12 @@
      endtask
  
      initial begin
