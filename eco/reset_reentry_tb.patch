@@ -1,6 +1,6 @@
 --- a/tb/dds_top_tb.sv
 +++ b/tb/dds_top_tb.sv
-@@ -41,8 +41,11 @@
+@@ -42,8 +42,11 @@
      localparam int  READY_EDGE      = 5;
      localparam int  FABRIC_SWEEP    = 36;
      localparam int  OUTPUTS_ZERO_EDGE = 4;
@@ -12,7 +12,7 @@
      localparam longint NEVER        = 64'sd1 << 60;
  
      localparam int WINDOW_CLOSED    = 0;
-@@ -126,9 +129,13 @@
+@@ -127,9 +130,13 @@
      bit     load_holds_phase = 0;
      bit     random_table   = 0;
      bit     verbose        = 0;
@@ -26,7 +26,7 @@
  
      longint core_cycle     = 0;
      longint fabric_cycle   = 0;
-@@ -141,6 +148,7 @@
+@@ -142,6 +149,7 @@
          load_holds_phase = $test$plusargs("load_holds_phase");
          random_table     = $test$plusargs("random_table");
          verbose          = $test$plusargs("verbose");
@@ -34,7 +34,7 @@
          rng = new(longint'(seed) * 64'd1000003 + longint'(test_name.len()) * 64'd7919 + longint'(test_name[0]));
      end
  
-@@ -171,10 +179,18 @@
+@@ -172,10 +180,18 @@
      // ========================================================================
      // Reporting
      // ========================================================================
@@ -56,7 +56,7 @@
              $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
              $finish;
          end
-@@ -242,11 +258,23 @@
+@@ -243,11 +259,23 @@
      bit      assert_race        = 0;
      longint  command_end_fabric = -100;
  
@@ -83,7 +83,7 @@
      } internal_t;
      bit        pin_history [256];
      bit        internal_low = 0;
-@@ -386,6 +414,11 @@
+@@ -391,6 +419,11 @@
      longint pair_last  [CHANNELS];
      longint pair_count [CHANNELS];
  
@@ -95,7 +95,7 @@
      // ========================================================================
      // Sample computation
      // ========================================================================
-@@ -441,6 +474,7 @@
+@@ -446,6 +479,7 @@
          snapshot_hops(core_cycle);
          if (outputs_checked) check_outputs(core_cycle);
          if (outputs_checked && scan_out !== '0) fail($sformatf("scan_out = %h in functional mode", scan_out));
@@ -103,7 +103,7 @@
          drive_hop(core_cycle);
      end
  
-@@ -472,12 +506,16 @@
+@@ -477,12 +511,16 @@
  
          pin_history[n % 256] = core_rst_n;
          if (n >= 130) begin
@@ -123,7 +123,7 @@
              end
              if (!low && internal_low && internal_resets.size()) internal_resets[$].rise = n;
              internal_low = low;
-@@ -500,8 +538,13 @@
+@@ -505,8 +543,13 @@
          if (hop_strobe !== 1'b1) return;
          maybe = 0;
          // Core ready falls two edges after the pin is registered low, so a
@@ -138,7 +138,7 @@
              if (n - reset_assert_edge <= 1 || (n - reset_assert_edge == 2 && !assert_race)) maybe = 0;
              else if (n - reset_assert_edge <= 3 && assert_race) maybe = 1;
              else begin
-@@ -579,6 +622,8 @@
+@@ -592,6 +635,8 @@
          bit          reset_span;
          bit          all_zero;
          bit          ack_expected;
@@ -147,7 +147,7 @@
          logic [3:0]  valid_next;
  
          all_zero = seen_valid == '0 && hop_ack == 1'b0;
-@@ -597,10 +642,28 @@
+@@ -610,10 +655,28 @@
          end
          zero_latched = reset_span;
  
@@ -176,7 +176,7 @@
          end else begin
              if (seen_valid != run_current) begin
                  int match = -1;
-@@ -993,14 +1056,33 @@
+@@ -1055,14 +1118,33 @@
              ready_fabric_edge = fabric_cycle;
              ready_race        = $realtime == ready_rise_at;
          end
@@ -212,7 +212,7 @@
          ready_rise_at     = -1.0;
          ready_fabric_edge = -1;
          ready_race        = 0;
-@@ -1207,15 +1289,27 @@
+@@ -1269,15 +1351,27 @@
      // closed again two edges past the first fabric edge after core ready
      // rises. A pin change in the time step of an edge may be taken at either
      // edge, so the boundary then moves by one.
@@ -246,7 +246,7 @@
      // A read is judged at its address phase. A write is judged there and
      // again where its request would rise, which waits for the acknowledge of
      // the previous command to fall.
-@@ -1415,7 +1509,10 @@
+@@ -1477,7 +1571,10 @@
              return;
          end
          run_request_deadline(run_id, finish + STOP_BOUND);
@@ -258,7 +258,7 @@
          run_software = request.data[3:0];
          if (!core_rst_n && core_cycle < ctrl_other_until) ctrl_other = request.data[3:0];
          else ctrl_value = request.data[3:0];
-@@ -1710,6 +1807,7 @@
+@@ -1772,6 +1869,7 @@
              "ahb_protocol":       test_ahb_protocol();
              "reset_minimum":      test_reset_minimum();
              "horner_probe":       test_horner_probe();
@@ -266,7 +266,7 @@
              default:              fail($sformatf("unknown test %s", test_name));
          endcase
      endtask
-@@ -2319,8 +2417,16 @@
+@@ -2381,8 +2479,16 @@
          end
          close_core_resets(122);
          close_core_resets(100);
@@ -283,7 +283,7 @@
      endtask
  
      task automatic set_sticky_flags();
-@@ -2428,9 +2534,9 @@
+@@ -2490,9 +2596,9 @@
      endtask
  
      // A core reset that follows the last release within 128 core cycles
@@ -296,7 +296,7 @@
      task automatic close_core_resets(int high_cycles);
          longint release_edge;
          set_run(4'hF);
-@@ -2456,6 +2562,59 @@
+@@ -2518,6 +2624,59 @@
          background(0);
      endtask
  
@@ -356,7 +356,7 @@
      // Even rounds assert both resets together, odd rounds release them
      // within a fabric cycle of each other.
      task automatic both_resets_minimum(int round);
-@@ -2537,6 +2696,350 @@
+@@ -2599,6 +2758,350 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -707,7 +707,7 @@
      // table_write_running: table writes refused while any channel runs
      // ------------------------------------------------------------------------
      task automatic test_table_write_running();
-@@ -2819,10 +3322,12 @@
+@@ -2881,10 +3384,12 @@
      endtask
  
      initial begin

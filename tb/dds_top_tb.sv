@@ -31,6 +31,7 @@ module dds_top_tb;
     localparam logic [1:0] TRANS_SEQ    = 2'b11;
 
     localparam int  HOP_LATENCY     = 18;
+    localparam int  HOP_CONFIRM     = 4;
     localparam int  CORE_RESET_MIN  = 160;
     localparam int  FABRIC_RESET_MIN = 8;
     localparam int  DRAIN_CYCLES    = 128;
@@ -344,8 +345,12 @@ module dds_top_tb;
         logic [CHANNELS-1:0] two;
         profile_t    choice0 [CHANNELS];
         profile_t    choice1 [CHANNELS];
-        logic [31:0] first_pair [CHANNELS][LANES];
+        logic [31:0] new_pairs [CHANNELS][LANES][HOP_CONFIRM];
+        channel_t    old_model [CHANNELS];
         int          found [CHANNELS][LANES];
+        int          confirmed [CHANNELS][LANES];
+        int          strayed [CHANNELS][LANES];
+        int          twin [CHANNELS][LANES];
     } hop_t;
 
     typedef struct {
@@ -530,7 +535,12 @@ module dds_top_tb;
         hop.snapped     = 0;
         hop.two         = '0;
         for (int c = 0; c < CHANNELS; c++)
-            for (int k = 0; k < LANES; k++) hop.found[c][k] = -1;
+            for (int k = 0; k < LANES; k++) begin
+                hop.found[c][k]     = -1;
+                hop.confirmed[c][k] = 0;
+                hop.strayed[c][k]   = -1;
+                hop.twin[c][k]      = -1;
+            end
         hops.push_back(hop);
         if (!maybe) begin
             last_accepted_edge = n;
@@ -561,8 +571,11 @@ module dds_top_tb;
                         bit unknown;
                         channel_clear(trial);
                         trial = channel_edge(trial, 1'b1, hops[i].choice0[c], 1'b1, 1'b1, 1'b0);
-                        for (int k = 0; k < LANES; k++)
-                            hops[i].first_pair[c][k] = lane_pair(trial.offset[k], unknown);
+                        for (int j = 0; j < HOP_CONFIRM; j++) begin
+                            for (int k = 0; k < LANES; k++)
+                                hops[i].new_pairs[c][k][j] = lane_pair(trial.phase + trial.offset[k], unknown);
+                            trial = channel_edge(trial, 1'b0, hops[i].choice0[c], 1'b0, 1'b1, load_holds_phase);
+                        end
                     end
                 end
                 hops[i].snapped = 1;
@@ -727,6 +740,14 @@ module dds_top_tb;
     // One accumulator edge, with the loads of hops registered at m - 5.
     function automatic void advance_model(longint m, longint launch, logic [3:0] valid_next);
         int        load_hop = -1;
+
+        // old profile of each measured hop, run on as if the hop never loaded
+        foreach (hops[i])
+            if (hops[i].measure && hops[i].snapped && m >= hops[i].at_edge + 5)
+                for (int c = 0; c < CHANNELS; c++)
+                    hops[i].old_model[c] = channel_edge(m == hops[i].at_edge + 5 ? model[c] : hops[i].old_model[c],
+                                                        1'b0, '0, 1'b0, valid_next[c], load_holds_phase);
+
         foreach (hops[i]) begin
             if (hops[i].at_edge + 5 == m && !load_lost(hops[i].at_edge)) begin
                 if (!hops[i].maybe || hop_ack === 1'b1) load_hop = i;
@@ -795,22 +816,63 @@ module dds_top_tb;
     endfunction
 
     // First sample of a phase-reset hop, found on every channel and lane.
+    // The switch is the first sample that leaves the old profile's samples
+    // and equals the new profile's first pair, and the next samples must
+    // follow the new profile. A sample that equals both profiles is not
+    // taken as the switch, because the old profile can give the new first
+    // pair by chance.
     function automatic void measure_latency(longint launch);
         foreach (hops[i]) begin
+            int follow = HOP_CONFIRM;
             if (!hops[i].measure || !hops[i].snapped || launch <= hops[i].at_edge) continue;
+            if (i + 1 < hops.size() && hops[i + 1].at_edge - hops[i].at_edge < follow)
+                follow = int'(hops[i + 1].at_edge - hops[i].at_edge);
             for (int c = 0; c < CHANNELS; c++) begin
+                bit           unknown;
+                logic [255:0] old_bus;
                 if (!seen_valid[c]) continue;
-                for (int k = 0; k < LANES; k++)
-                    if (hops[i].found[c][k] < 0 && seen_data[c][32*k +: 32] == hops[i].first_pair[c][k])
-                        hops[i].found[c][k] = int'(launch - hops[i].at_edge + 1);
+                if (launch - 12 >= hops[i].at_edge + 5) old_bus = channel_bus(hops[i].old_model[c], unknown);
+                else old_bus = channel_bus(model[c], unknown);
+                for (int k = 0; k < LANES; k++) begin
+                    logic [31:0] pair = seen_data[c][32*k +: 32];
+                    int          after = int'(launch - hops[i].at_edge + 1);
+                    if (hops[i].found[c][k] < 0) begin
+                        if (pair == hops[i].new_pairs[c][k][0] && pair != old_bus[32*k +: 32]) begin
+                            hops[i].found[c][k]     = after;
+                            hops[i].confirmed[c][k] = 1;
+                        end else if (pair != old_bus[32*k +: 32] && hops[i].strayed[c][k] < 0) begin
+                            hops[i].strayed[c][k] = after;
+                        end else if (pair == hops[i].new_pairs[c][k][0] && hops[i].twin[c][k] < 0) begin
+                            hops[i].twin[c][k] = after;
+                        end
+                    end else if (hops[i].confirmed[c][k] > 0 && hops[i].confirmed[c][k] < follow) begin
+                        if (pair == hops[i].new_pairs[c][k][hops[i].confirmed[c][k]]) hops[i].confirmed[c][k]++;
+                        else hops[i].confirmed[c][k] = -after;
+                    end
+                end
             end
             if (launch == hops[i].at_edge + HOP_LATENCY + 12) begin
                 for (int c = 0; c < CHANNELS; c++)
                     for (int k = 0; k < LANES; k++) begin
-                        if (hops[i].found[c][k] != HOP_LATENCY)
+                        int found = hops[i].found[c][k];
+                        if (found < 0)
+                            fail($sformatf("hop at %0d: no switch to the new profile on channel %0d lane %0d%s", hops[i].at_edge, c, k,
+                                           hops[i].strayed[c][k] < 0 ? ", only old-profile samples"
+                                           : $sformatf(", which left the old profile's samples after %0d cycles", hops[i].strayed[c][k])));
+                        else if (found != HOP_LATENCY)
                             fail($sformatf("hop at %0d: first sample on channel %0d lane %0d after %0d cycles, expected %0d",
-                                           hops[i].at_edge, c, k, hops[i].found[c][k], HOP_LATENCY));
-                        if (hops[i].found[c][k] > latency_max) latency_max = hops[i].found[c][k];
+                                           hops[i].at_edge, c, k, found, HOP_LATENCY));
+                        if (found >= 0 && hops[i].strayed[c][k] >= 0)
+                            fail($sformatf("hop at %0d: channel %0d lane %0d left the old profile's samples after %0d cycles, before the new first pair at %0d",
+                                           hops[i].at_edge, c, k, hops[i].strayed[c][k], found));
+                        if (found >= 0 && hops[i].confirmed[c][k] < 0)
+                            fail($sformatf("hop at %0d: channel %0d lane %0d gave the new first pair after %0d cycles, but not the new profile's sample after %0d",
+                                           hops[i].at_edge, c, k, found, -hops[i].confirmed[c][k]));
+                        if (found < 0) continue;
+                        if (hops[i].twin[c][k] >= 0)
+                            note($sformatf("hop at %0d: channel %0d lane %0d gave the new first pair on the old profile after %0d cycles, and switched after %0d",
+                                           hops[i].at_edge, c, k, hops[i].twin[c][k], found));
+                        if (found > latency_max) latency_max = found;
                         latency_checked++;
                     end
                 hops[i].measure = 0;
