@@ -60,3 +60,25 @@ load_ff = 10
 [[timing.offset]]
 name   = ["u_hop.strobe_pin*", "u_hop.profile_pin*", "u_hop.phase_reset_pin*"]
 reason = "the hop input registers hang from a tree net that clocks them about 60 ps ahead of the mean at SS, so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps about 20 ps of setup, where on the mean it kept about 10 ps behind five hold buffers (the grade's clock record)"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each must fail the re-entry run: a bus that stalls after a reset (the
+# sweep's wait for its AHB train), and one lane's hop a cycle early or late
+# (the hop-latency measurement). The RTL patches act on rtl/, so the ECO's
+# patched copy is rebuilt.
+[[fault]]
+patch = "tests/cases/faults/bus_stall_after_reset.patch"
+build = "make eco-sources"
+fails = "bench:run/test=reset_minimum,reentry,verilator+rand+reset+2,verilator+seed+5"
+
+[[fault]]
+patch = "tests/cases/faults/lane_hop_early.patch"
+build = "make eco-sources"
+fails = "bench:run/test=reset_minimum,reentry,verilator+rand+reset+2,verilator+seed+5"
+
+[[fault]]
+patch = "tests/cases/faults/lane_hop_late.patch"
+build = "make eco-sources"
+fails = "bench:run/test=reset_minimum,reentry,verilator+rand+reset+2,verilator+seed+5"
