@@ -311,7 +311,56 @@ specification*, section 10.
        cycle. Core ready's crossing is bounded to 416 ps, and
        ``core_rst_n`` keeps its bound of one core period, which leaves its
        wire and logic under 300 ps.
-     - the crossing bounds in the grade's sign-off. The re-entry sweep of the
-       ECO bench at the grade's period (bench of ``dds_top_1200``) fails on
-       a wait of the locked bench that is counted in core cycles, and stays
-       open
+     - the crossing bounds in the grade's sign-off, and the re-entry sweep of
+       the ECO bench at the grade's period (bench of ``dds_top_1200``),
+       which passes since the bench was mended (finding B1)
+
+4. Bench faults found by the grade's release run
+================================================
+
+The release 2.0 sign-off of ``dds_top_1200`` failed one run of the top
+bench, ``reset_minimum`` with ``+reentry`` at seed 5, on release 1.1's RTL,
+which passes the same run at 0.909 ns. Both causes are faults of the bench,
+not of the design. They are kept here so that the review table names every
+fault that a release run found. The benches were mended in release 2.0.1,
+and the layouts are unchanged.
+
+.. list-table:: Bench faults
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The re-entry sweep waits a fixed 60 core cycles after each reset for
+       the AHB train of the point before, a train that runs in fabric
+       cycles. 60 core cycles are 13.6 fabric cycles at 0.909 ns and 12.5
+       at 0.833 ns, against the 16 fabric cycles for which a command may
+       hold the bus. At 0.833 ns nine points of the sweep report "transfers
+       still in flight at A + 60".
+     - major
+     - The wait is counted in fabric edges after the fall, 26 edges derived
+       from the bus rules: a command taken before the fall ends by the 17th
+       edge, and at most the profile command and four reads follow it in
+       8 edges of the open ERROR window. A train that does not end still
+       fails the point.
+     - the re-entry run at 0.833 and 0.909 ns on release 1.1's RTL, the same
+       run failing on release 1.0's RTL (``reentry-on-released``), and the
+       planted fault ``bus_stall_after_reset`` of the grade's top sign-off
+   * - B2
+     - The hop-latency measurement takes the first sample after the strobe
+       that equals the new profile's first pair, which an old-profile
+       sample can equal. At 0.833 ns channel 1 lane 1 gives ``f23380c0``
+       from the old profile 12 cycles after the strobe, so the bench reports
+       12 against 18, although the new profile's first sample comes at 18.
+     - major
+     - The switch is the first sample that leaves the old profile's samples,
+       taken from the reference model run on without the hop, and equals
+       the new first pair, and the next samples must be the new profile's.
+       A sample equal to both profiles is never the switch.
+     - the re-entry run at seed 5, which passes at 0.833 ns with the switch
+       of channel 1 lane 1 at 18, and the planted faults ``lane_hop_early``
+       and ``lane_hop_late`` of the grade's top sign-off

@@ -260,6 +260,14 @@ The hop latency is exactly 18 cycles on every channel and lane, within the
 specified 19. The first sample at the new profile is launched by edge
 ``H + 17``, and ``hop_ack`` is high in the same cycle, for one cycle.
 
+The top testbench measures the latency of phase-reset hops on every lane.
+The first sample at the new profile is the first one that differs from the
+old profile's sample of that cycle, taken from the model run on without the
+hop, and equals the new profile's first pair, and the next three samples
+must be the new profile's. A sample equal to both is not taken, because an
+old-profile sample can equal the new first pair (channel 1 lane 1 does 12
+cycles after one strobe of the re-entry run at 0.833 ns).
+
 6. Top level
 ============
 
@@ -600,8 +608,10 @@ every high time             in the ECO's sign-off, and           ``H`` of 1 to 1
                                                                  outcome by ``H``, a transfer that was taken has
                                                                  its effect and one that got ERROR has none, and
                                                                  the outputs are zero from the second reset's
-                                                                 ``A + 134``. The run fails on the 1.0 RTL for
-                                                                 ``H`` from 4 to 127
+                                                                 ``A + 134``. The last train must end within 26
+                                                                 fabric edges of the fall, the bound of the bus
+                                                                 rules. The run fails on the 1.0 RTL for ``H``
+                                                                 from 4 to 127
 Core reset of 129 to 159    ``test=reset_minimum,...``           ``core_rst_n`` low for 129, 130, 131, 132 and 159
 edges                                                            core edges, each after at least 130 high, with the
                                                                  sticky flags set, every channel running (channels
@@ -972,8 +982,10 @@ nor the bounds. The clocks are taken at their nominal periods, and the 76 ps
 left at ``H`` = 12 covers the period variation of six core cycles and one
 fabric cycle together.
 
-The benches run unchanged at the grade's core period, with the runs and seeds
-of release 1.1. The re-entry sweep runs without wire delays, where ``D`` is
+The benches run at the grade's core period, with the runs and seeds of
+release 1.1. Two faults of the top bench that the grade's clock ratio showed
+were mended in release 2.0.1, the re-entry sweep's wait for its bus train and
+the hop-latency measurement (design review, findings B1 and B2). The re-entry sweep runs without wire delays, where ``D`` is
 zero, so the window already closes from ``H`` = 11 at every phase there, as
 the bench expects. The band limit of 12 rests on the crossing bounds, which
 the grade's sign-off checks.
