@@ -288,3 +288,13 @@ own in this folder.
      - 0
      - 8,619, 1,151, 1,155, 8,676 and 1,160
      - ``release_2.0.rst``
+   * - 27
+     - all five
+     - release 2.0.1 run at commit 7706cbd from an empty build, with the mended top bench and the same layouts: SIGNOFF PASS at every level, every own check passed
+     - +98.2, +9.6, +8.2, +75.6 and +19.6
+     - 0
+     - +13.0, +9.0, +9.1, +11.8 and +6.0
+     - 0
+     - 0
+     - 8,619, 1,151, 1,155, 8,676 and 1,160
+     - ``release_2.0.1.rst``
