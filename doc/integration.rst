@@ -488,11 +488,9 @@ Block                     Power       Static drop  Release 1.1
 
 The drops of the two levels add to 1.63%, within the 3% of the supply.
 
-13.5 What the grade leaves open
--------------------------------
+13.5 Sign-off state
+-------------------
 
-The grade's top is not signed off: its bench's re-entry run fails at the
-grade's clock ratio because of a wait in the bench that is counted in core
-cycles, and the gate-level, coverage and mutant checks that need that run
-stay open with it. The README lists these items. The hand-off views are
-built from the grade's routed databases all the same.
+Both levels of the grade are signed off since release 2.0.1, whose run
+mended two faults of the top bench and left the layouts, and so the hand-off
+views, as in release 2.0. No sign-off item of the grade is open.

@@ -1,0 +1,540 @@
+..
+   ===========================================================================
+   release_notes.rst : releases of the block and their open points
+   ===========================================================================
+
+============================
+Dunefield-DDS release notes
+============================
+
+1. Releases
+===========
+
+The block has been released four times. Releases 1.0 and 1.1 are the
+1.1 GHz grade, and releases 2.0 and 2.0.1 add the 1.2 GHz grade beside them
+with the same function, outline and pins. Each release is one commit at
+which a single ``make signoff`` from an empty build rebuilt and signed off
+every level, and ``make handoff`` built the views. The table lists them,
+newest first.
+
+=======  ===========  ===========================================  ==============================
+Release  Commit       Content                                      Record
+=======  ===========  ===========================================  ==============================
+2.0.1    ``7706cbd``  top bench mended at the grade's clock ratio  ``runs/release_2.0.1.rst``
+2.0      ``9c5d380``  1.2 GHz grade, ``dds_channel_1200`` and      ``runs/release_2.0.rst``
+                      ``dds_top_1200``
+1.1      ``8f9066a``  ECO 1, core reset re-entry                   ``runs/eco_1.rst``
+1.0      ``32f1e49``  first release                                ``runs/release_1.0.rst``
+=======  ===========  ===========================================  ==============================
+
+The RTL is frozen at commit ``5aa73f3``, the last change to ``rtl/``. ECO 1
+changes it only through ``eco/reset_reentry_rtl.patch``, which make applies
+to a copy. The outline is fixed at that commit and held by the locked
+limits: partition 202.392 x 113.400 um (22,951 um2), die about 848 x 210 um
+(178,543 um2, 4.04:1), derived in the specification, section 8.
+
+2. Release 2.0.1
+================
+
+Release 2.0.1 mends two faults of the top bench that the grade's clock
+ratio exposed in the release 2.0 run (design review, findings B1 and B2),
+and signs off the grade's top on the same layouts. The re-entry sweep now
+waits for its AHB train in fabric edges, 26 after the fall, a bound derived
+from the bus rules, where it waited 60 core cycles. The hop-latency
+measurement finds the switch against the samples of both profiles, where it
+took the first sample equal to the new profile's first pair. The grade's top
+sign-off plants three faults that the mended run must catch, a bus stall
+after a reset and one lane's hop a cycle early or late. No RTL, constraint
+or layout script changed, and ``signoff/pending`` is empty.
+
+Release 2.0.1 is commit ``7706cbd``. At that commit one ``make signoff``
+from an empty build in a fresh clone gave SIGNOFF PASS at all five levels,
+with every own check passing, in 145.0 minutes, and ``make handoff`` built
+the views of both grades. Every recorded figure equals release 2.0's, and
+the layouts are the same. The results are listed below, with the run in
+``runs/release_2.0.1.rst``.
+
+* ``dds_top_1200``: SIGNOFF PASS, 30 checks passed, with the twelve bench
+  runs and their gate-level runs at 0.833 ns, 100% of lines and branches,
+  30 of 30 and 19 of 20 mutants, and the three planted faults caught.
+* ``dds_channel``, ``dds_top``, ``dds_top_eco`` and ``dds_channel_1200``:
+  SIGNOFF PASS with their release 2.0 figures. ``dds_top`` and
+  ``dds_top_eco`` ran the mended bench at 0.909 ns with the same mutant
+  scores as before.
+* The re-entry sweep still fails on release 1.0's RTL for every high time
+  from 4 to 127, now with 1,664 printed lines, because 72 more of its points
+  get a bus train of their own (``runs/release_2.0.1.rst``, section 4).
+* CI passes in a fresh clone with an empty ``HOME``: 56 steps in 35.2
+  minutes at ``7706cbd``, while the release run shared the machine.
+* ``signoff/pending`` is empty. The insertion-delay row was dropped, because
+  the specification reports the grade's insertion delay and sets no bound
+  on it.
+
+3. Release 2.0, the 1.2 GHz grade
+=================================
+
+3.1 Run
+-------
+
+Release 2.0 is commit ``9c5d380``. It adds the 1.2 GHz grade, the block of
+release 1.1 (the frozen RTL with ECO 1) closed at a 0.833 ns core clock in
+two levels of its own, ``dds_channel_1200`` and ``dds_top_1200``, with
+release 1.1's outlines and the top's pins in the same places
+(specification, section 10). At that commit one ``make signoff`` from an
+empty build in a fresh clone rebuilt and signed off release 1.0 and ECO 1
+with their recorded figures, then built the grade and ran its sign-off and
+every own check, and ``make handoff`` built the views of release 1.1 and of
+the grade. The run is recorded in ``runs/release_2.0.rst``, with the
+sign-off excerpts in ``runs/dds_channel_1200_signoff.txt`` and
+``runs/dds_top_1200_signoff.txt`` and the figures in ``runs/signoff.csv``.
+The grade's figures in section 3.2 come from that run unless another run is
+named.
+
+In that run the grade's partition gave SIGNOFF PASS and its top SIGNOFF
+OPEN: every layout, timing, logic and deck check passed, and the top
+bench's re-entry run failed at the grade's clock ratio on two faults of the
+bench (design review, findings B1 and B2). The bench was held fixed for
+that release, so the run, the gate-level runs of it, coverage and mutants
+stayed in ``signoff/pending``, and the hand-off went on from the grade's
+routed databases. Release 2.0.1 mended the bench (section 2).
+
+The results of release 2.0 are listed below.
+
+* ``dds_channel_1200``: SIGNOFF PASS, 28 checks passed and 6 not
+  applicable, with the bench, gate-level runs, coverage (100%) and mutants
+  at 0.833 ns.
+* ``dds_top_1200``: every check passed but the four that the top bench's
+  re-entry run took down (bench, gatesim, coverage, mutants), all of them
+  listed in ``signoff/pending`` at that commit.
+* Own checks on the grade's layouts: scan shift through all 72 chains, the
+  unknown-output check after reset, equivalence of the routed netlists to
+  their RTL (the top's with ECO 1), the partition views' functional arcs,
+  flat timing across both levels at SS and FF in both modes, clock skew
+  between the levels (bound 41.7 ps), the SLVT check on every netlist, DEF
+  and GDS, the partition held to release 1.1's outline and the top's pins
+  held to release 1.1's routed top.
+* Hand-off views of the grade in ``build/handoff_1200``, with the plain SDC
+  of each mode checked against the source constraints.
+* Releases 1.0 and 1.1 rebuilt in the same run with their recorded figures,
+  which shows that the grade's scripts leave them as they were (finding G4).
+* CI passes in a fresh clone with an empty ``HOME``: 56 steps in 31.4
+  minutes at commit ``3a4f178``, the grade's lane beside the released one,
+  and in 35.0 minutes at ``97c04c2`` while the release run shared the
+  machine.
+
+3.2 Targets and results
+-----------------------
+
+The table gives each target of the grade with its measured result and the
+run that made it. Every figure is from the release 2.0 run at commit
+``9c5d380`` (``runs/release_2.0.rst``) unless another run is named.
+
+.. list-table:: Targets and results of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 30 22 28 20
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Core clock setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty
+     - 833 ps, slack >= 0
+     - partition +75.6 ps, top +19.6 ps, flat +19.5 ps
+     - sign-off at both levels, ``make flat-timing-1200``
+   * - Hold at FF, 8 ps uncertainty
+     - slack >= 0
+     - partition +11.8 ps, top +6.0 ps, flat +6.0 ps
+     - as above
+   * - Fabric clock setup at SS
+     - 4.0 ns, slack >= 0
+     - top, over +1,000 ps
+     - ``make worst-paths-1200``
+   * - Scan shift (100 MHz), setup and hold
+     - slack >= 0
+     - partition +7.69 ns and +11.8 ps, top +113 ps (the ``core_rst_n``
+       crossing bound) and +6.0 ps
+     - sign-off at both levels
+   * - Hop latency, identical on every channel and lane
+     - at most 19 cycles
+     - 18 on every channel and lane
+     - top bench, ``workload``
+   * - Throughput per channel
+     - 9.6 GS/s
+     - 8 pairs a cycle, 9.6038 GS/s
+     - both benches, ``workload``
+   * - Hop/sync budgets (65%), sample bus (45.1%), AHB
+     - 541.7 ps, 375.8 ps, 2.0 ns
+     - met at SS and FF in both modes, the hop inputs with the least room
+       (+19.6 ps at SS, +6.0 ps at FF)
+     - top sign-off, ``runs/grade_clock.rst``
+   * - Functional scan-port budget (project's)
+     - 140 ps, derived from the path from ``u_channel0``
+     - met, +41.3 ps at SS on the release run's databases
+     - ``make classes-1200``
+   * - Insertion delay of ``core_clk`` (integration notes)
+     - not specified; 531.3 ps in release 1.1
+     - 528.4 ps at SS, 336.2 ps at FF
+     - top sign-off
+   * - Clock skew between the levels
+     - 5% of the period, 41.7 ps
+     - partitions within 8.2 ps of the top's mean at SS, TT and FF
+     - ``make clock-skew-1200``
+   * - SLVT cells and shapes
+     - none
+     - 0 in every netlist, DEF and GDS of the grade
+     - ``make handoff`` (``runs/vt_check_2.0.txt``)
+   * - Static IR drop per rail (1.5% a level, 3% in all)
+     - 3%
+     - partition 0.72%, top 0.92%, sum 1.63%
+     - sign-off at both levels
+   * - Outline and pins
+     - release 1.1's: partition 202.392 x 113.400 um, the die and the top's
+       pins as released
+     - equal, by the floorplan checks
+     - ``make check-floorplan-dds_channel_1200``,
+       ``make check-floorplan-dds_top_1200``
+   * - Starting utilization of the partition
+     - reported as measured
+     - 63.4% (63.8% with the taps)
+     - grade placed-run record
+   * - Routing layers, scan chains
+     - as in release 1.1
+     - as specified, 16 chains a partition and 8 at the top, all 72 shifted
+     - sign-off routing check, ``make scan-shift-*_1200``
+   * - DRC and LVS
+     - clean
+     - clean at both levels (sampled DRC, see section 6)
+     - sign-off at both levels
+   * - Cells
+     - as in release 1.1
+     - 55,952 and 4,482 synthesized (release 1.1: 55,498 and 4,482)
+     - sign-off size check
+   * - Power at TT on the ``workload`` test
+     - not specified
+     - partition 124.1 mW, die 521.0 mW (estimates, typical-only SRAM
+       views)
+     - sign-off power check
+   * - Bench, gate-level runs, coverage, mutants
+     - pass
+     - partition: all pass, coverage 100%, mutants 30 of 30 and 20 of 20;
+       top: the re-entry run failed on two faults of the bench, and the rest
+       stayed open with it (closed in release 2.0.1, section 2)
+     - sign-off at both levels, ``signoff/pending``
+
+4. Release 1.1
+==============
+
+4.1 Run
+-------
+
+Release 1.1 is commit ``8f9066a``. It is release 1.0 with ECO 1, which
+changes the core reset so that a reset that follows the last one by fewer
+than 128 cycles still drains in full (specification, section 6.3). The
+change is made on the signed-off top database: the partition and every
+released cell of the top stay where 1.0 put them, and 43 cells are added.
+At that commit one ``make signoff`` from a clean checkout rebuilt release
+1.0 at both levels and signed it off, then built the ECO and signed it off
+under its own configuration, and every one of the project's own checks
+passed on both. ``make handoff`` then built the 1.1 views. The run is
+recorded in ``runs/eco_1.rst``, with the sign-off excerpt in
+``runs/dds_top_eco_signoff.txt`` and the figures in ``runs/signoff.csv``.
+The figures of release 1.1 in section 4.2 come from that run unless another
+run is named, and the release 2.0 run reproduced them.
+
+After the release, the ECO's bench patch gained ``core_rst_n`` pulses of
+129 to 131 low edges, below the specification's minimum, with the outcome
+that section 6.3 of the specification now states exactly (commit
+``1fb74ad``). ``make signoff-eco`` on the release 1.1 database at that
+commit gave SIGNOFF PASS with the release's figures, and every own check
+passed (``runs/short_reset_pulses.rst``). The layout and views of release
+1.1 are unchanged.
+
+The results of release 1.1 are listed below.
+
+* ``dds_channel``: SIGNOFF PASS, 28 checks passed and 6 not applicable,
+  as in release 1.0.
+* ``dds_top`` of release 1.0: SIGNOFF PASS, 29 checks passed and 5 not
+  applicable, rebuilt from the 1.0 scripts with the same figures.
+* ``dds_top_eco`` (ECO 1, the top of release 1.1): SIGNOFF PASS, 30 checks
+  passed and 4 not applicable, under ``signoff/dds_top_eco.toml``: the same
+  locked limits, the bench, gate-level runs, coverage and mutants on the
+  patched RTL, the frozen release (no released cell moved, removed or
+  resized, clock tree, pins and outline unchanged), 43 cells added and 172
+  nets rerouted against goals of 43 and 180. ``signoff/pending`` is empty.
+* Own checks on the layouts of both releases: scan shift through all 72
+  chains, the unknown-output check after reset, equivalence of the routed
+  netlists to their RTL (the ECO's to the patched RTL), the views'
+  functional arcs against views with ``scan_en`` held, flat timing across
+  the hierarchy at SS and FF in both modes, clock skew between the levels,
+  the SLVT check on every netlist, DEF and GDS, and, on the ECO, the
+  floorplan and scan targets on its routed DEF.
+* The re-entry case: the sweep of the high time between two core resets
+  fails on the released RTL for every high time from 4 to 127 cycles at
+  every clock phase, and passes on 1.1.
+* Hand-off views of release 1.1 (GDS, LEF, Liberty at SS, TT and FF,
+  netlists with and without physical-only cells, SPEF, plain SDC of each
+  mode), the top's from the ECO's database and the partition's from 1.0,
+  listed in ``doc/integration.rst``.
+* Mutants: the top's bench catches 30 of 30 and 19 of 20 on the patched RTL,
+  where the one survivor is proved to change no port (specification,
+  section 9.2). The partition's catches 30 of 30 and 20 of 20.
+* CI passes in a fresh clone with an empty ``HOME``: 31 steps in 26.5
+  minutes at commit ``8a4f606``, which includes the ECO bench with the short
+  core reset pulses, and in 28.3 minutes at ``df9efd9``.
+
+4.2 Targets and results
+-----------------------
+
+The table gives each target of release 1.1 with its measured result and
+the run that made it. All figures are from the release 1.1 run at commit
+``8f9066a`` (``runs/eco_1.rst``), where the top is the ECO's layout, unless
+another run is named. Release 1.0's figures are in ``runs/release_1.0.rst``,
+and differ only where the table gives both.
+
+.. list-table:: Targets and results
+   :header-rows: 1
+   :widths: 30 22 28 20
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Core clock setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty
+     - 909 ps, slack >= 0
+     - partition +98.2 ps, top +8.2 ps (1.0: +9.6 ps), flat +8.6 ps
+     - sign-off at both levels, ``make flat-timing``
+   * - Hold at FF, 8 ps uncertainty
+     - slack >= 0
+     - partition +13.0 ps, top +9.1 ps (1.0: +9.0 ps), flat +9.2 ps
+     - as above
+   * - Fabric clock setup at SS
+     - 4.0 ns, slack >= 0
+     - top, over +1,000 ps
+     - ``make worst-paths``
+   * - Scan shift (100 MHz), setup and hold
+     - slack >= 0
+     - partition +7.69 ns and +13.0 ps, top +214 ps (the ``core_rst_n``
+       crossing bound) and +9.1 ps
+     - sign-off at both levels
+   * - Hop latency, identical on every channel and lane
+     - at most 19 cycles
+     - 18 on every channel and lane
+     - top bench, ``workload``
+   * - Throughput per channel
+     - 8.8 GS/s
+     - 8 pairs a cycle, 8.8009 GS/s
+     - both benches, ``workload``
+   * - Accumulator update in one cycle
+     - one cycle
+     - one cycle, met at SS
+     - partition sign-off
+   * - SLVT cells and shapes
+     - none
+     - 0 in every netlist, DEF and GDS
+     - ``make handoff`` (``runs/vt_check_1.1.txt``)
+   * - Static IR drop per rail (1.5% a level, 3% in all)
+     - 3%
+     - partition 1.11%, top 0.86%, sum 1.97%
+     - sign-off at both levels
+   * - Starting utilization of the partition
+     - 63%
+     - 62.9%
+     - partition placement record
+   * - Channels between partitions
+     - at most 12 um
+     - 12.0 um, no cells
+     - top floorplan check
+   * - Routing layers
+     - partition M1 to M6, top M1 to M7, M8 and M9 power
+     - as specified, checked by sign-off
+     - sign-off routing check
+   * - Port budgets (hop 590 ps, mix 410 ps, AHB 2.0 ns)
+     - slack >= 0 at mean arrival
+     - met at SS and FF in both modes, the hop inputs with the least
+       room (+8.2 ps at SS; see ``runs/eco_1.rst``, section 5)
+     - top sign-off, ``make worst-paths``
+   * - Scan chains
+     - 16 a partition, 8 at the top
+     - 16 of 544 or 545 flops, 6 core and 2 fabric at the top, all 72
+       shifted in simulation
+     - ``make scan-shift-*``
+   * - DRC and LVS
+     - clean
+     - clean at both levels (sampled DRC, see section 6)
+     - sign-off at both levels
+   * - Cells
+     - about 70,000 a partition, 28,000 at the top
+     - 55,498 and 4,482 synthesized (1.0: 4,446); 244,767 cells and
+       macros in the hand-off netlists without physical-only cells
+     - sign-off size check, ``make handoff``
+   * - Die area (outline goal)
+     - at most 23,000 and 179,000 um2
+     - 22,951 and 178,543 um2
+     - sign-off goals check
+   * - Power at TT on the ``workload`` test
+     - not specified
+     - partition 116.7 mW, die 490.2 mW (estimates, typical-only
+       SRAM views)
+     - sign-off power check
+
+5. Release 1.0
+==============
+
+Release 1.0 is commit ``32f1e49`` (``runs/release_1.0.rst``). Its RTL,
+bench and layout scripts stay as they are, so make still rebuilds its
+database, and the release 1.1 run gave the same figures for it.
+
+The RTL is frozen at commit ``5aa73f3``, the last change to ``rtl/``. ECO 1
+changes it only through ``eco/reset_reentry_rtl.patch``, which make applies
+to a copy. The outline is fixed at that commit and held by the locked
+limits: partition 202.392 x 113.400 um (22,951 um2), die about 848 x 210 um
+(178,543 um2, 4.04:1), derived in the specification, section 8.
+
+6. Known weaknesses
+===================
+
+The points below were found by the tests, by the sign-off runs or by
+reasoning, and are not closed. The first group belongs to the 1.2 GHz
+grade.
+
+* The re-entry sweep chains its resets at the minimum low time, so the
+  next point needs the bus back within about 26.5 fabric edges of the fall
+  at 0.833 ns (29 at 0.909 ns) for its staging writes and fabric alignment.
+  The bench waits 26 edges, the bound that the bus rules give. On release
+  1.0's RTL at 0.833 ns, whose commands stall past the 16 cycles of the
+  specification, 17 points also report that the fabric clock could not be
+  aligned to the next release. Sign-off runs release 1.0's RTL at 0.909 ns
+  only, where no such report appears.
+* The hop-latency measurement never takes a sample that equals both the
+  old and the new profile as the switch. If a design's first new sample
+  equalled the old profile's sample of the same cycle, the bench would
+  report no switch on that lane, a false failure. No run has shown it.
+* The grade's insertion delay is 528.4 ps at SS, within 3 ps of release
+  1.1's, not the 454 ps that the plan expected. The partitions' registers
+  are balanced against the top's, and they lie at the partitions' own 199 ps
+  behind a pin that is at least 310 ps from the ``core_clk`` pin at SS.
+  Three designed trunks to the partitions' pins reached them later than the
+  tree builder and were not taken (``runs/grade_clock.rst``). A chip that
+  moves from release 1.1 must still close its paths to the grade's shorter
+  budgets.
+* The hop input registers are clocked about 85 ps ahead of the mean at SS
+  and listed as clocked apart. Their hold at FF, +6.0 ps by sign-off, is
+  the grade top's smallest margin.
+* At the grade the ERROR window between two core resets closes for a high
+  time of 12 cycles or more, against 11 at 1.1 GHz (specification, section
+  10.5). The allowances of that derivation (70 ps of sampling window, 20 ps
+  of skew in each domain) are estimates, and the benches, without wire
+  delays, still see the window close from 11.
+* The grade's partition floorplan and top clock stage are copies of the
+  released scripts with the grade's changes, because the released scripts
+  stay frozen for release 1.0's rebuild.
+
+The points below hold for both grades unless they name a release.
+
+* In releases 1.0 and 1.1 the hop inputs close with about 8 to 10 ps of
+  setup at SS. Their hold at FF
+  needs four buffers, which the 590 ps budget leaves little room for; two
+  changes to their hold repair gained nothing (``runs/closure.rst``).
+* No crosstalk or noise analysis is run at either level, and the top's
+  repair runs with its crosstalk cures and its hold padding for coupling
+  turned off. The hold margin kept at FF is +13.0 ps in the partition and
+  +9.1 ps at the top in release 1.1, and +11.8 ps and +6.0 ps in the
+  grade.
+* The SRAMs are the kit's abstracts with typical-only views and no layout, so
+  every figure that involves them is an estimate.
+* The sign-off DRC deck samples windows: 51 of the partition's 252 and 374 of
+  the top's 1,870.
+* The 16-cycle refusal of a coefficient write after a stop can't be reached
+  from the AHB at 250 MHz, because a command needs about 18 core cycles to
+  cross. The top's bench reaches it only with a 1.5 ns fabric clock.
+* In release 1.0, ``core_rst_n`` must stay high for 128 core cycles between
+  two resets, because after a shorter high time the core's internal reset
+  is asserted without the drain. Release 1.1 removes the rule.
+* A ``core_rst_n`` pulse of 129 to 131 low edges, below the 160 of the
+  specification, asserts the internal reset for 1 to 3 cycles, and the
+  running channels then give 3 to 1 more cycles of samples at phase zero,
+  because the cleared run word reaches the partitions four edges after
+  their reset (specification, section 6.3). Both releases do this. The
+  ECO's bench checks it since commit ``1fb74ad``, and the released bench of
+  1.0 does not apply such a pulse.
+* The route stage of release 1.0 moved 26 of the 1,028 output alignment
+  registers one row above the three rows in which placement anchored them.
+  They stay within the rows that the floorplan keeps for them, under their
+  pins, and the output budget is met. The ECO keeps them where they are.
+* The ECO's frozen table does not list the fill and decap that the ECO
+  removed, because sign-off leaves them out of its comparison and fails on an
+  exception that matches no change. The stage's report lists them
+  (``runs/eco_1.rst``, section 4).
+* The top's one surviving control mutant, ``division_pending`` stuck at 1 in
+  channel 0, is proved to change no port in functional mode. Only scan
+  shift, which the RTL benches do not run, would show it.
+* In functional mode the partitions' chain outputs cross the die to the
+  top's scan ports on the east edge, so the path from channel 0 keeps only
+  +22.5 ps against the 200 ps scan budget (``runs/closure.rst``).
+
+7. Repository and commands
+==========================
+
+The main folders are listed below.
+
+==================  ================================================================
+Folder              Content
+==================  ================================================================
+``doc/``            specification, interface, design review, integration notes and
+                    these release notes
+``model/``          reference model, coefficient table generator and model tests
+``rtl/``            SystemVerilog of both levels, one module per file
+``tb/``             testbenches and the SRAM simulation models
+``constraints/``    SDC of each level and mode
+``flow/``           layout scripts of each level and the shared Tcl library
+``scripts/``        platform copy, checks and netlist helpers
+``signoff/``        sign-off configurations, locked limits and the pending list
+``designs/``        design descriptions read by sign-off
+``tests/cases/``    test inputs written by the project, the planted faults included
+``runs/``           run records, layout pictures and sign-off excerpts
+``tools/``          the synthesis, layout, simulation and equivalence tools and
+                    their versions (see ``tools/README.rst``)
+==================  ================================================================
+
+Everything is rebuilt by make from a clean checkout and the installed tools.
+The machine's sign-off command, ``signoff``, is needed for the sign-off runs
+and is not part of the repository.
+
+==========================  ===================================================
+Command                     Result
+==========================  ===================================================
+``make platform``           run-time copy of the ASAP7 platform without SLVT
+``make synth``              netlists of both levels
+``make route-dds_channel``  partition through detailed routing
+``make views-dds_channel``  partition LEF, GDS and Liberty views
+``make route-dds_top``      top through detailed routing
+``make gds-dds_top``        merged GDS of the top with the partitions
+``make eco-dds_top``        ECO 1 on the routed top of release 1.0, its GDS and the
+                            synthesis of the patched RTL
+``make signoff``            release 1.0 rebuilt and signed off at both levels with
+                            the own checks and worst-path tables, then ECO 1 built,
+                            signed off and checked the same way, then the 1.2 GHz
+                            grade (``make signoff-1200``)
+``make handoff``            hand-off views of release 1.1 in ``build/handoff`` and
+                            of the grade in ``build/handoff_1200``
+``make flat-timing``        flat timing across both levels (also ``clock-skew``)
+``make worst-paths``        ten worst paths of each level, mode and corner
+``make ci``                 the CI steps, as ``.ci/run`` calls them
+==========================  ===================================================
+
+The grade has the same targets with ``_1200`` after the level's name
+(``make route-dds_channel_1200``, ``make route-dds_top_1200``,
+``make views-dds_channel_1200``, ``make signoff-dds_top_1200``), and
+``make flat-timing-1200``, ``make clock-skew-1200``, ``make worst-paths-1200``
+and ``make classes-1200`` for its own checks. ``make route-dds_top_1200
+GRADE_TOP_CLOCK=trunk`` builds the designed trunk that the grade's clock
+record compares, in a folder of its own.
+
+The test command is ``make ci``. It runs the model tests, the benches, the
+flow of both levels through detailed routing, ECO 1 through its incremental
+route with its equivalence proof and its bench, the other equivalence
+proofs, the gate-level scan and reset checks and the floorplan and
+constraint checks, and ends with a line of the form ``N passed, N failed``.
+The grade's steps (both levels through detailed routing, their early
+sign-off runs, benches at 0.833 ns, equivalence, scan, unknown-output, SLVT
+and floorplan checks) run in a second lane beside the released ones.
