@@ -6,7 +6,7 @@ design  = "designs/dds_channel_1200.json"
 
 [files]
 synth = "build/dds_channel_1200/synth/dds_channel_1200.v"
-def   = "build/dds_channel_1200/route.def"
+def   = "build/dds_channel_1200/fill.def"
 gds   = "build/dds_channel_1200/final.gds"
 
 # Scan flops and chains are put in by the layout flow

@@ -2,14 +2,16 @@
 # grade.mk : layout stages of the 1.2 GHz partition
 # ============================================================================
 
-# The grade's floorplan holds release 1.1's outline. Placement, the clock
-# tree, routing and the views run the partition's stage scripts on the
-# grade's netlist, constraints and folder, which leaves every released
-# database as it is.
+# The grade's floorplan holds release 1.1's outline. Its placement adds the
+# spare groups, and a fill stage after routing puts decoupling cells in the
+# free sites. The clock tree, routing and the views run the partition's
+# stage scripts on the grade's netlist, constraints and folder, which leaves
+# every released database as it is.
 grade_channel_dir   := $(BUILD)/dds_channel_1200
 grade_channel_flow  := flow/dds_channel_1200
 grade_channel_lefs  := $(channel_lefs)
 grade_channel_views := $(grade_channel_dir)/views
+grade_channel_final := $(grade_channel_dir)/fill
 
 grade_channel_env := RUN_DIR=$(grade_channel_dir) NETLIST=$(dds_channel_1200_NETLIST) \
                      SDC=$(SDC_func_dds_channel_1200) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -21,9 +23,10 @@ grade_channel_inputs := flow/lib/stage.tcl flow/lib/scan.tcl $(channel_flow)/set
 
 # Script of each stage
 grade_channel_script_floorplan := $(grade_channel_flow)/floorplan.tcl
-grade_channel_script_place     := $(channel_flow)/place.tcl
+grade_channel_script_place     := $(grade_channel_flow)/place.tcl
 grade_channel_script_cts       := $(channel_flow)/cts.tcl
 grade_channel_script_route     := $(channel_flow)/route.tcl
+grade_channel_script_fill      := $(grade_channel_flow)/fill.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -52,13 +55,14 @@ $(grade_channel_dir)/floorplan.odb $(grade_channel_dir)/floorplan.def &: $(grade
 	@cat $(grade_channel_dir)/reports/floorplan.design
 
 $(grade_channel_dir)/place.sha256: FORCE $(grade_channel_dir)/floorplan.odb
-	$(call grade_channel_stamp,place,$(grade_channel_dir)/floorplan.odb)
+	$(call grade_channel_stamp,place,flow/lib/spares.tcl $(grade_channel_dir)/floorplan.odb)
 
 $(grade_channel_dir)/place.odb $(grade_channel_dir)/place.def $(grade_channel_dir)/scan_chains.json &: \
         $(grade_channel_dir)/place.sha256
 	$(call grade_channel_stage,place)
 	@tail -n 6 $(grade_channel_dir)/reports/place.timing
 	@cat $(grade_channel_dir)/reports/place.design
+	@head -n 6 $(grade_channel_dir)/reports/place.spares
 
 $(grade_channel_dir)/cts.sha256: FORCE $(grade_channel_dir)/place.odb
 	$(call grade_channel_stamp,cts,$(channel_corner_libs) $(grade_channel_dir)/place.odb)
@@ -76,17 +80,25 @@ $(grade_channel_dir)/route.odb $(grade_channel_dir)/route.def &: $(grade_channel
 	@cat $(grade_channel_dir)/reports/route.corners
 	@cat $(grade_channel_dir)/reports/route.design
 
+$(grade_channel_dir)/fill.sha256: FORCE $(grade_channel_dir)/route.odb
+	$(call grade_channel_stamp,fill,flow/lib/spares.tcl $(grade_channel_dir)/route.odb)
+
+$(grade_channel_final).odb $(grade_channel_final).def &: $(grade_channel_dir)/fill.sha256
+	$(call grade_channel_stage,fill)
+	@cat $(grade_channel_dir)/reports/fill.decap
+	@head -n 6 $(grade_channel_dir)/reports/fill.spares
+
 # ----------------------------------------------------------------------------
 # GDS and views
 # ----------------------------------------------------------------------------
-$(grade_channel_dir)/final.gds.sha256: FORCE $(grade_channel_dir)/route.def
+$(grade_channel_dir)/final.gds.sha256: FORCE $(grade_channel_final).def
 	@$(PYTHON) scripts/stamp.py $@ --text '$(channel_gds_args)' \
-	    --files $(channel_flow)/gds.py $(grade_channel_dir)/route.def $(grade_channel_lefs) \
+	    --files $(channel_flow)/gds.py $(grade_channel_final).def $(grade_channel_lefs) \
 	            $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(grade_channel_dir)/final.gds: $(grade_channel_dir)/final.gds.sha256
 	@echo "gds dds_channel_1200: log in $(grade_channel_dir)/logs/gds.log"
-	@$(PYTHON_KLAYOUT) $(channel_flow)/gds.py --def $(grade_channel_dir)/route.def $(channel_gds_args) --out $@ \
+	@$(PYTHON_KLAYOUT) $(channel_flow)/gds.py --def $(grade_channel_final).def $(channel_gds_args) --out $@ \
 	    > $(grade_channel_dir)/logs/gds.log 2>&1 || { cat $(grade_channel_dir)/logs/gds.log; exit 1; }
 	@tail -n 1 $(grade_channel_dir)/logs/gds.log
 	@$(PYTHON_KLAYOUT) scripts/check_vt.py $@
@@ -136,18 +148,18 @@ compare-views-dds_channel_1200: $(grade_channel_view_libs)
 # ----------------------------------------------------------------------------
 CI_GRADE_STEPS += route-dds_channel_1200
 
-check-route-dds_channel_1200: $(grade_channel_dir)/route.odb
+check-route-dds_channel_1200: $(grade_channel_final).odb
 	@$(PYTHON) scripts/check_route.py --name dds_channel_1200 --pending signoff/pending \
 	    --drc $(grade_channel_dir)/reports/route.drc --unrouted $(grade_channel_dir)/reports/route.unrouted \
 	    --corners $(grade_channel_dir)/reports/route.corners
 
-$(grade_channel_dir)/route.png: $(grade_channel_dir)/route.def flow/lib/picture.tcl scripts/bmp_to_png.py
+$(grade_channel_dir)/route.png: $(grade_channel_final).def flow/lib/picture.tcl scripts/bmp_to_png.py
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(@:.png=.bmp) WIDTH=900 \
 	    $(OPENROAD) -exit flow/lib/picture.tcl > $(grade_channel_dir)/logs/route_picture.log 2>&1
 	$(PYTHON_KLAYOUT) scripts/bmp_to_png.py $(@:.png=.bmp) $@
 
 # The whole run takes about 20 minutes and up to 30 GB.
-signoff-dds_channel_1200: $(grade_channel_dir)/route.def $(grade_channel_dir)/final.gds
+signoff-dds_channel_1200: $(grade_channel_final).def $(grade_channel_dir)/final.gds
 	signoff run signoff/dds_channel_1200.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_channel_1200_full
 
 # Constraints and taps on the placed design
@@ -160,13 +172,14 @@ bench-dds_channel_1200:
 
 CI_GRADE_STEPS += early-dds_channel_1200 bench-dds_channel_1200
 
-.PHONY: floorplan-dds_channel_1200 place-dds_channel_1200 cts-dds_channel_1200 route-dds_channel_1200 \
+.PHONY: floorplan-dds_channel_1200 place-dds_channel_1200 cts-dds_channel_1200 route-dds_channel_1200 fill-dds_channel_1200 \
         gds-dds_channel_1200 views-dds_channel_1200 check-route-dds_channel_1200 picture-route-dds_channel_1200 \
         signoff-dds_channel_1200 early-dds_channel_1200 bench-dds_channel_1200
 floorplan-dds_channel_1200: $(grade_channel_dir)/floorplan.odb
 place-dds_channel_1200: $(grade_channel_dir)/place.odb
 cts-dds_channel_1200: $(grade_channel_dir)/cts.odb
 route-dds_channel_1200: check-route-dds_channel_1200
+fill-dds_channel_1200: $(grade_channel_final).odb
 gds-dds_channel_1200: $(grade_channel_dir)/final.gds
 views-dds_channel_1200: $(grade_channel_views)/dds_channel.lef $(grade_channel_view_libs) \
                         $(grade_channel_views)/dds_channel.gds
