@@ -6,7 +6,7 @@ design  = "designs/dds_top_1200.json"
 
 [files]
 synth = "build/dds_top_1200/synth/dds_top_1200.v"
-def   = "build/dds_top_1200/route.def"
+def   = "build/dds_top_1200/trim.def"
 gds   = "build/dds_top_1200/final.gds"
 
 [[mode]]

@@ -9,6 +9,7 @@ set corners {ss ff}
 set ::clock_tree_built 0
 source flow/dds_top/setup.tcl
 source flow/dds_top/report.tcl
+source flow/lib/spares.tcl
 
 set block [ord::get_db_block]
 set views [dict create ss $channel_lib ff [dict get $channel_libs ff]]
@@ -43,6 +44,51 @@ for {set j 0} {$j < 8} {incr j} {
   $gate setLocation {*}[$tail getLocation]
   $gate setPlacementStatus PLACED
 }
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+# Beside each logic cluster of the spine: two groups in each of the AHB
+# slave with its register file, the table loader and the core reset
+# synchronizer with its drain line, one in the hop sequencer, one at each
+# profile SRAM's control and one at the middle of each output alignment row.
+# A group's flops take the clock of most of the five registers nearest to
+# it, because the AHB slave and the table loader share one area. As sinks
+# of the tree builder, the spare flops gave a core_clk tree with 9 ps more
+# spread at FF and twice the hold buffers, so they hang on the nearest leaf
+# of their domain once the tree is built. The group at the hop pins goes to
+# the hop registers' early clock below.
+set clusters {
+  ahb       {u_ahb.*}                   {}                     2
+  loader    {u_command.*}               {}                     2
+  reset     {u_core_reset.*}            {}                     2
+  hop       {u_hop.*}                   {u_hop.*_pin*}         1
+}
+for {set channel 0} {$channel < 4} {incr channel} {
+  lappend clusters slice${channel}_control [list u_slice$channel.*] [list u_slice$channel.mix_*] 1
+  lappend clusters slice${channel}_output [list u_slice$channel.mix_*] {} 1
+}
+# The registers at the pins stay where they are, so a group takes only
+# sites that no cell holds.
+spare_obstacles all
+foreach {label patterns exclusions parts} $clusters {
+  set index 0
+  foreach centre [spare_part_centres [spare_points $patterns $exclusions] $parts snap] {
+    spare_group [expr {$parts > 1 ? "${label}_$index" : $label}] {*}$centre nearby
+    incr index
+  }
+}
+set hop_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match hop_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend hop_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set hop_spares [spare_group hop_pins {*}[lindex [spare_part_centres $hop_pins 1 snap] 0] hop_clock_lead_net]
+set spare_gates [spare_protect]
+puts "cts: [llength $spare_groups] spare groups"
+
 global_connect
 detailed_placement
 
@@ -65,6 +111,7 @@ clock_tree_synthesis
 detailed_placement
 check_placement -verbose
 set after_tree [instance_count]
+puts "cts: [spare_hang_flops] spare flops hung on leaf nets"
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -147,6 +194,12 @@ foreach register $hop_registers {
   $pin disconnect
   $pin connect $lead_net
 }
+
+# The spare flops at the hop pins share the lead net: a hop input that a
+# later change captures on the mean clock does not close at this period.
+foreach flop {flop0 flop1} {
+  [[$block findInst ${hop_spares}_$flop] findITerm CLK] connect $lead_net
+}
 $lead setLocation [expr {$sum_x / [llength $hop_registers]}] [expr {$sum_y / [llength $hop_registers]}]
 $lead setPlacementStatus PLACED
 global_connect
@@ -211,6 +264,7 @@ report_clock_skew -digits 1 > $run_dir/reports/cts.skew
 report_clock_skew -hold -digits 1 >> $run_dir/reports/cts.skew
 report_stage_timing cts
 report_stage_design cts
+spare_write_report $run_dir/reports/cts.spares
 set out [open $run_dir/reports/cts.cells w]
 puts $out [format "tree_cells   %d" [expr {$after_tree - $before_tree}]]
 puts $out [format "setup_cells  %d" [expr {$after_setup - $after_tree}]]

@@ -15,6 +15,7 @@ grade_top_flow  := flow/dds_top_1200
 GRADE_TOP_CLOCK ?= tree
 grade_top_dir   := $(BUILD)/dds_top_1200$(if $(filter trunk,$(GRADE_TOP_CLOCK)),_trunk)
 grade_top_views := $(grade_channel_views)
+grade_top_final := $(grade_top_dir)/trim
 
 # The grade's top is synthesized from the ECO's patched copy of the RTL.
 $(dds_top_1200_SYNTH_DIR)/inputs.sha256: $(RTL_F_dds_top_eco)
@@ -46,14 +47,16 @@ grade_top_script_place     := $(top_flow)/place.tcl
 grade_top_script_cts       := $(grade_top_flow)/$(if $(filter trunk,$(GRADE_TOP_CLOCK)),trunk_)cts.tcl
 grade_top_script_route     := $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/trunk_route.tcl,$(top_flow)/route.tcl)
 grade_top_sources_place    := flow/lib/scan.tcl flow/lib/top_scan.tcl $(top_flow)/report.tcl
-grade_top_sources_cts      := $(top_flow)/report.tcl $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/balance.tcl)
+grade_top_sources_cts      := $(top_flow)/report.tcl flow/lib/spares.tcl $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/balance.tcl)
+grade_top_script_trim      := $(grade_top_flow)/trim.tcl
+grade_top_sources_trim     := $(top_flow)/report.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 grade_top_sources_route    := $(top_flow)/report.tcl $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/balance.tcl) \
                               $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-grade_top_targets := $(addprefix $(grade_top_dir)/,floorplan.odb pdn.odb place.odb cts.odb route.odb)
+grade_top_targets := $(addprefix $(grade_top_dir)/,floorplan.odb pdn.odb place.odb cts.odb route.odb trim.odb)
 $(grade_top_targets): THREADS := $(TOP_THREADS)
 
 # $(call grade_top_stage,STAGE): runs the stage script, log in logs/STAGE.log
@@ -106,30 +109,38 @@ $(grade_top_dir)/route.odb $(grade_top_dir)/route.def &: $(grade_top_dir)/route.
 	$(call grade_top_stage,route)
 	@cat $(grade_top_dir)/reports/route.setup $(grade_top_dir)/reports/route.hold $(grade_top_dir)/reports/route.summary
 
+# Hold buffers of the hop inputs resized on extracted wires
+$(grade_top_dir)/trim.sha256: FORCE $(grade_top_dir)/route.odb
+	$(call grade_top_stamp,trim,$(grade_top_dir)/route.odb)
+
+$(grade_top_final).odb $(grade_top_final).def &: $(grade_top_dir)/trim.sha256
+	$(call grade_top_stage,trim)
+	@cat $(grade_top_dir)/reports/trim.setup $(grade_top_dir)/reports/trim.hold $(grade_top_dir)/reports/trim.summary
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 grade_top_allow_empty := fakeram_256x128|$(MACROS_dds_channel)
 
-$(grade_top_dir)/final.sha256: FORCE $(grade_top_dir)/route.def
+$(grade_top_dir)/final.sha256: FORCE $(grade_top_final).def
 	@$(PYTHON) scripts/stamp.py $@ --text '$(grade_top_allow_empty)' \
-	    --files flow/lib/merge_gds.py scripts/check_vt.py $(grade_top_dir)/route.def $(grade_top_lefs) \
+	    --files flow/lib/merge_gds.py scripts/check_vt.py $(grade_top_final).def $(grade_top_lefs) \
 	            $(top_cell_gds) $(grade_top_channel_gds) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(grade_top_dir)/final.gds: $(grade_top_dir)/final.sha256
 	@echo "gds dds_top_1200: log in $(grade_top_dir)/logs/gds.log"
-	@$(PYTHON_KLAYOUT) flow/lib/merge_gds.py --def $(grade_top_dir)/route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(PYTHON_KLAYOUT) flow/lib/merge_gds.py --def $(grade_top_final).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach lef,$(grade_top_lefs),--lef $(lef)) $(foreach gds,$(top_cell_gds) $(grade_top_channel_gds),--gds $(gds)) \
 	    --top dds_top --allow-empty '$(grade_top_allow_empty)' -o $@ > $(grade_top_dir)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(grade_top_dir)/logs/gds.log; echo "gds dds_top_1200: FAILED"; exit 1; }
 	@grep -v "^Warning: DEF UNITS" $(grade_top_dir)/logs/gds.log
-	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(grade_top_dir)/route.def $@
+	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(grade_top_final).def $@
 
 $(grade_top_dir)/place.png: $(grade_top_dir)/place.def flow/lib/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(grade_top_channel_lef) DEF=$< \
 	    IMAGE=$@ $(OPENROAD) -exit flow/lib/top_picture.tcl > $(grade_top_dir)/logs/picture.log 2>&1
 
-$(grade_top_dir)/route.png: $(grade_top_dir)/route.def flow/lib/top_picture.tcl
+$(grade_top_dir)/route.png: $(grade_top_final).def flow/lib/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(grade_top_channel_lef) DEF=$< \
 	    IMAGE=$(grade_top_dir)/route_full.png RESOLUTION=0.48 $(OPENROAD) -exit flow/lib/top_picture.tcl \
 	    > $(grade_top_dir)/logs/route_picture.log 2>&1
@@ -140,13 +151,13 @@ $(grade_top_dir)/route.png: $(grade_top_dir)/route.def flow/lib/top_picture.tcl
 # ----------------------------------------------------------------------------
 CI_GRADE_STEPS += route-dds_top_1200
 
-check-route-dds_top_1200: $(grade_top_dir)/route.odb
+check-route-dds_top_1200: $(grade_top_final).odb
 	@$(PYTHON) scripts/check_route.py --name dds_top_1200 --pending signoff/pending \
-	    --drc $(grade_top_dir)/reports/route_drc.rpt --unrouted $(grade_top_dir)/reports/route.unrouted \
-	    --corners $(grade_top_dir)/reports/route.corners
+	    --drc $(grade_top_dir)/reports/trim_drc.rpt --unrouted $(grade_top_dir)/reports/trim.unrouted \
+	    --corners $(grade_top_dir)/reports/trim.corners
 
 # The whole run takes up to 30 GB: run no other sign-off beside it.
-signoff-dds_top_1200: $(grade_top_dir)/route.def $(grade_top_dir)/final.gds $(dds_top_1200_NETLIST)
+signoff-dds_top_1200: $(grade_top_final).def $(grade_top_dir)/final.gds $(dds_top_1200_NETLIST)
 	signoff run signoff/dds_top_1200.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_top_1200_full
 
 early-dds_top_1200: $(grade_top_dir)/place.def
@@ -160,7 +171,7 @@ bench-dds_top_1200: $(RTL_F_dds_top_eco)
 
 CI_GRADE_STEPS += early-dds_top_1200 bench-dds_top_1200
 
-.PHONY: floorplan-dds_top_1200 pdn-dds_top_1200 place-dds_top_1200 cts-dds_top_1200 route-dds_top_1200 \
+.PHONY: floorplan-dds_top_1200 pdn-dds_top_1200 place-dds_top_1200 cts-dds_top_1200 route-dds_top_1200 trim-dds_top_1200 \
         gds-dds_top_1200 picture-dds_top_1200 picture-route-dds_top_1200 check-route-dds_top_1200 \
         signoff-dds_top_1200 early-dds_top_1200 bench-dds_top_1200
 floorplan-dds_top_1200: $(grade_top_dir)/floorplan.odb
@@ -168,6 +179,7 @@ pdn-dds_top_1200: $(grade_top_dir)/pdn.odb
 place-dds_top_1200: $(grade_top_dir)/place.odb
 cts-dds_top_1200: $(grade_top_dir)/cts.odb
 route-dds_top_1200: check-route-dds_top_1200
+trim-dds_top_1200: $(grade_top_final).odb
 gds-dds_top_1200: $(grade_top_dir)/final.gds
 picture-dds_top_1200: $(grade_top_dir)/place.png
 picture-route-dds_top_1200: $(grade_top_dir)/route.png
