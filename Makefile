@@ -149,11 +149,12 @@ CI_STEPS += check-floorplan-dds_channel early-dds_channel \
 # (platform, netlists and the ECO's sources) are built.
 CI_GRADE_STEPS += $(addprefix vt-,$(GRADE_LEVELS)) $(addprefix x-check-synth-,$(GRADE_LEVELS)) \
                   $(addprefix scan-shift-,$(GRADE_LEVELS)) $(addprefix equiv-,$(GRADE_LEVELS)) \
-                  check-floorplan-dds_channel_1200 test-floorplan-dds_channel_1200 test-clock-skew-bound
+                  check-floorplan-dds_channel_1200 test-floorplan-dds_channel_1200 test-spares-dds_channel_1200 \
+                  test-clock-skew-bound
 CI_SETUP_STEPS := platform synth $(addprefix synth-,$(ECO_LEVELS) $(GRADE_LEVELS)) sim-cells
 # The grade's top pins are held to the ECO's routed top, so these wait for
 # both lanes.
-CI_JOINED_STEPS := check-floorplan-dds_top_1200 test-floorplan-dds_top_1200
+CI_JOINED_STEPS := check-floorplan-dds_top_1200 test-floorplan-dds_top_1200 test-spares-dds_top_1200
 
 .PHONY: sim-cells
 sim-cells: $(sim_cells)

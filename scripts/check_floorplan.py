@@ -21,6 +21,7 @@ BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^DFF([HL])QN(x\d+)(_ASAP7_75t_[A-Z]+)$")
+SPARE_PREFIX = "spare_"
 FLIPPED_X = {"FN", "S"}
 
 
@@ -326,11 +327,14 @@ def check_chains(checks, design, chains_file, settings):
     checks.report("chain balance", len(chains) == CHAINS and lengths and max(lengths) - min(lengths) <= 1,
                   f"{len(chains)} chains, lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
 
-    flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0])}
+    # Spare flops are scan flops that no chain holds.
+    spares = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0]) and n.startswith(SPARE_PREFIX)}
+    flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0])} - spares
     plain = [n for n, c in design["components"].items() if PLAIN_FLOP.match(c[0])]
     listed = [f for c in chains for f in c["flops"]]
     checks.report("chain coverage", set(listed) == flops and len(listed) == len(flops) and not plain,
-                  f"{len(listed)} listed, {len(flops)} scan flops, {len(plain)} plain flops")
+                  f"{len(listed)} listed, {len(flops)} scan flops, {len(plain)} plain flops, "
+                  f"{len(spares)} spare flops left out")
 
     users = {}
     for net, pins in design["nets"].items():

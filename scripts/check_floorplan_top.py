@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from check_floorplan import Checks, layer_number, read_def, read_lef_sizes
+from check_floorplan import SPARE_PREFIX, Checks, layer_number, read_def, read_lef_sizes
 
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.2
@@ -470,7 +470,8 @@ def sync_first_stage(netlist, flop, root):
 
 def check_chains(checks, design, netlist):
     limit = len(design["components"]) + 2
-    flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0])}
+    spares = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0]) and n.startswith(SPARE_PREFIX)}
+    flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c[0])} - spares
     roots = {f: netlist.clock_root(f) for f in flops}
     counts = {clock: sum(1 for r in roots.values() if r == clock) for clock in CLOCKS}
 
@@ -496,8 +497,9 @@ def check_chains(checks, design, netlist):
     plain = [n for n, c in design["components"].items()
              if FLOP.match(c[0]) and not SCAN_FLOP.match(c[0])]
     checks.report("chain coverage", covered and not plain and not stray and not problems,
-                  "; ".join(problems[:3]) or f"{len(listed)} flops in {len(chains)} chains, "
-                  f"{len(plain)} plain flops, {len(stray)} flops on no named clock {stray[:2]}")
+                  ("; ".join(problems[:3]) or f"{len(listed)} flops in {len(chains)} chains, "
+                   f"{len(plain)} plain flops, {len(stray)} flops on no named clock {stray[:2]}")
+                  + f", {len(spares)} spare flops left out")
 
     total = sum(counts.values())
     details = []

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spoil_floorplan_top.py : bad copy of a placed top DEF for the check's test
+# spoil_floorplan_top.py : bad copy of a layout DEF for the checks' tests
 # ============================================================================
 """Write a copy of a placed top DEF that breaks known floorplan rules.
 
@@ -13,7 +13,15 @@ scan_out_buffer_0 into the first channel, moves the scan_en pin to the west
 edge and cuts the scan input of the first scan flop in the nets.
 
 With --move-pin, the copy differs in one thing alone: the named pin is moved
-1 um along its own edge.
+1 um along its own edge. The spare-cell options do the same for one change
+to the connections, on a top or a partition DEF:
+
+    --drop-group GROUP           the group's cells, its tie nets and its pins on
+                                 other nets are removed
+    --detach CELL PIN            the pin leaves its net for a net of its own
+    --attach CELL PIN TO_CELL TO_PIN
+                                 the pin leaves its net, if any, and joins the
+                                 net of TO_CELL's TO_PIN (PIN for a port)
 """
 
 import argparse
@@ -72,16 +80,92 @@ def spoil(text, units):
     return text
 
 
+# ----------------------------------------------------------------------------
+# Spare-cell changes
+# ----------------------------------------------------------------------------
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def pin_pattern(cell, pin):
+    """A connection in a net, with the cell's name escaped or not."""
+    cell = "".join("\\\\?" + re.escape(c) if c in "[]" else re.escape(c) for c in cell)
+    return re.compile(r" ?\(\s+%s\s+%s\s+\)" % (cell, re.escape(pin)))
+
+
+def change_section(text, name, change):
+    start = text.index(f"\n{name} ")
+    end = text.index(f"\nEND {name}", start)
+    return text[:start] + change(text[start:end]) + text[end:]
+
+
+def recount(body, name, delta):
+    return re.sub(r"^(\n%s )(\d+)" % name, lambda f: f"{f.group(1)}{int(f.group(2)) + delta}", body, count=1)
+
+
+def drop_group(text, group):
+    counts = {}
+
+    def components(body):
+        body, counts["cells"] = re.subn(r"\n\s*- %s_\w+ [^;]*;" % re.escape(group), "", body)
+        return recount(body, "COMPONENTS", -counts["cells"])
+
+    def nets(body):
+        body, counts["nets"] = re.subn(r"\n\s*- %s_\w+ [^;]*;" % re.escape(group), "", body)
+        body, counts["pins"] = re.subn(r" ?\(\s+%s_\w+\s+\S+\s+\)" % re.escape(group), "", body)
+        return recount(body, "NETS", -counts["nets"])
+
+    text = change_section(text, "COMPONENTS", components)
+    text = change_section(text, "NETS", nets)
+    if not counts["cells"] or not counts["nets"]:
+        sys.exit(f"spoil_floorplan_top: group {group} has {counts['cells']} cells and {counts['nets']} nets")
+    return text
+
+
+def detach(text, cell, pin):
+    def nets(body):
+        found = pin_pattern(cell, pin).search(body)
+        if not found:
+            sys.exit(f"spoil_floorplan_top: {cell} {pin} is on no net")
+        body = body[:found.start()] + body[found.end():]
+        own = f"\n    - {def_name(cell)}_{pin}_open ( {def_name(cell)} {pin} ) + USE SIGNAL ;"
+        return recount(body, "NETS", 1).rstrip("\n") + own
+
+    return change_section(text, "NETS", nets)
+
+
+def attach(text, cell, pin, to_cell, to_pin):
+    def nets(body):
+        body = pin_pattern(cell, pin).sub("", body, count=1)
+        found = pin_pattern(to_cell, to_pin).search(body)
+        if not found:
+            sys.exit(f"spoil_floorplan_top: {to_cell} {to_pin} is on no net")
+        return body[:found.end()] + f" ( {def_name(cell)} {pin} )" + body[found.end():]
+
+    return change_section(text, "NETS", nets)
+
+
 def main():
     parser = argparse.ArgumentParser(description="bad copy of a placed top DEF")
     parser.add_argument("source", help="placed or routed DEF")
     parser.add_argument("target", help="copy to write")
-    parser.add_argument("--move-pin", metavar="NAME", help="move this pin alone")
+    change = parser.add_mutually_exclusive_group()
+    change.add_argument("--move-pin", metavar="NAME", help="move this pin alone")
+    change.add_argument("--drop-group", metavar="GROUP", help="remove this spare group alone")
+    change.add_argument("--detach", nargs=2, metavar=("CELL", "PIN"), help="put this pin alone on a net of its own")
+    change.add_argument("--attach", nargs=4, metavar=("CELL", "PIN", "TO_CELL", "TO_PIN"),
+                        help="move this pin alone onto the net of another")
     args = parser.parse_args()
 
     text = open(args.source).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    if args.move_pin:
+    if args.drop_group:
+        text = drop_group(text, args.drop_group)
+    elif args.detach:
+        text = detach(text, *args.detach)
+    elif args.attach:
+        text = attach(text, *args.attach)
+    elif args.move_pin:
         text = move_pin(text, units, args.move_pin)
         if text is None:
             sys.exit(f"spoil_floorplan_top: no placed pin {args.move_pin}")

@@ -20,14 +20,14 @@ grade_flat_dir := $(BUILD)/flat_timing_1200
 
 grade_check_args := FLAT_CHANNEL_RUN=$(BUILD)/signoff_channel_1200_full FLAT_TOP_RUN=$(BUILD)/signoff_top_1200_full \
                     flat_dir=$(grade_flat_dir) flat_sdc_dir=constraints/dds_top_1200 flat_period=833 \
-                    flat_def_dds_channel=$(grade_channel_dir)/route.def flat_def_dds_top=$(grade_top_dir)/route.def \
+                    flat_def_dds_channel=$(grade_channel_final).def flat_def_dds_top=$(grade_top_final).def \
                     'flat_extract_lefs_dds_top=$(grade_top_lefs)' \
-                    paths_db_dds_channel=$(grade_channel_dir)/route.odb paths_db_dds_top=$(grade_top_dir)/route.odb \
+                    paths_db_dds_channel=$(grade_channel_final).odb paths_db_dds_top=$(grade_top_final).odb \
                     paths_sdc_dir_dds_channel=constraints/dds_channel_1200 \
                     paths_sdc_dir_dds_top=constraints/dds_top_1200 \
                     paths_views=$(grade_channel_views) paths_needs= THREADS=$(FLAT_THREADS)
 
-grade_paths_files := $(grade_channel_dir)/route.odb $(grade_top_dir)/route.odb $(grade_channel_view_libs)
+grade_paths_files := $(grade_channel_final).odb $(grade_top_final).odb $(grade_channel_view_libs)
 
 .PHONY: flat-timing-1200 clock-skew-1200 test-flat-timing-1200 test-clock-skew-1200 worst-paths-1200
 flat-timing-1200 clock-skew-1200 test-flat-timing-1200 test-clock-skew-1200: %-1200:
@@ -77,8 +77,8 @@ test-clock-skew-bound:
 # ----------------------------------------------------------------------------
 # The synthesized netlists, as for the released levels, and the routed DEFs
 # and merged GDS of both levels
-grade_vt_layouts := $(grade_channel_dir)/route.def $(grade_channel_dir)/final.gds \
-                    $(grade_top_dir)/route.def $(grade_top_dir)/final.gds
+grade_vt_layouts := $(grade_channel_final).def $(grade_channel_dir)/final.gds \
+                    $(grade_top_final).def $(grade_top_dir)/final.gds
 
 .PHONY: $(addprefix vt-,$(GRADE_LEVELS)) vt-layout-1200
 $(foreach level,$(GRADE_LEVELS),$(eval vt-$(level): $$($(level)_NETLIST) ; $$(PYTHON_KLAYOUT) scripts/check_vt.py $$<))
@@ -99,9 +99,15 @@ grade_channel_check = $(PYTHON) scripts/check_floorplan.py --flow $(grade_channe
                       --outline $(GRADE_CHANNEL_OUTLINE) --chains $(grade_channel_dir)/scan_chains.json
 grade_channel_test := $(BUILD)/test-floorplan-1200/dds_channel
 
+# Spare groups on the final DEF, after the fill
+grade_channel_spares = $(PYTHON) scripts/check_spares.py --level partition \
+                       $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_dds_channel),--lef $(lef)) \
+                       --chains $(grade_channel_dir)/scan_chains.json
+
 .PHONY: check-floorplan-dds_channel_1200 test-floorplan-dds_channel_1200
 check-floorplan-dds_channel_1200:
 	$(grade_channel_check) --def $(grade_channel_dir)/place.def --floorplan $(grade_channel_dir)/floorplan.def
+	$(grade_channel_spares) --def $(grade_channel_final).def
 
 # A copy of the floorplan DEF with the die 1 um wider must fail on the
 # outline alone.
@@ -133,15 +139,19 @@ grade_top_check = $(PYTHON) scripts/check_floorplan_top.py --flow $(top_flow) --
 grade_top_test  := $(BUILD)/test-floorplan-1200/dds_top
 grade_moved_pin := scan_en
 
+grade_top_spares = $(PYTHON) scripts/check_spares.py --level top $(foreach lef,$(grade_top_lefs),--lef $(lef)) \
+                   --chains $(grade_top_dir)/reports/scan_chains.json
+
 .PHONY: check-floorplan-dds_top_1200 test-floorplan-dds_top_1200
 check-floorplan-dds_top_1200:
-	$(grade_top_check) --def $(grade_top_dir)/route.def
+	$(grade_top_check) --def $(grade_top_final).def
+	$(grade_top_spares) --def $(grade_top_final).def
 
 # A copy of the routed DEF with one pin moved 1 um along its edge must fail
 # on the reference pins alone.
 test-floorplan-dds_top_1200:
 	@mkdir -p $(grade_top_test)
-	@$(PYTHON) scripts/spoil_floorplan_top.py $(grade_top_dir)/route.def $(grade_top_test)/moved.def \
+	@$(PYTHON) scripts/spoil_floorplan_top.py $(grade_top_final).def $(grade_top_test)/moved.def \
 	    --move-pin $(grade_moved_pin)
 	@if $(grade_top_check) --def $(grade_top_test)/moved.def > $(grade_top_test)/moved.log; then \
 	    cat $(grade_top_test)/moved.log; echo "test-floorplan-dds_top_1200: WRONG: the moved pin passed"; exit 1; \
@@ -152,4 +162,67 @@ test-floorplan-dds_top_1200:
 	    echo "test-floorplan-dds_top_1200: ok: the moved pin fails on $$failed"; \
 	else \
 	    cat $(grade_top_test)/moved.log; echo "test-floorplan-dds_top_1200: WRONG: failed on '$$failed'"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Spare-cell tests
+# ----------------------------------------------------------------------------
+# Each copy of a level's final DEF makes one change and must fail on the
+# targets named with it and on no other. The partition holds more groups
+# than its minimum, so its missing group is the south one of lane 0, whose
+# column is then left with two and whose corner logic is then beyond the
+# reach. The loaded output and the partition's wrong clock take the D input
+# net of a logic register. The top's wrong clock moves a flop of group 00,
+# beside the AHB slave on fabric_clk, to the core_clk leaf net of a table
+# loader register.
+grade_spares_test := $(BUILD)/test-spares-1200
+grade_spare_cases := missing untied loaded clock
+grade_spare_tests := $(foreach level,dds_channel_1200 dds_top_1200,$(addprefix test-spares-$(level)-,$(grade_spare_cases)))
+
+spares_def_dds_channel_1200   = $(grade_channel_final).def
+spares_check_dds_channel_1200 = $(grade_channel_spares)
+spares_def_dds_top_1200       = $(grade_top_final).def
+spares_check_dds_top_1200     = $(grade_top_spares)
+
+grade_channel_register := 'u_accumulator.division_ready$$_SDFF_PP0_'
+grade_top_register     := 'u_command.captured_data[5]$$_DFF_P_'
+
+spares_change_dds_channel_1200_missing := --drop-group spare_00
+spares_change_dds_channel_1200_untied  := --detach spare_05_nand0 A
+spares_change_dds_channel_1200_loaded  := --attach spare_05_nand0 Y $(grade_channel_register) D
+spares_change_dds_channel_1200_clock   := --attach spare_05_flop0 CLK $(grade_channel_register) D
+spares_change_dds_top_1200_missing     := --drop-group spare_12
+spares_change_dds_top_1200_untied      := --detach spare_07_nand0 A
+spares_change_dds_top_1200_loaded      := --attach spare_07_nand0 Y $(grade_top_register) D
+spares_change_dds_top_1200_clock       := --attach spare_00_flop0 CLK $(grade_top_register) CLK
+
+spares_fails_dds_channel_1200_missing  := clusters,reach
+spares_fails_dds_channel_1200_untied   := ties
+spares_fails_dds_channel_1200_loaded   := no load
+spares_fails_dds_channel_1200_clock    := flop clocks
+spares_fails_dds_top_1200_missing      := clusters
+spares_fails_dds_top_1200_untied       := ties
+spares_fails_dds_top_1200_loaded       := no load
+spares_fails_dds_top_1200_clock        := flop clocks
+
+.PHONY: test-spares-dds_channel_1200 test-spares-dds_top_1200 $(grade_spare_tests)
+test-spares-dds_channel_1200: $(filter test-spares-dds_channel_1200-%,$(grade_spare_tests))
+test-spares-dds_top_1200: $(filter test-spares-dds_top_1200-%,$(grade_spare_tests))
+
+$(grade_spare_tests): spare_level = $(word 1,$(subst -, ,$*))
+$(grade_spare_tests): spare_case = $(word 2,$(subst -, ,$*))
+$(grade_spare_tests): spare_copy = $(grade_spares_test)/$*
+$(grade_spare_tests): test-spares-%:
+	@mkdir -p $(grade_spares_test)
+	@$(PYTHON) scripts/spoil_floorplan_top.py $(spares_def_$(spare_level)) $(spare_copy).def \
+	    $(spares_change_$(spare_level)_$(spare_case))
+	@if $(spares_check_$(spare_level)) --def $(spare_copy).def > $(spare_copy).log; then \
+	    cat $(spare_copy).log; echo "$@: WRONG: the spoiled copy passed"; exit 1; \
+	fi
+	@failed="$$(grep '^FAIL' $(spare_copy).log | cut -c7-28 | sed 's/ *$$//' | paste -sd,)"; \
+	if [ "$$failed" = "$(spares_fails_$(spare_level)_$(spare_case))" ]; then \
+	    grep '^FAIL' $(spare_copy).log; echo "$@: ok: fails on $$failed"; \
+	else \
+	    cat $(spare_copy).log; \
+	    echo "$@: WRONG: failed on '$$failed', not on '$(spares_fails_$(spare_level)_$(spare_case))'"; exit 1; \
 	fi
