@@ -17,14 +17,21 @@ handoff_top_dir_1200   := $(grade_top_dir)
 handoff_top_views_1200 := $(handoff_top_dir_1200)/views
 handoff_top_libs_1200  := $(foreach corner,$(handoff_corners),$(handoff_top_views_1200)/dds_top_$(corner).lib)
 handoff_top_spefs_1200 := $(foreach corner,$(handoff_corners),$(handoff_top_views_1200)/dds_top_$(corner).spef)
-handoff_top_env_1200   := RUN_DIR=$(handoff_top_dir_1200) VIEW_DIR=$(handoff_top_views_1200) \
+handoff_top_env_1200   := RUN_DIR=$(handoff_top_dir_1200)/views_start VIEW_DIR=$(handoff_top_views_1200) \
                           PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/dds_top_1200/view.sdc
 
-$(handoff_top_views_1200)/views.sha256: FORCE $(handoff_top_dir_1200)/route.odb $(grade_channel_view_libs)
+# The top's view script reads route.odb from its run folder, so the grade's
+# final database, after the hold trim of the hop inputs, is copied under that
+# name into a folder of its own.
+$(handoff_top_dir_1200)/views_start/route.odb: $(grade_top_final).odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(handoff_top_views_1200)/views.sha256: FORCE $(handoff_top_dir_1200)/views_start/route.odb $(grade_channel_view_libs)
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --text '$(PNR_VERSION) $(handoff_run) $(handoff_top_env_1200)' \
 	    --files flow/lib/stage.tcl flow/dds_top/views.tcl $(handoff_top_cells) $(grade_channel_view_libs) \
-	            $(SDC_FILES_dds_top_1200) $(SDC_HELPER) $(handoff_top_dir_1200)/route.odb \
+	            $(SDC_FILES_dds_top_1200) $(SDC_HELPER) $(grade_top_final).odb \
 	            $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(handoff_top_views_1200)/dds_top.lef $(handoff_top_libs_1200) $(handoff_top_spefs_1200) &: \
@@ -47,13 +54,13 @@ views-dds_top_1200: $(handoff_top_views_1200)/dds_top.lef $(handoff_top_libs_120
 # ----------------------------------------------------------------------------
 # The partition's views come from its own flow, and its SPEF is written in
 # the session of the same corner's Liberty.
-handoff_db_dds_channel_1200    := $(grade_channel_dir)/route
+handoff_db_dds_channel_1200    := $(grade_channel_final)
 handoff_gds_dds_channel_1200   := $(grade_channel_views)/dds_channel.gds
 handoff_lef_dds_channel_1200   := $(grade_channel_views)/dds_channel.lef
 handoff_views_dds_channel_1200 := $(grade_channel_views)
 handoff_spef_dds_channel_1200   = $(grade_channel_views)/dds_channel_$(1).lib
 
-handoff_db_dds_top_1200        := $(handoff_top_dir_1200)/route
+handoff_db_dds_top_1200        := $(grade_top_final)
 handoff_gds_dds_top_1200       := $(handoff_top_dir_1200)/final.gds
 handoff_lef_dds_top_1200       := $(handoff_top_views_1200)/dds_top.lef
 handoff_views_dds_top_1200     := $(handoff_top_views_1200)
@@ -69,6 +76,21 @@ handoff_libs_dds_top_1200     = $(call flat_libs,$(1)) $(call handoff_stem,dds_c
 $(foreach level,$(GRADE_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 $(foreach level,$(GRADE_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(GRADE_LEVELS),$(eval $(call handoff_test,$(level))))
+
+# ----------------------------------------------------------------------------
+# Spare-cell lists
+# ----------------------------------------------------------------------------
+# Instance, group, cell, domain, clock net and place of every spare cell,
+# from each level's final DEF
+handoff_spares_1200 := $(call handoff_stem,dds_channel_1200)_spares.csv $(call handoff_stem,dds_top_1200)_spares.csv
+
+$(call handoff_stem,dds_channel_1200)_spares.csv: $(grade_channel_final).def scripts/spare_list.py scripts/check_spares.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py --def $< $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS_dds_channel),--lef $(lef)) --out $@
+
+$(call handoff_stem,dds_top_1200)_spares.csv: $(grade_top_final).def scripts/spare_list.py scripts/check_spares.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py --def $< $(foreach lef,$(grade_top_lefs),--lef $(lef)) --out $@
 
 # ----------------------------------------------------------------------------
 # SLVT check
@@ -88,8 +110,8 @@ $(eval $(call handoff_vt_check,$(handoff_dir_1200),$(handoff_vt_1200)))
 .PHONY: handoff-1200 check-handoff-sdc-1200 test-handoff-sdc-1200
 handoff: handoff-1200
 
-handoff-1200: $(handoff_files_1200) $(handoff_dir_1200)/vt.done $(handoff_checks_1200)
-	@cd $(handoff_dir_1200) && stat -c '%12s  %n' $(patsubst $(handoff_dir_1200)/%,%,$(handoff_files_1200))
+handoff-1200: $(handoff_files_1200) $(handoff_spares_1200) $(handoff_dir_1200)/vt.done $(handoff_checks_1200)
+	@cd $(handoff_dir_1200) && stat -c '%12s  %n' $(patsubst $(handoff_dir_1200)/%,%,$(handoff_files_1200) $(handoff_spares_1200))
 
 check-handoff-sdc-1200: $(handoff_checks_1200)
 
