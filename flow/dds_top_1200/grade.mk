@@ -49,7 +49,7 @@ grade_top_script_route     := $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_to
 grade_top_sources_place    := flow/lib/scan.tcl flow/lib/top_scan.tcl $(top_flow)/report.tcl
 grade_top_sources_cts      := $(top_flow)/report.tcl flow/lib/spares.tcl $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/balance.tcl)
 grade_top_script_trim      := $(grade_top_flow)/trim.tcl
-grade_top_sources_trim     := $(top_flow)/report.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+grade_top_sources_trim     := $(top_flow)/report.tcl flow/lib/spares.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 grade_top_sources_route    := $(top_flow)/report.tcl $(if $(filter trunk,$(GRADE_TOP_CLOCK)),$(grade_top_flow)/balance.tcl) \
                               $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -6,6 +6,7 @@ set from_stage route
 set corners {ss ff}
 source flow/dds_top/setup.tcl
 source flow/dds_top/report.tcl
+source flow/lib/spares.tcl
 
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
@@ -19,16 +20,19 @@ report_stage_slack trim_start
 # inputs the routed design keeps up to 8 ps more hold than the repair's
 # margin, which costs as much setup where these paths have least room. Each
 # hold buffer between a hop pin and its register takes the buffer that
-# leaves the most setup slack at SS while hold keeps 10 ps at both corners.
+# leaves the most setup slack at SS while hold keeps 8 ps at both corners,
+# 2 ps more than release 2.0.1's hop inputs kept at sign-off. Here FF hold
+# reads within 0.5 ps of sign-off's, while setup reads up to 17 ps high,
+# because sign-off picks the SS reference register at SS alone.
 # The registers are the loads of their early clock net, spares aside.
-set hold_margin 10.0
+set hold_margin 8.0
 set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 set hop_registers {}
 foreach iterm [[$block findNet hop_clock_lead_net] getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && ![string match spare_* [$inst getName]]} {
+  if {[$iterm isInputSignal] && ![string match $spare_prefix* [$inst getName]]} {
     lappend hop_registers $inst
   }
 }
@@ -112,14 +116,7 @@ if {[llength $resized]} {
   global_route -end_incremental -congestion_report_file $run_dir/reports/trim_congestion.rpt
   detailed_route -output_drc $run_dir/reports/trim_drc_first.rpt -droute_end_iter 64 -verbose 1
 
-  set fillers {}
-  foreach vt {R L} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fillers
-  global_connect
+  decap_fill
   check_placement -verbose
 }
 
