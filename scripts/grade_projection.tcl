@@ -21,10 +21,19 @@ set side [expr {$check eq "setup" ? "max" : "min"}]
 # ----------------------------------------------------------------------------
 foreach lib [projection_setting PROJECTION_LIBS] { read_liberty $lib }
 read_db [projection_setting PROJECTION_DB]
-read_spef [projection_setting PROJECTION_SPEF]
-set ::clock_tree_built 1
+
+# A placed database is timed on placement estimates, with ideal clocks
+# where it has no tree yet.
+set ideal [expr {[info exists ::env(PROJECTION_CLOCKS)] && $::env(PROJECTION_CLOCKS) eq "ideal"}]
+if {[projection_setting PROJECTION_SPEF] eq "placement"} {
+  source [projection_setting PROJECTION_RC]
+  estimate_parasitics -placement
+} else {
+  read_spef [projection_setting PROJECTION_SPEF]
+}
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc [projection_setting PROJECTION_SDC]
-set_propagated_clock [all_clocks]
+if {!$ideal} { set_propagated_clock [all_clocks] }
 
 # ----------------------------------------------------------------------------
 # Setup lost at 0.833 ns

@@ -47,6 +47,34 @@ classes-1200:
 	done
 	@$(MAKE) --no-print-directory classes $(grade_check_args)
 
+# The same classes on the placed databases, with placement estimates: the
+# partition's placement with ideal clocks, and the top's tree stage, the
+# first that holds its spare groups. BUILD may name another build's folder.
+grade_placed_dir := $(grade_flat_dir)/classes_placed
+
+# $(call grade_placed_run,LEVEL,DB,CORNER,CHECK,CLOCKS,LIBS)
+define grade_placed_run
+echo "classes at placement: $(1) $(4) at $(3)"; \
+PROJECTION_LEVEL=$(1) PROJECTION_CHECK=$(4) PROJECTION_LOSSES=none PROJECTION_OUT=$(grade_placed_dir)/$(1)_$(4).tsv \
+PROJECTION_LIBS="$(strip $(6))" PROJECTION_DB=$(2) PROJECTION_SPEF=placement PROJECTION_RC=$(PLATFORM_DIR)/setRC.tcl \
+PROJECTION_CLOCKS=$(5) PROJECTION_SDC=constraints/$(1)_1200/func.sdc \
+    $(PNR_RUN) scripts/grade_projection.tcl > $(grade_placed_dir)/$(1)_$(4).log 2>&1 \
+    || { tail -n 20 $(grade_placed_dir)/$(1)_$(4).log; echo "classes at placement $(1) $(4): FAILED"; exit 1; };
+endef
+
+.PHONY: classes-placed-1200
+classes-placed-1200:
+	@for file in $(grade_channel_dir)/place.odb $(grade_top_dir)/cts.odb $(grade_channel_view_libs); do \
+	    [ -r $$file ] || { echo "classes-placed-1200: missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(grade_placed_dir)
+	@$(call grade_placed_run,dds_channel,$(grade_channel_dir)/place.odb,SS,setup,ideal,$(call flat_libs,SS)) \
+	$(call grade_placed_run,dds_channel,$(grade_channel_dir)/place.odb,FF,hold,ideal,$(call flat_libs,FF)) \
+	$(call grade_placed_run,dds_top,$(grade_top_dir)/cts.odb,SS,setup,propagated,\
+	    $(call flat_libs,SS) $(grade_channel_views)/dds_channel_SS.lib) \
+	$(call grade_placed_run,dds_top,$(grade_top_dir)/cts.odb,FF,hold,propagated,\
+	    $(call flat_libs,FF) $(grade_channel_views)/dds_channel_FF.lib)
+
 # The bound must follow the period in the summary: the same 43 ps gap
 # passes at 909 ps (45.5 ps bound) and fails at 833 ps (41.7 ps bound).
 grade_skew_test := $(grade_flat_dir)/test_skew_bound
