@@ -158,6 +158,13 @@ $(grade_channel_dir)/route.png: $(grade_channel_final).def flow/lib/picture.tcl 
 	    $(OPENROAD) -exit flow/lib/picture.tcl > $(grade_channel_dir)/logs/route_picture.log 2>&1
 	$(PYTHON_KLAYOUT) scripts/bmp_to_png.py $(@:.png=.bmp) $@
 
+# Spare groups highlighted over the final placement, at 0.12 um a pixel
+$(grade_channel_dir)/spares.png: $(grade_channel_final).def flow/lib/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(grade_channel_dir)/spares_full.png \
+	    RESOLUTION=0.12 AREA="0 0 $(GRADE_CHANNEL_OUTLINE)" $(OPENROAD) -gui -exit flow/lib/spare_picture.tcl \
+	    > $(grade_channel_dir)/logs/spare_picture.log 2>&1
+	$(IMAGE_CONVERT) $(grade_channel_dir)/spares_full.png -colors 64 PNG8:$@
+
 # The whole run takes about 20 minutes and up to 30 GB.
 signoff-dds_channel_1200: $(grade_channel_final).def $(grade_channel_dir)/final.gds
 	signoff run signoff/dds_channel_1200.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_channel_1200_full
@@ -174,6 +181,7 @@ CI_GRADE_STEPS += early-dds_channel_1200 bench-dds_channel_1200
 
 .PHONY: floorplan-dds_channel_1200 place-dds_channel_1200 cts-dds_channel_1200 route-dds_channel_1200 fill-dds_channel_1200 \
         gds-dds_channel_1200 views-dds_channel_1200 check-route-dds_channel_1200 picture-route-dds_channel_1200 \
+        picture-spares-dds_channel_1200 \
         signoff-dds_channel_1200 early-dds_channel_1200 bench-dds_channel_1200
 floorplan-dds_channel_1200: $(grade_channel_dir)/floorplan.odb
 place-dds_channel_1200: $(grade_channel_dir)/place.odb
@@ -184,3 +192,4 @@ gds-dds_channel_1200: $(grade_channel_dir)/final.gds
 views-dds_channel_1200: $(grade_channel_views)/dds_channel.lef $(grade_channel_view_libs) \
                         $(grade_channel_views)/dds_channel.gds
 picture-route-dds_channel_1200: $(grade_channel_dir)/route.png
+picture-spares-dds_channel_1200: $(grade_channel_dir)/spares.png
