@@ -258,16 +258,18 @@ signoff-eco:
 	$(MAKE) $(SIGNOFF_SCRIPTS) worst-paths $(eco_check_args)
 
 # The 1.2 GHz grade after ECO 1, whose routed top holds the grade's pins:
-# both levels signed off, then the own checks on their layouts
+# both levels signed off, then the own checks on their layouts, the spare
+# checks' spoiled copies and the slack of each class placed and routed
 signoff-1200:
 	$(MAKE) signoff-dds_channel_1200
 	$(MAKE) signoff-dds_top_1200
 	$(MAKE) scan-shift-dds_channel_1200 scan-shift-dds_top_1200 x-check-dds_channel_1200 x-check-dds_top_1200 \
 	        equiv-dds_channel_1200 equiv-dds_top_1200 compare-views-dds_channel_1200 \
 	        vt-dds_channel_1200 vt-dds_top_1200 vt-layout-1200 \
-	        check-floorplan-dds_channel_1200 check-floorplan-dds_top_1200
+	        check-floorplan-dds_channel_1200 check-floorplan-dds_top_1200 \
+	        test-spares-dds_channel_1200 test-spares-dds_top_1200
 	$(MAKE) flat-timing-1200 clock-skew-1200 FLAT_SOURCE=signoff
-	$(MAKE) worst-paths-1200 FLAT_SOURCE=signoff
+	$(MAKE) worst-paths-1200 classes-1200 classes-placed-1200 FLAT_SOURCE=signoff
 
 # ----------------------------------------------------------------------------
 # SLVT checks

@@ -57,8 +57,11 @@ load_ff = 10
 # ----------------------------------------------------------------------------
 # Registers clocked apart
 # ----------------------------------------------------------------------------
+# The spare group beside the hop pins (spare_15, the last that the tree
+# stage places) hangs its two flops from the same net, so that a hop input
+# captured again on a spare keeps the registers' offset.
 [[timing.offset]]
-name   = ["u_hop.strobe_pin*", "u_hop.profile_pin*", "u_hop.phase_reset_pin*"]
+name   = ["u_hop.strobe_pin*", "u_hop.profile_pin*", "u_hop.phase_reset_pin*", "spare_15_flop*"]
 reason = "the hop input registers hang from a tree net that clocks them about 60 ps ahead of the mean at SS, so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps about 20 ps of setup, where on the mean it kept about 10 ps behind five hold buffers (the grade's clock record)"
 
 # ----------------------------------------------------------------------------
