@@ -10,20 +10,28 @@ source flow/lib/spares.tcl
 
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
-extract_for_timing $rules $run_dir/trim_start.spef
+# The SDC picks the reference register of the port budgets when it is read,
+# so it is read again on extracted wires, as sign-off reads it. Read on the
+# unextracted database, it put the hop inputs' FF hold 12 ps high.
+proc extracted_timing {rules spef} {
+  extract_for_timing $rules $spef
+  read_sdc $::sdc
+  set_propagated_clock [all_clocks]
+}
+extracted_timing $rules $run_dir/trim_start.spef
 report_stage_slack trim_start
 
 # ----------------------------------------------------------------------------
 # Hold buffers of the hop inputs
 # ----------------------------------------------------------------------------
-# Hold repair pads in whole buffers against estimated wires, and on the hop
-# inputs the routed design keeps up to 8 ps more hold than the repair's
-# margin, which costs as much setup where these paths have least room. Each
-# hold buffer between a hop pin and its register takes the buffer that
-# leaves the most setup slack at SS while hold keeps 8 ps at both corners,
-# 2 ps more than release 2.0.1's hop inputs kept at sign-off. Here FF hold
-# reads within 0.5 ps of sign-off's, while setup reads up to 17 ps high,
-# because sign-off picks the SS reference register at SS alone.
+# Hold repair pads in whole buffers against estimated wires and an estimated
+# tree, and on the hop inputs the routed design can keep up to 27 ps more
+# hold than the repair's margin, which costs as much setup where these
+# paths have least room. A hold buffer between a hop pin and its register
+# is removed where hold keeps 8 ps at both corners without it, and each
+# one left takes the buffer that leaves the most setup slack at SS within
+# the same margin. 8 ps is 2 ps more than release 2.0.1's hop inputs kept at
+# sign-off.
 # The registers are the loads of their early clock net, spares aside.
 set hold_margin 8.0
 set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -64,6 +72,36 @@ proc hold_buffers {register} {
   return $found
 }
 
+# Delay of a buffer at its min arrival, either edge
+proc buffer_min_delay {name} {
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set rise [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+  set fall [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+  return [expr {max($rise, $fall)}]
+}
+
+# Removal, nearest the register first. The merged net has no extracted wire
+# until it is routed again, so 1 ps is kept for it.
+set removed {}
+set merged_pins {}
+foreach register $hop_registers {
+  set end [get_pins [$register getName]/D]
+  foreach buffer [hold_buffers $register] {
+    set name [$buffer getName]
+    set hold_without [expr {[get_property $end slack_min] - [buffer_min_delay $name]}]
+    if {$hold_without < $hold_margin + 1.0} { continue }
+    set loads {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
+    lappend removed [list $name [[$buffer getMaster] getName]]
+    remove_buffers $name
+    lappend merged_pins {*}$loads
+  }
+}
+puts "trim: [llength $removed] hold buffers of the hop inputs removed"
+
 set resized {}
 foreach register $hop_registers {
   set end [get_pins [$register getName]/D]
@@ -88,9 +126,21 @@ puts "trim: [llength $resized] hold buffers of the hop inputs resized"
 # ----------------------------------------------------------------------------
 # Legalization, fill and routing
 # ----------------------------------------------------------------------------
-# Only the resized buffers may move. Their nets lose their wires and are
-# routed again, and the fill is placed again around them.
-if {[llength $resized]} {
+# Only the resized buffers may move. Their nets and the nets merged by a
+# removal lose their wires and are routed again, and the fill is placed
+# again around them.
+set rerouted {}
+foreach load $merged_pins {
+  lassign $load inst pin
+  lappend rerouted [[[$block findInst $inst] findITerm $pin] getNet]
+}
+foreach item $resized {
+  foreach iterm [[lindex $item 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend rerouted $net }
+  }
+}
+if {[llength $rerouted]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -105,13 +155,9 @@ if {[llength $resized]} {
   check_placement -verbose
 
   global_route -start_incremental
-  foreach item $resized {
-    foreach iterm [[lindex $item 0] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+  foreach net [lsort -unique $rerouted] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental -congestion_report_file $run_dir/reports/trim_congestion.rpt
   detailed_route -output_drc $run_dir/reports/trim_drc_first.rpt -droute_end_iter 64 -verbose 1
@@ -144,9 +190,14 @@ foreach name [lrange $unrouted 0 99] { puts $out $name }
 close $out
 
 set out [open $run_dir/reports/trim.summary w]
+puts $out [format "removed_buffers   %d" [llength $removed]]
 puts $out [format "resized_buffers   %d" [llength $resized]]
 puts $out [format "router_drc        %d" $drc]
 puts $out [format "unrouted_nets     %d" [llength $unrouted]]
+foreach item $removed {
+  lassign $item name start
+  puts $out [format "%-16s %-20s -> removed" $name $start]
+}
 foreach item $resized {
   lassign $item buffer start best
   puts $out [format "%-16s %-20s -> %s" [$buffer getName] $start $best]
@@ -155,7 +206,15 @@ close $out
 
 save_stage trim
 
-extract_for_timing $rules $run_dir/trim.spef
+extracted_timing $rules $run_dir/trim.spef
 report_stage_slack trim
+
+set out [open $run_dir/reports/trim.summary a]
+foreach register $hop_registers {
+  set end [get_pins [$register getName]/D]
+  puts $out [format "%-36s setup %6.1f ps  hold %6.1f ps  hold buffers %d" [$register getName] \
+    [get_property $end slack_max] [get_property $end slack_min] [llength [hold_buffers $register]]]
+}
+close $out
 report_corner_slack trim
 report_stage_design trim
