@@ -50,6 +50,8 @@ classes-1200:
 # The same classes on the placed databases, with placement estimates: the
 # partition's placement with ideal clocks, and the top's tree stage, the
 # first that holds its spare groups. BUILD may name another build's folder.
+# The flat sessions' register libraries are made here if missing, since
+# this target can run before flat timing.
 grade_placed_dir := $(grade_flat_dir)/classes_placed
 
 # $(call grade_placed_run,LEVEL,DB,CORNER,CHECK,CLOCKS,LIBS)
@@ -63,7 +65,7 @@ PROJECTION_CLOCKS=$(5) PROJECTION_SDC=constraints/$(1)_1200/func.sdc \
 endef
 
 .PHONY: classes-placed-1200
-classes-placed-1200:
+classes-placed-1200: $(flat_gate_libs)
 	@for file in $(grade_channel_dir)/place.odb $(grade_top_dir)/cts.odb $(grade_channel_view_libs); do \
 	    [ -r $$file ] || { echo "classes-placed-1200: missing $$file"; exit 1; }; \
 	done
