@@ -22,6 +22,7 @@ to the connections, on a top or a partition DEF:
     --attach CELL PIN TO_CELL TO_PIN
                                  the pin leaves its net, if any, and joins the
                                  net of TO_CELL's TO_PIN (PIN for a port)
+    --master CELL MASTER         the cell takes another master, as placed
 """
 
 import argparse
@@ -145,6 +146,16 @@ def attach(text, cell, pin, to_cell, to_pin):
     return change_section(text, "NETS", nets)
 
 
+def swap_master(text, cell, master):
+    def components(body):
+        body, count = re.subn(r"(\n\s*- %s )\S+" % re.escape(def_name(cell)), lambda f: f.group(1) + master, body, count=1)
+        if not count:
+            sys.exit(f"spoil_floorplan_top: no component {cell}")
+        return body
+
+    return change_section(text, "COMPONENTS", components)
+
+
 def main():
     parser = argparse.ArgumentParser(description="bad copy of a placed top DEF")
     parser.add_argument("source", help="placed or routed DEF")
@@ -155,6 +166,7 @@ def main():
     change.add_argument("--detach", nargs=2, metavar=("CELL", "PIN"), help="put this pin alone on a net of its own")
     change.add_argument("--attach", nargs=4, metavar=("CELL", "PIN", "TO_CELL", "TO_PIN"),
                         help="move this pin alone onto the net of another")
+    change.add_argument("--master", nargs=2, metavar=("CELL", "MASTER"), help="give this cell another master")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -165,6 +177,8 @@ def main():
         text = detach(text, *args.detach)
     elif args.attach:
         text = attach(text, *args.attach)
+    elif args.master:
+        text = swap_master(text, *args.master)
     elif args.move_pin:
         text = move_pin(text, units, args.move_pin)
         if text is None:

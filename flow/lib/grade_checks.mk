@@ -204,9 +204,10 @@ test-floorplan-dds_top_1200:
 # reach. The loaded output and the partition's wrong clock take the D input
 # net of a logic register. The top's wrong clock moves a flop of group 00,
 # beside the AHB slave on fabric_clk, to the core_clk leaf net of a table
-# loader register.
+# loader register. The chained flop takes a register's output as its scan
+# input, which breaks its tie as well.
 grade_spares_test := $(BUILD)/test-spares-1200
-grade_spare_cases := missing untied loaded clock
+grade_spare_cases := missing untied loaded clock types chained
 grade_spare_tests := $(foreach level,dds_channel_1200 dds_top_1200,$(addprefix test-spares-$(level)-,$(grade_spare_cases)))
 
 spares_def_dds_channel_1200   = $(grade_channel_final).def
@@ -225,6 +226,10 @@ spares_change_dds_top_1200_missing     := --drop-group spare_12
 spares_change_dds_top_1200_untied      := --detach spare_07_nand0 A
 spares_change_dds_top_1200_loaded      := --attach spare_07_nand0 Y $(grade_top_register) D
 spares_change_dds_top_1200_clock       := --attach spare_00_flop0 CLK $(grade_top_register) CLK
+spares_change_dds_channel_1200_types   := --master spare_05_nand0 NAND2x1_ASAP7_75t_L
+spares_change_dds_channel_1200_chained := --attach spare_05_flop0 SI $(grade_channel_register) QN
+spares_change_dds_top_1200_types       := --master spare_07_nand0 NAND2x1_ASAP7_75t_L
+spares_change_dds_top_1200_chained     := --attach spare_07_flop0 SI $(grade_top_register) QN
 
 spares_fails_dds_channel_1200_missing  := clusters,reach
 spares_fails_dds_channel_1200_untied   := ties
@@ -234,6 +239,10 @@ spares_fails_dds_top_1200_missing      := clusters
 spares_fails_dds_top_1200_untied       := ties
 spares_fails_dds_top_1200_loaded       := no load
 spares_fails_dds_top_1200_clock        := flop clocks
+spares_fails_dds_channel_1200_types    := cell types
+spares_fails_dds_channel_1200_chained  := ties,no chain
+spares_fails_dds_top_1200_types        := cell types
+spares_fails_dds_top_1200_chained      := ties,no chain
 
 .PHONY: test-spares-dds_channel_1200 test-spares-dds_top_1200 $(grade_spare_tests)
 test-spares-dds_channel_1200: $(filter test-spares-dds_channel_1200-%,$(grade_spare_tests))
