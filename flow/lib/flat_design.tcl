@@ -106,7 +106,12 @@ proc unannotated_loaded {file} {
     set object [get_pins -quiet $pin]
     if {![llength $object]} { set object [get_ports -quiet $pin] }
     if {![llength $object]} { error "flat_design: unannotated driver $pin is neither pin nor port" }
-    with_output_to_variable net_text { report_net [get_full_name [get_nets -of_objects $object]] }
+    set net [get_nets -quiet -of_objects $object]
+    if {![llength $net]} {
+      puts $out "on no net: $pin"
+      continue
+    }
+    with_output_to_variable net_text { report_net [get_full_name $net] }
     if {![regexp {Number of loads:\s*(\d+)} $net_text -> loads]} {
       error "flat_design: no load count for the net of $pin"
     }
