@@ -271,7 +271,8 @@ specification*, section 10.
        balances ``core_clk`` again.
      - the grade's integration notes, section on the 1.2 GHz grade, against
        the grade's sign-off run; the measured insertion is 528.4 ps at SS,
-       within 3 ps of release 1.1's, not 454 ps (``runs/grade_clock.rst``)
+       within 3 ps of release 1.1's, not 454 ps (``runs/grade_clock.rst``),
+       and 504.6 ps in release 2.1
    * - G3
      - The path from a chain output of ``u_channel0`` to its ``scan_out``
        port on the east edge uses 656.6 ps. With the functional scan-port
@@ -364,3 +365,75 @@ and the layouts are unchanged.
      - the re-entry run at seed 5, which passes at 0.833 ns with the switch
        of channel 1 lane 1 at 18, and the planted faults ``lane_hop_early``
        and ``lane_hop_late`` of the grade's top sign-off
+
+5. Spare cells and decoupling of the grade
+==========================================
+
+The plan for the grade's tape-out database (spare-cell groups in both levels
+and decoupling cells in the partition) was reviewed in the same way, from the
+requirements and the plan alone. The table gives its five findings.
+
+.. list-table:: Spare-cell findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A metal-only change that needs a register (a sticky flag or a delay
+       stage) takes a plain spare flop, which has no scan input or enable,
+       so the changed design holds a working register that no chain
+       reaches, against full scan.
+     - serious
+     - The spare flops are the chains' scan flop (``SDFHx1``) with scan
+       input, scan enable and D tied low. A used spare is stitched by metal
+       into the nearest chain of its domain (integration notes, section 14).
+     - the spare check's cell types, ties and chains on both levels, which
+       failed on a spoiled copy with a spare flop's scan input on a
+       register's output, and in the first metal-only change the
+       scan-shift run through every chain
+   * - T2
+     - A hop input re-registered on a spare clocked from the mean needs
+       280.9 ps at SS against 261.7 ps of room (833.3 - 541.7 - 30), and
+       misses hold at FF by about 57 ps without hold buffers, while a
+       metal-only change cannot move a clock.
+     - serious
+     - The group beside the hop pins hangs its flops from the hop input
+       registers' early clock net (``hop_clock_lead_net``), and the grade's
+       sign-off configuration lists them with the hop registers' offset.
+     - the spare check's flop clocks on the top (the hop group on the hop
+       registers' own net), and the grade top's sign-off timing
+   * - T3
+     - The plan called the next change metal-only, but ECO 1's OR of 129
+       inputs takes about 45 wide cells (128 two-input gates) at the drain
+       line, against at most seven usable two-input gates a group and about
+       16 groups over 800 um of spine.
+     - serious
+     - The core reset synchronizer and drain line get two groups of their
+       own, and a change too large for the spares within reach is a patch
+       and a scripted stage on the 2.1 database with new cells in
+       decoupling and filler sites, as ECO 1 was.
+     - the spare check's clusters on the top (two groups at the reset
+       logic), and the rule for later changes in the specification
+   * - T4
+     - "Every spare input tied" fails on every spare flop's clock pin (62
+       in the partition, 32 in the top), so the check fails on a correct
+       database and its spoiled-database test proves nothing.
+     - minor
+     - Every spare input is tied except a flop's clock pin, which must be on
+       an ungated branch of its own domain's tree (the early hop net for
+       the hop group).
+     - the spare check passing on both final databases and failing on the
+       spoiled copies of ``test-spares-dds_channel_1200`` and
+       ``test-spares-dds_top_1200``
+   * - T5
+     - An LVT NAND2 up to 25 um from a Horner or accumulator path adds 9 to
+       18 ps of wire at SS (37 ps a 100 um) for a gain of a few picoseconds.
+     - minor
+     - Every spare is RVT.
+     - the spare check's cell types, which failed on a spoiled copy with
+       one spare NAND2 in LVT, and the cell column of the hand-off's spare
+       lists
