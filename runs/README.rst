@@ -298,3 +298,33 @@ own in this folder.
      - 0
      - 8,619, 1,151, 1,155, 8,676 and 1,160
      - ``release_2.0.1.rst``
+   * - 28
+     - dds_top_1200
+     - development build with the spare groups and the partition's new views: the route stage read +0.4 ps on ``hop_strobe`` against a reference register picked before extraction, +20.4 ps with the constraints read again on extracted wires; the trim stage, reading them so, removed one hold buffer, and a sign-off timing run read +36.0 ps and +8.9 ps
+     - +0.4, then +36.0
+     - 0
+     - +10.5, then +8.9
+     - 0
+     - 0
+     - 1,230
+     - ``spares.rst``
+   * - 29
+     - all five
+     - first release 2.1 run at commit 3b36598 from an empty build: SIGNOFF PASS at every level, but the grade's flat timing stopped on the spares' open outputs, which have no net, mended in commit 2d8d349
+     - +98.2, +9.6, +8.2, +80.0 and +36.0
+     - 0
+     - +13.0, +9.0, +9.1, +11.9 and +8.9
+     - 0
+     - 0
+     - 8,619, 1,151, 1,155, 8,733 and 1,230
+     - ``release_2.1.rst``
+   * - 30
+     - all five
+     - release 2.1 run at commit 2d8d349 from an empty build, with spare groups and decoupling in the grade: SIGNOFF PASS at every level, every own check passed
+     - +98.2, +9.6, +8.2, +80.0 and +36.0
+     - 0
+     - +13.0, +9.0, +9.1, +11.9 and +8.9
+     - 0
+     - 0
+     - 8,619, 1,151, 1,155, 8,733 and 1,230
+     - ``release_2.1.rst``

@@ -23,7 +23,10 @@ levels, signed it off and ran its own checks. It ended with exit 0 after
 The sign-off excerpts of the grade are in ``dds_channel_1200_signoff.txt``
 and ``dds_top_1200_signoff.txt``, the recorded figures of all five runs in
 ``signoff.csv``, the grade's worst-path tables in ``grade_worst_paths.rst``
-and its SLVT report in ``vt_check_2.0.txt``, all in this folder.
+and its SLVT report in ``vt_check_2.0.txt``, all in this folder. The
+excerpts, the figures and the worst-path tables have since been replaced by
+those of the release 2.1 run, and release 2.0's stand in the files as of
+commit ``9c5d380``.
 
 2. Sign-off
 ===========

@@ -18,19 +18,19 @@ dds_channel,wire_length_um,255664
 dds_channel_1200,bench_cycles,4767
 dds_channel_1200,bench_pairs_per_cycle,8
 dds_channel_1200,bench_pairs_per_lane_cycle,1
-dds_channel_1200,cell_area_um2,8676.08
+dds_channel_1200,cell_area_um2,8732.84
 dds_channel_1200,channel_gsps,9.60384
 dds_channel_1200,core_area_um2,22273.8
 dds_channel_1200,die_area_um2,22951.3
 dds_channel_1200,excepted_endpoints,0
 dds_channel_1200,exceptions,1
-dds_channel_1200,hold_slack_ns,0.011811
+dds_channel_1200,hold_slack_ns,0.011853
 dds_channel_1200,period_ns,0.833
-dds_channel_1200,power_mw,124.07
-dds_channel_1200,setup_slack_ns,0.075645
+dds_channel_1200,power_mw,124.154
+dds_channel_1200,setup_slack_ns,0.07995
 dds_channel_1200,synth_cells,55952
 dds_channel_1200,timed_endpoints,37702
-dds_channel_1200,wire_length_um,255660
+dds_channel_1200,wire_length_um,255947
 dds_top,bench_hop_latency_cycles,18
 dds_top,bench_pairs_per_cycle,8
 dds_top,bench_pairs_per_lane_cycle,1
@@ -51,20 +51,20 @@ dds_top,wire_length_um,376581
 dds_top_1200,bench_hop_latency_cycles,18
 dds_top_1200,bench_pairs_per_cycle,8
 dds_top_1200,bench_pairs_per_lane_cycle,1
-dds_top_1200,cell_area_um2,1159.98
+dds_top_1200,cell_area_um2,1229.98
 dds_top_1200,channel_gsps,9.60384
 dds_top_1200,core_area_um2,76259.8
 dds_top_1200,die_area_um2,178543
 dds_top_1200,excepted_endpoints,640
 dds_top_1200,exceptions,9
-dds_top_1200,hold_slack_ns,0.006036
+dds_top_1200,hold_slack_ns,0.00885
 dds_top_1200,max_delays_ns,4.082
 dds_top_1200,period_ns,0.833
-dds_top_1200,power_mw,521.049
-dds_top_1200,setup_slack_ns,0.019553
+dds_top_1200,power_mw,521.518
+dds_top_1200,setup_slack_ns,0.036018
 dds_top_1200,synth_cells,4482
 dds_top_1200,timed_endpoints,13490
-dds_top_1200,wire_length_um,378561
+dds_top_1200,wire_length_um,379039
 dds_top_eco,bench_hop_latency_cycles,18
 dds_top_eco,bench_pairs_per_cycle,8
 dds_top_eco,bench_pairs_per_lane_cycle,1
