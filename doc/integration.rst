@@ -414,7 +414,10 @@ routed databases of both levels and gathered by ``make handoff`` in
 with the same files, names and checks as sections 2.1 to 2.3. The grade's
 top leaves out the same physical-only masters as release 1.1, in RVT and
 LVT, and the grade's partition leaves out ``TAPCELL``, ``FILLER`` and
-``FILLERxp5``.
+``FILLERxp5``. The grade's views are those of release 2.1, whose layouts
+hold the spare cells and decoupling cells of section 14, and they replace
+release 2.0.1's. The netlists of both levels hold the spare cells, so a
+chip's own checks see them as cells with tied inputs and open outputs.
 
 13.2 What the chip must close
 -----------------------------
@@ -444,21 +447,25 @@ from ``ahb_hresetn`` into the core domain is bounded to 2833 ps. In
 ``shift`` mode every port keeps 2000 ps at 10 ns.
 
 The insertion delay of the grade's top, measured as in section 3, is given
-below beside release 1.1's. The chip's tree must deliver ``core_clk`` to the
-block's pin ahead of its own registers by the grade's figure. It lies within
-10 ps of release 1.1's at every corner, because the partitions' own trees
-and the 840 um from the pin to the farthest partition set it in both
-releases (``runs/grade_clock.rst``).
+below for release 2.1 beside releases 2.0.1 and 1.1. The chip's tree must
+deliver ``core_clk`` to the block's pin ahead of its own registers by the
+grade's figure. The partitions' own trees and the 840 um from the pin to
+the farthest partition set it (``runs/grade_clock.rst``). Release 2.1's
+partition tree has 378 buffers against 496, and the top's tree was built
+again on the new views with the spare flops in, so ``core_clk`` arrives
+23.8 ps earlier at SS than in release 2.0.1. A chip that balanced its tree
+to release 2.0.1 must balance it again.
 
-==============  =========  =========  =========  ===========================
-Clock           SS (ps)    TT (ps)    FF (ps)    Release 1.1, SS / TT / FF
-==============  =========  =========  =========  ===========================
-``core_clk``    528.4      405.9      336.2      531.3 / 413.4 / 345.4
-``fabric_clk``  223.5      164.8      132.4      249.0 / 182.9 / 146.6
-==============  =========  =========  =========  ===========================
+==============  =========  =========  =========  ===========================  ===========================
+Clock           SS (ps)    TT (ps)    FF (ps)    Release 2.0.1, SS / TT / FF  Release 1.1, SS / TT / FF
+==============  =========  =========  =========  ===========================  ===========================
+``core_clk``    504.6      386.5      319.2      528.4 / 405.9 / 336.2        531.3 / 413.4 / 345.4
+``fabric_clk``  213.7      156.7      125.2      223.5 / 164.8 / 132.4        249.0 / 182.9 / 146.6
+==============  =========  =========  =========  ===========================  ===========================
 
-The ten hop input registers are clocked about 85 ps ahead of the mean at SS
-inside the block, so that their pins need fewer hold buffers. The hop
+The ten hop input registers are clocked ahead of the mean inside the block,
+so that their pins need fewer hold buffers (410.7 ps against the reference
+register's 540.6 ps at SS in release 2.1's worst-path session). The hop
 budgets still count from the mean arrival, as every port budget does, and
 the chip sees no difference at the pins.
 
@@ -479,18 +486,106 @@ The figures below come from the grade's sign-off runs, at TT on the
 ``workload`` test at 833 ps. They are estimates for the reasons of
 section 9.
 
-========================  ==========  ===========  ============================
-Block                     Power       Static drop  Release 1.1
-========================  ==========  ===========  ============================
-``dds_channel``           124.1 mW    0.72%        116.7 mW, 1.11%
-``dds_top`` (the die)     521.0 mW    0.92%        490.2 mW, 0.86%
-========================  ==========  ===========  ============================
+========================  ==========  ===========  ================  ================
+Block                     Power       Static drop  Release 2.0.1     Release 1.1
+========================  ==========  ===========  ================  ================
+``dds_channel``           124.2 mW    1.02%        124.1 mW, 0.72%   116.7 mW, 1.11%
+``dds_top`` (the die)     521.5 mW    0.92%        521.0 mW, 0.92%   490.2 mW, 0.86%
+========================  ==========  ===========  ================  ================
 
-The drops of the two levels add to 1.63%, within the 3% of the supply.
+The drops of the two levels add to 1.94%, within the 3% of the supply.
 
 13.5 Sign-off state
 -------------------
 
-Both levels of the grade are signed off since release 2.0.1, whose run
-mended two faults of the top bench and left the layouts, and so the hand-off
-views, as in release 2.0. No sign-off item of the grade is open.
+Both levels of the grade are signed off in release 2.1, whose run rebuilt
+them with the spare and decoupling cells of section 14 from an empty build.
+Release 2.0.1 had signed off the layouts of release 2.0 with a mended top
+bench. No sign-off item of the grade is open.
+
+14. Spare cells of the grade
+============================
+
+From release 2.1 the grade's layouts hold spare-cell groups, so that a later
+fix of the grade's function can be made in the metal layers alone, and the
+partition fills its free sites with decoupling cells ahead of plain filler,
+as the top already did. Function, pins, outlines, floorplans, grids and
+clock structure are those of release 2.0.1.
+
+14.1 Groups
+-----------
+
+Each group holds the cells below, all RVT, under the names
+``spare_NN_CELL`` of its level, where ``NN`` is the group's number.
+
+======================  =======================  =====  ==========================================
+Cells                   Master                   Count  Inputs
+======================  =======================  =====  ==========================================
+``flop0``, ``flop1``    ``SDFHx1_ASAP7_75t_R``   2      D, SI and SE tie-low, CLK on the tree
+``nand0``, ``nand1``    ``NAND2x1_ASAP7_75t_R``  2      tie-high
+``nor0``, ``nor1``      ``NOR2x1_ASAP7_75t_R``   2      tie-low
+``aoi``                 ``AOI22x1_ASAP7_75t_R``  1      tie-high
+``oai``                 ``OAI22x1_ASAP7_75t_R``  1      tie-low
+``inv0``, ``inv1``      ``INVx1_ASAP7_75t_R``    2      tie-high
+``xor``                 ``XOR2x1_ASAP7_75t_R``   1      tie-low
+``buf``                 ``BUFx2_ASAP7_75t_R``    1      tie-low
+``tie_low``             ``TIELOx1_ASAP7_75t_R``  1      none
+``tie_high``            ``TIEHIx1_ASAP7_75t_R``  1      none
+======================  =======================  =====  ==========================================
+
+Every output is open. The tie nets are ``spare_NN_tied_low`` and
+``spare_NN_tied_high``. The gates, ties and tie nets are dont-touch in the
+databases, and the cells are fixed in place.
+
+The partition holds 31 groups: three under each lane's SRAM column, one in
+each pin strip between two columns, one beside the accumulator, one beside
+the lane phase generator and one more for logic that was left over 25 um
+from every group. The top holds 16: two in each of the AHB slave with its
+register file, the table loader and the core reset synchronizer with its
+drain line, one in the hop sequencer, one at the hop pins, one at each
+profile SRAM's control and one in the middle of each output alignment row.
+The hand-off lists every spare cell with its group, domain, clock net and
+place in ``dds_channel/dds_channel_spares.csv`` and
+``dds_top/dds_top_spares.csv`` of the grade's folder.
+
+14.2 Clocks of the spare flops
+------------------------------
+
+Every spare flop in the partition is a sink of the ``core_clk`` tree. In the
+top, the flops of each group hang on the nearest ungated leaf of the clock of
+the registers around the group: ``fabric_clk`` for the four groups of the
+AHB slave and the table loader, and ``core_clk`` elsewhere. The two flops at the hop pins share the
+hop input registers' early clock net, ``hop_clock_lead_net``, so that a hop
+input captured again on a spare keeps those registers' offset from the mean.
+
+14.3 Using a spare flop
+-----------------------
+
+A metal-only change that takes a spare flop keeps its clock as placed and
+moves D to the new logic. It must also stitch the flop into the nearest
+chain of its domain: SI from the chain's link into the flop's nearest
+neighbour in the chain, QN on to that neighbour's SI, SE to ``scan_en``,
+with the chain list and the scan-shift run of the level updated. A chain
+then grows by one and the chains of that level are no longer balanced
+within one flop, which the scan pattern set must allow for. Spare gates are
+wired in the same way from their tie nets.
+
+A change larger than the spares within reach (ECO 1 took about 45 cells at
+one place) is a patch and a scripted stage on the 2.1 database, which puts
+new cells in decoupling and filler sites.
+
+14.4 Decoupling cells
+---------------------
+
+The table gives the decoupling cells of each level of the grade.
+
+=================  ==========  =============  =====================
+Level              Cells       Area           Release 2.0.1
+=================  ==========  =============  =====================
+``dds_channel``    32,033      6,036.8 um2    none
+``dds_top``        218,217     67,344.3 um2   218,441, 67,422.0 um2
+=================  ==========  =============  =====================
+
+The top has 77.7 um2 less decoupling than in release 2.0.1, 28.7 um2 of it
+given to the spare groups and the rest to the cells that its new tree and
+repair placed.

@@ -467,7 +467,10 @@ the south side beside the profile pins, and each lane's 32 sample pins lie on
 the south edge under its own column.
 
 The outline follows from the first synthesis at full size and the starting
-utilization of 63%. The derivation is kept in section 8.
+utilization of 63%. The derivation is kept in section 8. From release 2.1
+both levels of the 1.2 GHz grade also hold groups of spare cells among their
+logic, and the grade's partition fills its free sites with decoupling cells
+(section 10.7).
 
 8. Sizes
 ========
@@ -977,8 +980,8 @@ and both fabric first stages are clocked by the same fabric edge, so the two
 insertion delays only shift the phase between the clocks, which is arbitrary.
 Only the skew within each domain enters, as ``s_c`` and as part of ``W``, and
 the budget above allows 20 ps for each. The grade's core insertion, about
-528 ps at SS against 531 ps in release 1.1, therefore changes neither the row
-nor the bounds. The clocks are taken at their nominal periods, and the 76 ps
+505 ps at SS in release 2.1 (528 ps in release 2.0.1 and 531 ps in release
+1.1), therefore changes neither the row nor the bounds. The clocks are taken at their nominal periods, and the 76 ps
 left at ``H`` = 12 covers the period variation of six core cycles and one
 fabric cycle together.
 
@@ -1000,15 +1003,17 @@ release 1.1, and balances the top's registers against the partitions'
 registers, which the tree reaches at their pin's arrival plus the
 partition's own delay. The farthest partition pin lies about 840 um from
 the ``core_clk`` pin, and at SS a stage of repeater and wire costs about
-37 ps a 100 um, so the insertion delay cannot fall far below the 531 ps of
-release 1.1 while the partitions are balanced. A designed trunk to the
+37 ps a 100 um, so the insertion delay cannot fall far below 500 ps while
+the partitions are balanced (531 ps in release 1.1, 505 ps in release 2.1,
+whose partition tree has fewer buffers). A designed trunk to the
 partitions' pins reached them later than the tree builder and was not
 taken.
 
 The ten hop input registers (``u_hop.strobe_pin``, ``u_hop.profile_pin``
 and ``u_hop.phase_reset_pin``) hang from a clock buffer of their own on a
-tree net that clocks them about 85 ps ahead of the mean at SS. Their pins'
-hold window is then met with two small buffers where the mean needed five,
+tree net that clocks them ahead of the mean (about 85 ps at SS in release
+2.0.1). Their pins' hold window is then met with one or two small buffers
+where the mean needed five,
 and the hop input budget keeps more setup. They are the only registers
 clocked apart from the mean. The insertion delays at each corner are given
 in the integration notes.
@@ -1018,3 +1023,49 @@ of the period, 41.7 ps at the grade against 45.5 ps in release 1.1, at SS,
 TT and FF. The other registers at the ports must lie within sign-off's
 bound of the mean, and the clock slew at every register pin within its
 60 ps at TT. The constraints set no clock slew limit of their own.
+
+10.7 Spare cells and decoupling
+-------------------------------
+
+From release 2.1 both levels of the grade hold groups of spare cells, so that
+a later change of the grade's function can be made in the metal layers
+alone, and the partition fills its free sites with decoupling cells ahead of
+plain filler. Each group holds two scan flops of the chains' type, two
+NAND2, two NOR2, an AOI22, an OAI22, two inverters, an XOR2, a buffer and a
+tie-high and a tie-low cell, all RVT, about 1.8 um2 in two rows. The
+integration notes list the cells and their ties (section 14).
+
+The partition's groups are placed after the chains are stitched and before
+legalization: three under each lane's SRAM column, at the lower, middle and
+upper sixths of the rows below the SRAMs, one in each pin strip between two
+columns, one beside the accumulator and one beside the lane phase generator,
+and one more wherever logic lies over 25 um from every group centre. The
+top's groups go beside the spine's clusters, into free sites only, so that
+no register at a pin moves. The table gives the counts, as measured on the
+grade's layouts.
+
+=================  ======  ==========  ==================  ========================
+Level              Groups  Spare area  Share of the logic  Farthest logic cell
+=================  ======  ==========  ==================  ========================
+``dds_channel``    31      55.6 um2    0.64%               21.9 um from a group
+``dds_top``        16      28.7 um2    2.35%               124 um (no reach target)
+=================  ======  ==========  ==================  ========================
+
+The shares are taken against the logic cells' area, taps, fill and
+decoupling cells aside. The top's share is above the 0.75% that was
+estimated, because its logic is smaller (about 1,200 um2) than the estimate
+assumed.
+
+The spare flops of the partition are sinks of the ``core_clk`` tree. In the
+top they were first given to the tree builder too, which then built a
+``core_clk`` tree with 9 ps more spread at FF and twice the hold buffers, so
+they hang instead on the nearest ungated leaf of the clock of the registers
+around their group once the tree stands. The flops at the hop pins share the
+hop input registers' early clock net (section 10.6). No spare flop is in a
+chain, and a used one is stitched into the nearest chain of its domain by
+metal.
+
+A change that the spares within reach cannot make (ECO 1 took about 45 cells
+at one place) is made as a patch and a scripted stage on the 2.1 database,
+with new cells in decoupling and filler sites, as ECO 1 was. From release
+2.1 the grade's layout scripts are frozen, as those of release 1.0 are.

@@ -10,9 +10,10 @@ Dunefield-DDS release notes
 1. Releases
 ===========
 
-The block has been released four times. Releases 1.0 and 1.1 are the
-1.1 GHz grade, and releases 2.0 and 2.0.1 add the 1.2 GHz grade beside them
-with the same function, outline and pins. Each release is one commit at
+The block has been released five times. Releases 1.0 and 1.1 are the
+1.1 GHz grade, and releases 2.0, 2.0.1 and 2.1 add the 1.2 GHz grade beside
+them with the same function, outline and pins. Release 2.1 is the grade's
+tape-out database. Each release is one commit at
 which a single ``make signoff`` from an empty build rebuilt and signed off
 every level, and ``make handoff`` built the views. The table lists them,
 newest first.
@@ -20,6 +21,7 @@ newest first.
 =======  ===========  ===========================================  ==============================
 Release  Commit       Content                                      Record
 =======  ===========  ===========================================  ==============================
+2.1      ``2d8d349``  spare cells and decoupling in the grade      ``runs/release_2.1.rst``
 2.0.1    ``7706cbd``  top bench mended at the grade's clock ratio  ``runs/release_2.0.1.rst``
 2.0      ``9c5d380``  1.2 GHz grade, ``dds_channel_1200`` and      ``runs/release_2.0.rst``
                       ``dds_top_1200``
@@ -33,7 +35,48 @@ to a copy. The outline is fixed at that commit and held by the locked
 limits: partition 202.392 x 113.400 um (22,951 um2), die about 848 x 210 um
 (178,543 um2, 4.04:1), derived in the specification, section 8.
 
-2. Release 2.0.1
+2. Release 2.1, the grade's tape-out database
+==============================================
+
+Release 2.1 adds spare-cell groups to both levels of the 1.2 GHz grade and
+fills the partition's free sites with decoupling cells, so that a later fix
+of the grade's function can be made in the metal layers alone
+(specification, section 10.7). The partition holds 31 groups and the top 16,
+each of two scan flops of the chains' type, eight gates, a buffer and two
+tie cells, all RVT. Function, netlists, constraints, outlines, pins,
+floorplans, grids and clock structure are those of release 2.0.1, and the
+layouts of releases 1.0 and 1.1 are untouched. From this release on the
+grade's layout scripts are frozen, as those of release 1.0 are.
+
+A new stage after the top's routing, ``trim``, removes or resizes the hold
+buffers of the hop inputs on extracted wires, where the tree stage's repair
+had padded them on estimates. It reads the constraints again after each
+extraction, because the port budgets' reference register is picked when
+they are read. The project's own spare check holds both levels to the
+targets of section 10.7 of the specification and is seen to fail on six
+spoiled copies of each level, and ``make handoff`` writes a spare list of
+each level into the grade's views.
+
+Release 2.1 is commit ``2d8d349``. At that commit one ``make signoff``
+from an empty build in a fresh clone gave SIGNOFF PASS at all five levels,
+with every own check passing, and ``make handoff`` built the views of both
+grades. The results are listed below, with the run in
+``runs/release_2.1.rst`` and the spare design in ``runs/spares.rst``.
+
+* ``dds_channel_1200``: SIGNOFF PASS, +80.0 ps of setup at SS and +11.9 ps
+  of hold at FF (release 2.0.1: +75.6 and +11.8 ps), 124.2 mW, and a static
+  drop of 1.02% (0.72%).
+* ``dds_top_1200``: SIGNOFF PASS, +36.0 ps and +8.9 ps (+19.6 and +6.0 ps),
+  with flat timing at +36.1 and +8.9 ps, 521.5 mW and 0.92%. The hop inputs
+  are no longer the top's smallest hold margin.
+* The grade's ``core_clk`` insertion delay fell from 528.4 to 504.6 ps at
+  SS, so a chip that integrated release 2.0.1 must balance its tree again.
+* The synthesized netlists of all five levels, and the routed DEFs and GDS
+  of ``dds_channel``, ``dds_top`` and ``dds_top_eco``, equal release
+  2.0.1's (the tops' GDS apart from their header dates).
+* ``signoff/pending`` is empty.
+
+3. Release 2.0.1
 ================
 
 Release 2.0.1 mends two faults of the top bench that the grade's clock
@@ -70,10 +113,10 @@ the layouts are the same. The results are listed below, with the run in
   the specification reports the grade's insertion delay and sets no bound
   on it.
 
-3. Release 2.0, the 1.2 GHz grade
+4. Release 2.0, the 1.2 GHz grade
 =================================
 
-3.1 Run
+4.1 Run
 -------
 
 Release 2.0 is commit ``9c5d380``. It adds the 1.2 GHz grade, the block of
@@ -87,7 +130,7 @@ every own check, and ``make handoff`` built the views of release 1.1 and of
 the grade. The run is recorded in ``runs/release_2.0.rst``, with the
 sign-off excerpts in ``runs/dds_channel_1200_signoff.txt`` and
 ``runs/dds_top_1200_signoff.txt`` and the figures in ``runs/signoff.csv``.
-The grade's figures in section 3.2 come from that run unless another run is
+The grade's figures in section 4.2 come from that run unless another run is
 named.
 
 In that run the grade's partition gave SIGNOFF PASS and its top SIGNOFF
@@ -96,7 +139,7 @@ bench's re-entry run failed at the grade's clock ratio on two faults of the
 bench (design review, findings B1 and B2). The bench was held fixed for
 that release, so the run, the gate-level runs of it, coverage and mutants
 stayed in ``signoff/pending``, and the hand-off went on from the grade's
-routed databases. Release 2.0.1 mended the bench (section 2).
+routed databases. Release 2.0.1 mended the bench (section 3).
 
 The results of release 2.0 are listed below.
 
@@ -122,7 +165,7 @@ The results of release 2.0 are listed below.
   and in 35.0 minutes at ``97c04c2`` while the release run shared the
   machine.
 
-3.2 Targets and results
+4.2 Targets and results
 -----------------------
 
 The table gives each target of the grade with its measured result and the
@@ -203,7 +246,7 @@ run that made it. Every figure is from the release 2.0 run at commit
      - sign-off routing check, ``make scan-shift-*_1200``
    * - DRC and LVS
      - clean
-     - clean at both levels (sampled DRC, see section 6)
+     - clean at both levels (sampled DRC, see section 7)
      - sign-off at both levels
    * - Cells
      - as in release 1.1
@@ -218,13 +261,13 @@ run that made it. Every figure is from the release 2.0 run at commit
      - pass
      - partition: all pass, coverage 100%, mutants 30 of 30 and 20 of 20;
        top: the re-entry run failed on two faults of the bench, and the rest
-       stayed open with it (closed in release 2.0.1, section 2)
+       stayed open with it (closed in release 2.0.1, section 3)
      - sign-off at both levels, ``signoff/pending``
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Run
+5.1 Run
 -------
 
 Release 1.1 is commit ``8f9066a``. It is release 1.0 with ECO 1, which
@@ -238,7 +281,7 @@ under its own configuration, and every one of the project's own checks
 passed on both. ``make handoff`` then built the 1.1 views. The run is
 recorded in ``runs/eco_1.rst``, with the sign-off excerpt in
 ``runs/dds_top_eco_signoff.txt`` and the figures in ``runs/signoff.csv``.
-The figures of release 1.1 in section 4.2 come from that run unless another
+The figures of release 1.1 in section 5.2 come from that run unless another
 run is named, and the release 2.0 run reproduced them.
 
 After the release, the ECO's bench patch gained ``core_rst_n`` pulses of
@@ -282,7 +325,7 @@ The results of release 1.1 are listed below.
   minutes at commit ``8a4f606``, which includes the ECO bench with the short
   core reset pulses, and in 28.3 minutes at ``df9efd9``.
 
-4.2 Targets and results
+5.2 Targets and results
 -----------------------
 
 The table gives each target of release 1.1 with its measured result and
@@ -360,7 +403,7 @@ and differ only where the table gives both.
      - ``make scan-shift-*``
    * - DRC and LVS
      - clean
-     - clean at both levels (sampled DRC, see section 6)
+     - clean at both levels (sampled DRC, see section 7)
      - sign-off at both levels
    * - Cells
      - about 70,000 a partition, 28,000 at the top
@@ -377,7 +420,7 @@ and differ only where the table gives both.
        SRAM views)
      - sign-off power check
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit ``32f1e49`` (``runs/release_1.0.rst``). Its RTL,
@@ -390,7 +433,7 @@ to a copy. The outline is fixed at that commit and held by the locked
 limits: partition 202.392 x 113.400 um (22,951 um2), die about 848 x 210 um
 (178,543 um2, 4.04:1), derived in the specification, section 8.
 
-6. Known weaknesses
+7. Known weaknesses
 ===================
 
 The points below were found by the tests, by the sign-off runs or by
@@ -409,25 +452,41 @@ grade.
   old and the new profile as the switch. If a design's first new sample
   equalled the old profile's sample of the same cycle, the bench would
   report no switch on that lane, a false failure. No run has shown it.
-* The grade's insertion delay is 528.4 ps at SS, within 3 ps of release
-  1.1's, not the 454 ps that the plan expected. The partitions' registers
+* The grade's insertion delay is 504.6 ps at SS in release 2.1 (528.4 ps in
+  release 2.0.1), not the 454 ps that the plan expected, and a chip that
+  balanced its tree to release 2.0.1 must balance it again. The partitions' registers
   are balanced against the top's, and they lie at the partitions' own 199 ps
   behind a pin that is at least 310 ps from the ``core_clk`` pin at SS.
   Three designed trunks to the partitions' pins reached them later than the
   tree builder and were not taken (``runs/grade_clock.rst``). A chip that
   moves from release 1.1 must still close its paths to the grade's shorter
   budgets.
-* The hop input registers are clocked about 85 ps ahead of the mean at SS
-  and listed as clocked apart. Their hold at FF, +6.0 ps by sign-off, is
-  the grade top's smallest margin.
+* The hop input registers are clocked ahead of the mean and listed as
+  clocked apart. In release 2.1 their hold at FF is +14.9 ps and the grade
+  top's smallest hold margin is +8.9 ps, on a shift link of the command
+  block (release 2.0.1: +6.0 ps on the hop inputs).
+* The top's tree stage and the released route stage read the constraints
+  before any wire is estimated, so they repair the port paths against a
+  reference register some picoseconds off the routed mean. The trim stage
+  mends this on the hop inputs alone.
+* No metal-only change has used the grade's spares yet, so their list, tie
+  nets and the stitching rule of the integration notes are untested by one.
+  The spares take 0.64% of the partition's logic area and 2.35% of the
+  top's, above the 0.4% and 0.75% expected.
+* The structure allowances for the spares' constant outputs and tied inputs
+  that the specification asks for are not written, because sign-off finds
+  nothing to allow on them and fails an allowance that matches nothing.
+* The partition's static drop on VSS rose from 0.72% to 1.02% in release
+  2.1, at a leaf clock buffer between lanes 0 and 1, where the new tree
+  gathers more current. The two levels add to 1.94% against 3%.
 * At the grade the ERROR window between two core resets closes for a high
   time of 12 cycles or more, against 11 at 1.1 GHz (specification, section
   10.5). The allowances of that derivation (70 ps of sampling window, 20 ps
   of skew in each domain) are estimates, and the benches, without wire
   delays, still see the window close from 11.
-* The grade's partition floorplan and top clock stage are copies of the
-  released scripts with the grade's changes, because the released scripts
-  stay frozen for release 1.0's rebuild.
+* The grade's partition floorplan and placement and the top's clock stage
+  are copies of the released scripts with the grade's changes, because the
+  released scripts stay frozen for release 1.0's rebuild.
 
 The points below hold for both grades unless they name a release.
 
@@ -438,7 +497,7 @@ The points below hold for both grades unless they name a release.
 * No crosstalk or noise analysis is run at either level, and the top's
   repair runs with its crosstalk cures and its hold padding for coupling
   turned off. The hold margin kept at FF is +13.0 ps in the partition and
-  +9.1 ps at the top in release 1.1, and +11.8 ps and +6.0 ps in the
+  +9.1 ps at the top in release 1.1, and +11.9 ps and +8.9 ps in the
   grade.
 * The SRAMs are the kit's abstracts with typical-only views and no layout, so
   every figure that involves them is an estimate.
@@ -472,7 +531,7 @@ The points below hold for both grades unless they name a release.
   top's scan ports on the east edge, so the path from channel 0 keeps only
   +22.5 ps against the 200 ps scan budget (``runs/closure.rst``).
 
-7. Repository and commands
+8. Repository and commands
 ==========================
 
 The main folders are listed below.
