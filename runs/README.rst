@@ -328,3 +328,13 @@ own in this folder.
      - 0
      - 8,619, 1,151, 1,155, 8,733 and 1,230
      - ``release_2.1.rst``
+   * - 31
+     - all five
+     - repeat of the release 2.1 run at commit 040939a (documents only after 2d8d349) from an empty build: SIGNOFF PASS at every level, every own check passed, outputs equal to run 30's but for GDS header dates and one sourced path
+     - +98.2, +9.6, +8.2, +80.0 and +36.0
+     - 0
+     - +13.0, +9.0, +9.1, +11.9 and +8.9
+     - 0
+     - 0
+     - 8,619, 1,151, 1,155, 8,733 and 1,230
+     - ``release_2.1.rst``

@@ -145,3 +145,28 @@ before. No metal-only change has been made with the spares, so the spare
 list and the stitching rule of the integration notes are untested by one.
 The structure allowances for the spares are not written, because sign-off
 finds nothing to allow on them (``runs/spares.rst``, section 6).
+
+7. Repeat at commit 040939a
+===========================
+
+The commits after ``2d8d349`` up to ``040939a`` change only documents, run
+records and ``tools/README.rst``. To show that the declared state still
+rebuilds, a fresh clone of ``040939a`` with an empty ``build/`` and the lock
+beside it ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
+handoff``, with the tools at the versions in ``tools/README.rst``. ``make
+signoff`` ended with exit 0 after 5,527 s (92.1 minutes), alone on the
+machine, and ``make handoff`` passed in 145 s.
+
+All five levels gave SIGNOFF PASS with the check counts of section 2, and
+``--record`` left ``signoff.csv`` unchanged, so every figure of sections 2
+and 4 was read again. Every own check passed as in section 4, the twelve
+spoiled spare copies failed on their targets, and ``reentry-on-released``
+again printed 1,664 failing lines on the released RTL.
+
+The run's 391 netlists, DEFs, GDS, SPEF, Liberty, LEF, SDC and CSV files
+outside the sign-off folders were compared with those of the release run.
+All but seven are equal byte for byte. The two ``held.sdc`` files differ
+only in the absolute path of the file that they source, and the five GDS of
+the three tops and the two top hand-offs are equal record by record once
+the dates of the library and structure headers are left out. The spare
+lists of both grade levels are among the equal files.
