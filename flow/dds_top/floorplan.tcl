@@ -11,6 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 proc to_um {value} { return [expr {double($value) / $::dbu}] }
 proc to_dbu {um} { return [expr {round($um * $::dbu)}] }
 proc snap_up {um step} { return [expr {ceil($um / $step - 1e-9) * $step}] }
+proc snap_down {um step} { return [expr {floor($um / $step + 1e-9) * $step}] }
 proc snap_near {um step {offset 0.0}} {
   return [expr {$offset + round(($um - $offset) / $step) * $step}]
 }
@@ -36,7 +37,8 @@ set part_h [to_um [$channel_master getHeight]]
 set sram_w [to_um [$sram_master getWidth]]
 
 # The partitions step by a whole number of pitches of their pin layers, so
-# that their pins lie on the top's tracks.
+# that their pins lie on the top's tracks. The step is rounded down, because
+# the channel width is a maximum.
 set pin_grid 1
 foreach mterm [$channel_master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} { continue }
@@ -52,7 +54,7 @@ foreach mterm [$channel_master getMTerms] {
   }
 }
 set pin_grid [to_um $pin_grid]
-set part_step [snap_up [expr {$part_w + $channel_gap}] $pin_grid]
+set part_step [snap_down [expr {$part_w + $channel_gap}] $pin_grid]
 
 set core_w [snap_up [expr {3 * $part_step + $part_w}] $site_width]
 set core_h [expr {$spine_height + $part_h}]
