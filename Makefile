@@ -155,10 +155,11 @@ include flow/dds_top_1200/eco.mk
 -include flow/dds_top_1200/eco_bench.mk
 -include flow/lib/eco_1200_checks.mk
 -include flow/lib/eco_1200_spares.mk
+-include flow/lib/classes_tops.mk
 
 # Placed design held to its floorplan, scan and constraint targets
 CI_STEPS += check-floorplan-dds_channel early-dds_channel \
-            test-floorplan-dds_top check-floorplan-dds_top early-dds_top
+            test-floorplan-dds_top test-channels-dds_top check-floorplan-dds_top early-dds_top
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -175,7 +176,8 @@ CI_GRADE_STEPS += $(addprefix vt-,$(GRADE_LEVELS)) $(addprefix x-check-synth-,$(
 CI_SETUP_STEPS := platform synth $(addprefix synth-,$(ECO_LEVELS) $(GRADE_LEVELS) $(ECO2_LEVELS)) sim-cells
 # The grade's top pins are held to the ECO's routed top, so these wait for
 # both lanes.
-CI_JOINED_STEPS := check-floorplan-dds_top_1200 test-floorplan-dds_top_1200 test-spares-dds_top_1200
+CI_JOINED_STEPS := check-floorplan-dds_top_1200 test-floorplan-dds_top_1200 test-channels-dds_top_1200 \
+                   test-spares-dds_top_1200
 
 .PHONY: sim-cells
 sim-cells: $(sim_cells)
@@ -271,13 +273,14 @@ signoff-release-1.0:
 	$(MAKE) signoff-dds_channel
 	$(MAKE) signoff-dds_top
 	$(MAKE) scan-shift-dds_channel scan-shift-dds_top x-check-dds_channel x-check-dds_top \
-	        equiv-dds_channel equiv-dds_top compare-views-dds_channel $(SIGNOFF_SCRIPTS)
+	        equiv-dds_channel equiv-dds_top compare-views-dds_channel check-floorplan-dds_top \
+	        test-channels-dds_top $(SIGNOFF_SCRIPTS)
 	$(MAKE) worst-paths
 
 signoff-eco:
 	$(MAKE) signoff-dds_top_eco
 	$(MAKE) scan-shift-dds_top_eco x-check-dds_top_eco equiv-dds_top_eco vt-dds_top_eco \
-	        check-floorplan-dds_top_eco reentry-on-released
+	        check-floorplan-dds_top_eco test-channels-dds_top_eco reentry-on-released
 	$(MAKE) $(SIGNOFF_SCRIPTS) worst-paths $(eco_check_args)
 
 # The 1.2 GHz grade after ECO 1, whose routed top holds the grade's pins:
@@ -289,7 +292,7 @@ signoff-1200:
 	$(MAKE) scan-shift-dds_channel_1200 scan-shift-dds_top_1200 x-check-dds_channel_1200 x-check-dds_top_1200 \
 	        equiv-dds_channel_1200 equiv-dds_top_1200 compare-views-dds_channel_1200 \
 	        vt-dds_channel_1200 vt-dds_top_1200 vt-layout-1200 \
-	        check-floorplan-dds_channel_1200 check-floorplan-dds_top_1200 \
+	        check-floorplan-dds_channel_1200 check-floorplan-dds_top_1200 test-channels-dds_top_1200 \
 	        test-spares-dds_channel_1200 test-spares-dds_top_1200
 	$(MAKE) flat-timing-1200 clock-skew-1200 FLAT_SOURCE=signoff
 	$(MAKE) worst-paths-1200 classes-1200 classes-placed-1200 FLAT_SOURCE=signoff

@@ -11,13 +11,11 @@ import sys
 # copy's. The partition's port budgets (450 ps outside in func) count from
 # its own registers' mean, and the top's from the top's, so every path
 # across the edge gains the gap at setup and loses it at hold, or the other
-# way round, against what each level was timed with alone. Sign-off holds
-# the registers on an ASAP7 design's port paths within 5% of the period or
-# 30 ps of the mean, whichever is wider, and the same bound is taken for
-# the two means: 45.5 ps at core_clk's 909 ps and 200 ps at fabric_clk's
-# 4 ns.
+# way round, against what each level was timed with alone. The gap may be
+# at most 5% of the period: 45.45 ps at core_clk's 909 ps, 41.65 ps at the
+# grade's 833 ps and 200 ps at fabric_clk's 4 ns. Sign-off's floor of 30 ps
+# for the registers at the ports is not applied to the means.
 BOUND_SHARE = 0.05
-BOUND_FLOOR_PS = 30.0
 
 LINES = {
     "session": re.compile(r"session (func|shift) (SS|TT|FF)$"),
@@ -85,9 +83,9 @@ def main():
             failures.append(f"{corner}: {facts['unannotated']} nets or partition pins without parasitics "
                             "(annotation.rpt)")
         for clock, period in facts["clocks"].items():
-            bound = max(BOUND_SHARE * period, BOUND_FLOOR_PS)
+            bound = BOUND_SHARE * period
             print(f"{clock} at {corner}: latency from the clock's edge at its port, period {period:.1f} ps, "
-                  f"bound on the means {bound:.1f} ps")
+                  f"bound on the means {bound:.2f} ps")
             print(f"  {'level':<11}  {'sinks':<8}  {'count':>6}  {'min (ps)':>9}  {'max (ps)':>9}  {'mean (ps)':>9}  "
                   f"{'skew (ps)':>9}  {'port (ps)':>9}  {'inside (ps)':>11}")
             top = facts["sinks"].get((clock, "top", "register"))
@@ -102,20 +100,20 @@ def main():
                     count, low, high, mean = row
                     skew = port = inside = ""
                     if top and level != "top":
-                        skew = f"{mean - top[3]:+.1f}"
+                        skew = f"{mean - top[3]:+.2f}"
                     if (clock, level) in facts["ports"]:
                         port = facts["ports"][(clock, level)]
-                        inside = f"{mean - port:.1f}"
-                        port = f"{port:.1f}"
-                    print(f"  {level:<11}  {sink:<8}  {count:>6d}  {low:>9.1f}  {high:>9.1f}  {mean:>9.1f}  "
+                        inside = f"{mean - port:.2f}"
+                        port = f"{port:.2f}"
+                    print(f"  {level:<11}  {sink:<8}  {count:>6d}  {low:>9.2f}  {high:>9.2f}  {mean:>9.2f}  "
                           f"{skew:>9}  {port:>9}  {inside:>11}")
                     if sink != "register" or level == "top":
                         continue
                     if not top:
                         failures.append(f"{clock} at {corner}: {level} has registers and the top none to compare")
                     elif abs(mean - top[3]) > bound:
-                        failures.append(f"{clock} at {corner}: {level} mean {mean:.1f} ps is {mean - top[3]:+.1f} ps "
-                                        f"from the top's {top[3]:.1f} ps, over the {bound:.1f} ps bound")
+                        failures.append(f"{clock} at {corner}: {level} mean {mean:.2f} ps is {mean - top[3]:+.2f} ps "
+                                        f"from the top's {top[3]:.2f} ps, over the {bound:.2f} ps bound")
             if not any(key[0] == clock and key[1] != "top" for key in facts["sinks"]):
                 print(f"  {clock} reaches no partition register, so only its figures are given")
 

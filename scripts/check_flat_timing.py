@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 
@@ -63,16 +64,17 @@ def main():
         print(f"flat-timing: could not judge: {error}")
         return 2
 
+    # A slack that the session rounded to -0.0 is still negative.
     failures = []
     print(f"{'mode':<6}  {'corner':<6}  {'check':<5}  {'group':<11}  {'worst (ps)':>10}  {'tns (ps)':>10}  "
           f"{'failing':>7}  worst path")
     for session in sessions:
         label = f"{session['mode']:<6}  {session['corner']:<6}  {session['check']:<5}"
         for name, worst, total, failing, start, end in session["groups"]:
-            print(f"{label}  {name:<11}  {worst:>10.1f}  {total:>10.1f}  {failing:>7d}  {start} -> {end}")
-            if worst < 0 or failing:
-                failures.append(f"{session['mode']} {session['corner']} {session['check']}: {name} WNS {worst:.1f} ps, "
-                                f"TNS {total:.1f} ps, {failing} failing endpoints")
+            print(f"{label}  {name:<11}  {worst:>10.2f}  {total:>10.2f}  {failing:>7d}  {start} -> {end}")
+            if math.copysign(1.0, worst) < 0 or failing:
+                failures.append(f"{session['mode']} {session['corner']} {session['check']}: {name} WNS {worst:.2f} ps, "
+                                f"TNS {total:.2f} ps, {failing} failing endpoints")
         if session["unannotated"]:
             failures.append(f"{session['mode']} {session['corner']}: {session['unannotated']} nets or partition pins "
                             "without parasitics (annotation.rpt)")
@@ -82,7 +84,7 @@ def main():
     for session in sessions:
         label = f"{session['mode']:<6}  {session['corner']:<6}  {session['check']:<5}"
         for source, target, worst, group, start, end in session["spans"]:
-            print(f"{label}  {source:<10}  {target:<10}  {worst:>10.1f}  {start} -> {end} ({group})")
+            print(f"{label}  {source:<10}  {target:<10}  {worst:>10.2f}  {start} -> {end} ({group})")
 
     print()
     for session in sessions:

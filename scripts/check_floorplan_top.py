@@ -11,8 +11,10 @@ from check_floorplan import SPARE_PREFIX, Checks, layer_number, read_def, read_l
 
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.2
-CHANNEL_UM = 12.0
-CHANNEL_TOLERANCE = 0.1
+# A channel is at most 12 um wide. The floor is no target and only catches
+# a broken partition step.
+CHANNEL_MAX_UM = 12.0
+CHANNEL_MIN_UM = 11.9
 PARTITIONS = 4
 SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYER = 9
@@ -227,12 +229,18 @@ def check_outline(checks, design, sizes):
 
 
 def check_channels(checks, design, sizes, partitions, core_top, blockages):
+    units = design["units"]
     gaps, channels = [], []
     for (_, west, _), (_, east, _) in zip(partitions, partitions[1:]):
-        gaps.append(east[0] - west[2])
+        gaps.append(round((east[0] - west[2]) * units))
         channels.append((west[2], min(west[1], east[1]), east[0], core_top))
-    checks.report("channel width", all(abs(g - CHANNEL_UM) <= CHANNEL_TOLERANCE for g in gaps),
-                  "gaps " + " ".join(f"{g:.3f}" for g in gaps) + f" um (want {CHANNEL_UM})")
+
+    # Widths in whole DEF units, so that 12.000 um compares exactly
+    digits = next((d for d in range(3, 7) if 10 ** d % units == 0), 6)
+    good = all(round(CHANNEL_MIN_UM * units) <= g <= round(CHANNEL_MAX_UM * units) for g in gaps)
+    checks.report("channel width", gaps and good,
+                  "gaps " + " ".join(f"{g / units:.{digits}f}" for g in gaps)
+                  + f" um (at most {CHANNEL_MAX_UM:.3f}, at least {CHANNEL_MIN_UM:.3f})")
 
     covered = all(any(b[0] <= c[0] + 0.001 and b[2] >= c[2] - 0.001 and b[1] <= c[1] + 0.001
                       and b[3] >= c[3] - 0.001 for b in blockages) for c in channels)

@@ -45,10 +45,10 @@ def main():
         unrouted = int(re.match(r"unrouted (\d+)", open(args.unrouted).readline()).group(1))
         slacks = []
         for line in open(args.corners):
-            found = re.match(r"(\S+)\s+(setup|hold)\s+worst\s+(-?[\d.]+) ps\s+tns\s+(-?[\d.]+) ps", line)
+            found = re.match(r"(\S+)\s+(setup|hold)\s+worst\s+(-?\d+(?:\.\d+)?) ps"
+                             r"\s+tns\s+(-?\d+(?:\.\d+)?) ps", line)
             if found:
-                corner, side, worst, total = found.groups()
-                slacks.append((corner, side, float(worst), float(total)))
+                slacks.append(found.groups())
         if not slacks:
             raise ValueError(f"no slack lines in {args.corners}")
     except (OSError, AttributeError, ValueError) as error:
@@ -62,16 +62,18 @@ def main():
     print(f"{'PASS' if unrouted == 0 else 'FAIL'}  unrouted nets      {unrouted}")
     if unrouted:
         failed.append("unrouted nets")
+    # The stage writes slack to 0.1 ps, so a slack just below zero reads
+    # -0.0 and is judged by its sign.
     for corner, side, worst, total in slacks:
         item = f"{side}/{args.mode}/{corner}"
-        if worst >= 0:
+        if not worst.startswith("-"):
             verdict = "PASS"
         elif listed(keys, "slack", item):
             verdict = "OPEN"
         else:
             verdict = "FAIL"
             failed.append(item)
-        print(f"{verdict}  {item:17s}  worst {worst:.1f} ps, tns {total:.1f} ps")
+        print(f"{verdict}  {item:17s}  worst {worst} ps, tns {total} ps")
 
     if failed:
         print(f"route check failed: {', '.join(failed)}")

@@ -302,7 +302,7 @@ def check_reach(checks, level, limit):
         raise ValueError(f"{len(level.logic)} logic cells, {len(level.groups)} groups")
     distance, group, cell = max(level.nearest_group(level.centres[n]) + (n,) for n in level.logic)
     x, y = level.centres[cell]
-    detail = f"farthest logic cell {cell} at ({x:.2f} {y:.2f}) is {distance:.1f} um from {group}"
+    detail = f"farthest logic cell {cell} at ({x:.2f} {y:.2f}) is {distance:.3f} um from {group}"
     if limit is None:
         print(f"INFO  {'reach':22s} {detail}")
     else:

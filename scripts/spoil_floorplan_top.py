@@ -6,6 +6,7 @@
 
     scripts/spoil_floorplan_top.py PLACED.def BAD.def
     scripts/spoil_floorplan_top.py PLACED.def BAD.def --move-pin NAME
+    scripts/spoil_floorplan_top.py PLACED.def BAD.def --widen-channels
 
 The copy moves u_channel1 1 um east, which changes the channel widths and
 leaves its SRAM off centre and its first sample pin outside it. It also puts
@@ -13,8 +14,11 @@ scan_out_buffer_0 into the first channel, moves the scan_en pin to the west
 edge and cuts the scan input of the first scan flop in the nets.
 
 With --move-pin, the copy differs in one thing alone: the named pin is moved
-1 um along its own edge. The spare-cell options do the same for one change
-to the connections, on a top or a partition DEF:
+1 um along its own edge. With --widen-channels, it differs in the channel
+width alone: u_channel1 to u_channel3 move east by one, two and three M5
+pitches, so that every channel is one pitch wider, and the channel
+blockages keep to the partitions' edges. The spare-cell options make one
+change to the connections, on a top or a partition DEF:
 
     --drop-group GROUP           the group's cells, its tie nets and its pins on
                                  other nets are removed
@@ -35,6 +39,8 @@ import json
 import re
 import sys
 
+M5_PITCH_UM = 0.048
+
 
 def move_pin(text, units, name):
     """The pin moved 1 um along its edge, or None where it is not found."""
@@ -52,6 +58,44 @@ def move_pin(text, units, name):
     pattern = r"(- %s \+ NET [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+) \)" % re.escape(name)
     text, n = re.subn(pattern, along, text, count=1)
     return text if n == 1 else None
+
+
+def widen_channels(text, units):
+    """Every channel one M5 pitch wider; exits where a partition or a
+    channel blockage is not found."""
+    pitch = round(M5_PITCH_UM * units)
+    places = {}
+
+    def shift(found):
+        index = int(found.group(2))
+        places[index] = int(found.group(3))
+        return f"{found.group(1)}{int(found.group(3)) + index * pitch} "
+
+    text, n = re.subn(r"(- u_channel(\d) dds_channel \+ (?:FIXED|PLACED) \( )(-?\d+) ", shift, text)
+    if n != 4 or sorted(places) != [0, 1, 2, 3]:
+        sys.exit(f"spoil_floorplan_top: found {n} of the 4 partitions")
+
+    # A channel's blockage reaches from the partition west of it to the
+    # partition east of it, whose origin is its east edge.
+    east_of = {x: index for index, x in places.items() if index}
+    moved = 0
+
+    def follow(found):
+        nonlocal moved
+        x0, y0, x1, y1 = (int(v) for v in found.groups()[1:])
+        index = east_of.get(x1)
+        if index is None:
+            return found.group(0)
+        moved += 1
+        return f"{found.group(1)}( {x0 + (index - 1) * pitch} {y0} ) ( {x1 + index * pitch} {y1} )"
+
+    def blockages(body):
+        return re.sub(r"(- PLACEMENT\s+RECT\s+)\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", follow, body)
+
+    text = change_section(text, "BLOCKAGES", blockages)
+    if moved != 3:
+        sys.exit(f"spoil_floorplan_top: found {moved} of the 3 channel blockages")
+    return text
 
 
 def spoil(text, units):
@@ -188,6 +232,8 @@ def main():
     parser.add_argument("target", help="copy to write")
     change = parser.add_mutually_exclusive_group()
     change.add_argument("--move-pin", metavar="NAME", help="move this pin alone")
+    change.add_argument("--widen-channels", action="store_true",
+                        help="move the partitions so that every channel is one M5 pitch wider")
     change.add_argument("--drop-group", metavar="GROUP", help="remove this spare group alone")
     change.add_argument("--detach", nargs=2, metavar=("CELL", "PIN"), help="put this pin alone on a net of its own")
     change.add_argument("--attach", nargs=4, metavar=("CELL", "PIN", "TO_CELL", "TO_PIN"),
@@ -210,6 +256,8 @@ def main():
         text = attach(text, *args.attach)
     elif args.master:
         text = swap_master(text, *args.master)
+    elif args.widen_channels:
+        text = widen_channels(text, units)
     elif args.move_pin:
         text = move_pin(text, units, args.move_pin)
         if text is None:

@@ -88,7 +88,7 @@ check-route-dds_top_eco: $(eco_dir)/route.odb
 	    --drc $(eco_dir)/reports/eco_drc.rpt --unrouted $(eco_dir)/reports/eco.unrouted \
 	    --corners $(eco_dir)/reports/eco.corners
 
-# Floorplan, pin and scan targets on the ECO's routed DEF. A spoiled copy
+# Floorplan, pin and scan targets on the ECO's routed DEF. Each spoiled copy
 # must fail on exactly the checks that its changes break.
 check-floorplan-dds_top_eco: $(eco_dir)/route.def
 	$(top_check) --routed --def $<
@@ -105,6 +105,9 @@ test-floorplan-dds_top_eco: $(eco_dir)/route.def
 	else \
 	    cat $(eco_dir)/test-floorplan/bad.log; echo "test-floorplan-dds_top_eco: WRONG: failed on $$failed"; exit 1; \
 	fi
+
+test-channels-dds_top_eco: $(eco_dir)/route.def
+	$(call top_channel_test,$<,$(top_check) --routed,$(eco_dir)/test-floorplan)
 
 # The patched bench on the patched RTL, the re-entry sweep in the
 # reset_minimum run
@@ -138,10 +141,12 @@ signoff-dds_top_eco: $(eco_dir)/route.def $(eco_dir)/final.gds $(dds_top_eco_NET
 	signoff run signoff/dds_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco_full
 
 .PHONY: eco-dds_top route-dds_top_eco gds-dds_top_eco picture-eco-dds_top check-route-dds_top_eco \
-        check-floorplan-dds_top_eco test-floorplan-dds_top_eco bench-dds_top_eco reentry-on-released signoff-dds_top_eco
+        check-floorplan-dds_top_eco test-floorplan-dds_top_eco test-channels-dds_top_eco bench-dds_top_eco \
+        reentry-on-released signoff-dds_top_eco
 eco-dds_top: $(eco_dir)/final.gds $(dds_top_eco_NETLIST)
 route-dds_top_eco: check-route-dds_top_eco
 gds-dds_top_eco: $(eco_dir)/final.gds
 picture-eco-dds_top: $(eco_dir)/patch.png
 
-CI_STEPS += route-dds_top_eco bench-dds_top_eco check-floorplan-dds_top_eco test-floorplan-dds_top_eco
+CI_STEPS += route-dds_top_eco bench-dds_top_eco check-floorplan-dds_top_eco test-floorplan-dds_top_eco \
+            test-channels-dds_top_eco

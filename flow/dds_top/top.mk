@@ -186,7 +186,7 @@ picture-route-dds_top: $(top_dir)/route.png
 top_check = $(PYTHON) scripts/check_floorplan_top.py --flow $(top_flow) $(foreach lef,$(top_lefs),--lef $(lef))
 top_spoiled_checks := channel width,channels cell-free,profile srams,sample pins,scan pins,chain coverage,chains by domain
 
-.PHONY: check-floorplan-dds_top test-floorplan-dds_top
+.PHONY: check-floorplan-dds_top test-floorplan-dds_top test-channels-dds_top
 check-floorplan-dds_top: $(top_dir)/place.def
 	$(top_check) --def $<
 
@@ -204,3 +204,23 @@ test-floorplan-dds_top: $(top_dir)/place.def
 	else \
 	    cat $(BUILD)/test-floorplan-top/bad.log; echo "test-floorplan-dds_top: WRONG: failed on $$failed"; exit 1; \
 	fi
+
+# $(call top_channel_test,DEF,CHECK,FOLDER): a copy of DEF with every
+# channel one M5 pitch wider, 12.024 um on the 11.976 um floorplan, must
+# fail CHECK on the channel width alone.
+define top_channel_test
+	@mkdir -p $(3)
+	@$(PYTHON) scripts/spoil_floorplan_top.py $(1) $(3)/channels.def --widen-channels
+	@if $(2) --def $(3)/channels.def > $(3)/channels.log; then \
+	    cat $(3)/channels.log; echo "$@: WRONG: the wider channels passed"; exit 1; \
+	fi
+	@failed="$$(grep '^FAIL' $(3)/channels.log | cut -c7-28 | sed 's/ *$$//' | paste -sd,)"; \
+	if [ "$$failed" = "channel width" ]; then \
+	    grep '^FAIL' $(3)/channels.log; echo "$@: ok: the wider channels fail on $$failed"; \
+	else \
+	    cat $(3)/channels.log; echo "$@: WRONG: failed on '$$failed'"; exit 1; \
+	fi
+endef
+
+test-channels-dds_top: $(top_dir)/route.def
+	$(call top_channel_test,$<,$(top_check) --routed,$(BUILD)/test-floorplan-top)

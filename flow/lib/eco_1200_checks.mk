@@ -50,9 +50,12 @@ worst-paths-1200-eco:
 # reference pins, since a metal-only change keeps every port as placed.
 eco2_floorplan_test := $(BUILD)/test-floorplan-1200/dds_top_1200_eco
 
-.PHONY: check-floorplan-dds_top_1200_eco test-floorplan-dds_top_1200_eco
+.PHONY: check-floorplan-dds_top_1200_eco test-floorplan-dds_top_1200_eco test-channels-dds_top_1200_eco
 check-floorplan-dds_top_1200_eco:
 	$(grade_top_check) --def $(eco2_dir)/route.def
+
+test-channels-dds_top_1200_eco:
+	$(call top_channel_test,$(eco2_dir)/route.def,$(grade_top_check),$(eco2_floorplan_test))
 
 # A copy with one pin moved 1 um along its edge must fail on the reference
 # pins alone.
@@ -82,6 +85,7 @@ signoff-1200-eco:
 	$(MAKE) signoff-dds_top_1200_eco
 	$(MAKE) scan-shift-dds_top_1200_eco x-check-dds_top_1200_eco equiv-dds_top_1200_eco \
 	        vt-dds_top_1200_eco vt-layout-1200-eco check-floorplan-dds_top_1200_eco \
+	        test-channels-dds_top_1200_eco check-layers-dds_top_1200_eco test-layers-dds_top_1200_eco \
 	        check-spares-dds_top_1200_eco test-spares-dds_top_1200_eco overrun-clear-on-released
 	$(MAKE) flat-timing-1200-eco clock-skew-1200-eco FLAT_SOURCE=signoff
 	$(MAKE) worst-paths-1200-eco FLAT_SOURCE=signoff
@@ -97,4 +101,5 @@ CI_GRADE_STEPS += route-dds_top_1200_eco vt-dds_top_1200_eco x-check-synth-dds_t
                   scan-shift-dds_top_1200_eco equiv-dds_top_1200_eco test-spares-dds_top_1200_eco \
                   test-layers-dds_top_1200_eco bench-dds_top_1200_eco
 
-ci-joined-steps: CI_JOINED_STEPS += check-floorplan-dds_top_1200_eco test-floorplan-dds_top_1200_eco
+ci-joined-steps: CI_JOINED_STEPS += check-floorplan-dds_top_1200_eco test-floorplan-dds_top_1200_eco \
+                                    test-channels-dds_top_1200_eco

@@ -101,12 +101,12 @@ foreach {clock pin} [budget_references] {
 }
 foreach group [lsort [dict keys $worst]] {
   lassign [dict get $worst $group] slack start end
-  puts $out [format "group %s worst %.1f tns %.1f failing %d from %s to %s" $group $slack \
+  puts $out [format "group %s worst %.2f tns %.2f failing %d from %s to %s" $group $slack \
     [dict get $total $group] [dict get $failing $group] $start $end]
 }
 foreach key [dict keys $worst_span] {
   lassign [dict get $worst_span $key] slack group start end
-  puts $out [format "paths %s %s worst %.1f group %s from %s to %s" {*}$key $slack $group $start $end]
+  puts $out [format "paths %s %s worst %.2f group %s from %s to %s" {*}$key $slack $group $start $end]
 }
 puts $out "end"
 close $out

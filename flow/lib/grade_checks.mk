@@ -78,7 +78,7 @@ classes-placed-1200: $(flat_gate_libs)
 	    $(call flat_libs,FF) $(grade_channel_views)/dds_channel_FF.lib)
 
 # The bound must follow the period in the summary: the same 43 ps gap
-# passes at 909 ps (45.5 ps bound) and fails at 833 ps (41.7 ps bound).
+# passes at 909 ps (45.45 ps bound) and fails at 833 ps (41.65 ps bound).
 grade_skew_test := $(grade_flat_dir)/test_skew_bound
 
 .PHONY: test-clock-skew-bound
@@ -160,8 +160,8 @@ test-floorplan-dds_channel_1200:
 # ----------------------------------------------------------------------------
 # Floorplan checks of the top
 # ----------------------------------------------------------------------------
-# The routed DEF is held to the top's targets and to release 1.1's pins,
-# which ECO 1's routed DEF carries.
+# The routed DEF is held to the top's targets and to the 1.1 GHz grade's
+# pins, which ECO 1's routed DEF of the same commit carries.
 GRADE_PINS_DEF ?= $(eco_dir)/route.def
 
 grade_top_check = $(PYTHON) scripts/check_floorplan_top.py --flow $(top_flow) --routed \
@@ -172,7 +172,7 @@ grade_moved_pin := scan_en
 grade_top_spares = $(PYTHON) scripts/check_spares.py --level top $(foreach lef,$(grade_top_lefs),--lef $(lef)) \
                    --chains $(grade_top_dir)/reports/scan_chains.json
 
-.PHONY: check-floorplan-dds_top_1200 test-floorplan-dds_top_1200
+.PHONY: check-floorplan-dds_top_1200 test-floorplan-dds_top_1200 test-channels-dds_top_1200
 check-floorplan-dds_top_1200:
 	$(grade_top_check) --def $(grade_top_final).def
 	$(grade_top_spares) --def $(grade_top_final).def
@@ -193,6 +193,9 @@ test-floorplan-dds_top_1200:
 	else \
 	    cat $(grade_top_test)/moved.log; echo "test-floorplan-dds_top_1200: WRONG: failed on '$$failed'"; exit 1; \
 	fi
+
+test-channels-dds_top_1200:
+	$(call top_channel_test,$(grade_top_final).def,$(grade_top_check),$(grade_top_test))
 
 # ----------------------------------------------------------------------------
 # Spare-cell tests
