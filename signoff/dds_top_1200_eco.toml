@@ -61,18 +61,18 @@ load_ff = 10
 # hop pins hangs its two flops from the same net.
 [[timing.offset]]
 name   = ["u_hop.strobe_pin*", "u_hop.profile_pin*", "u_hop.phase_reset_pin*", "spare_15_flop*"]
-reason = "the hop input registers hang from a tree net that clocks them ahead of the mean at SS, 62.7 ps ahead of the top registers' mean on the extracted wires of the ECO's database (the ECO stage's hop lead report), so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps setup room. The ECO changes no clock net"
+reason = "the hop input registers hang from a tree net that clocks them ahead of the mean at SS, 49.5 ps ahead of the top registers' mean on the extracted wires of the ECO's database (the ECO stage's hop lead report), so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps setup room. The ECO changes no clock net"
 
 # ----------------------------------------------------------------------------
 # Frozen release
 # ----------------------------------------------------------------------------
-# A metal-only change: every base layer, cell and placement of 2.1 stays,
-# and no wire or via on M6 and above moves.
+# A metal-only change: every base layer, cell and placement of the grade
+# top's tape-out database stays, and no wire or via on M6 and above moves.
 [frozen]
 start  = "build/dds_top_1200/trim.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "ECO 2 builds the overrun clear from spare cells of release 2.1 by rewiring on M1 to M5 and their vias, so the base layers and the masks from V5 up stay as released (V5 lands on M6)"
+reason = "ECO 2 builds the overrun clear from spare cells of the grade top's tape-out database by rewiring on M1 to M5 and their vias, so the base layers and the masks from V5 up stay as released (V5 lands on M6)"
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO

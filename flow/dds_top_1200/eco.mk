@@ -76,11 +76,13 @@ $(eco2_dir)/final.gds: $(eco2_dir)/final.sha256
 	@grep -v "^Warning: DEF UNITS" $(eco2_dir)/logs/gds.log
 	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(eco2_dir)/route.def $@
 
-# Picture of the patch area at 0.05 um a pixel, used spares highlighted
+# Picture of the patch area at 0.05 um a pixel, used spares highlighted.
+# The stage writes the box and the list of used spares.
 $(eco2_dir)/patch.png: $(eco2_dir)/route.def flow/lib/patch_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(grade_top_channel_lef) DEF=$< \
-	    IMAGE=$(eco2_dir)/patch_full.png RESOLUTION=0.05 AREA="386 52 424 94" \
-	    CELLS='spare_05_flop0 spare_05_nor0 spare_05_nand0 spare_05_inv0' NETS='eco2_* _04675_ _00625_ _04902_' \
+	    IMAGE=$(eco2_dir)/patch_full.png RESOLUTION=0.05 AREA="$$(cat $(eco2_dir)/reports/eco.area)" \
+	    CELLS="$$(awk '!/^#/ { print $$1 }' $(eco2_dir)/reports/eco.spares | paste -sd' ')" \
+	    NETS='eco2_* _04675_ _00625_ _04902_' \
 	    $(OPENROAD) -gui -exit flow/lib/patch_picture.tcl > $(eco2_dir)/logs/patch_picture.log 2>&1
 	$(IMAGE_CONVERT) $(eco2_dir)/patch_full.png -colors 64 PNG8:$@
 
@@ -94,7 +96,7 @@ check-route-dds_top_1200_eco: $(eco2_dir)/route.odb
 	    --drc $(eco2_dir)/reports/eco_drc.rpt --unrouted $(eco2_dir)/reports/eco.unrouted \
 	    --corners $(eco2_dir)/reports/eco.corners
 
-# Wiring changed only on M1 to M5 and their vias, against the 2.1 DEF. A
+# Wiring changed only on M1 to M5 and their vias, against the trimmed DEF. A
 # copy with one M6 wire of a released net moved must fail on M6 alone.
 ECO2_MAX_LAYER := M5
 eco2_layers_test := $(eco2_dir)/test-layers

@@ -8,7 +8,7 @@ source flow/dds_top/setup.tcl
 source flow/dds_top/report.tcl
 source flow/lib/spares.tcl
 
-# The 2.1 database is read from RUN_DIR and left as it is. Everything this
+# The grade top's trimmed database is read from RUN_DIR and left as it is. Everything this
 # stage writes goes to ECO_DIR.
 set run_dir [flow_setting ECO_DIR build/dds_top_1200_eco]
 file mkdir $run_dir/reports
@@ -61,26 +61,10 @@ proc wire_um {name} {
 }
 
 # ----------------------------------------------------------------------------
-# Change
+# Released cells and nets
 # ----------------------------------------------------------------------------
-# Cones of the patched netlist against 2.1's. The run word loads on net
-# _04673_ (AND3 of busy and both type bits low), whose inverse _04675_
-# feeds the run word's hold term. The overrun register's next state is
-# AO32 _07323_: reset_n & hop_read & strobe_pin | reset_n & overrun, with
-# overrun on B2 through INV _07281_ (net _04902_). The clear is
-#   clear_next = load & captured_address[4] = NOR2(_04675_, _00625_)
-#   B2         = overrun & !clear           = INV(NAND2(_04902_, clear QN))
-# so the priority of reset, then a new overrun, then the clear is the AO32's.
-# The flops have only QN, and the spare keeps the RTL register's polarity:
-# it stores clear_next and drives clear QN.
-set spare_group spare_05
-set clear_flop  ${spare_group}_flop0
-set chain_index 1
-set chain_after {u_core_reset.drain_line\[59\]$_DFF_P_}
-set chain_next  {u_core_reset.drain_line\[36\]$_DFF_P_}
-
 # The released cells and nets that the change reads, with the function
-# that each must have in 2.1: instance, pin, net
+# that each must have in the trimmed database: instance, pin, net
 set released {
   {u_command.busy$_DFFE_PP_}                  QN  _02047_
   {u_command.captured_type\[0\]$_DFF_P_}      QN  _01856_
@@ -102,30 +86,6 @@ set masters {
   _07281_ INVx1_ASAP7_75t_R
   _07323_ AO32x1_ASAP7_75t_R
 }
-
-# New connections: instance, pin, net. Names starting eco2_ are new nets.
-# The chain link and the scan enable are filled in below from the chain.
-set connections [list \
-  ${spare_group}_nor0   A   _04675_ \
-  ${spare_group}_nor0   B   _00625_ \
-  ${spare_group}_nor0   Y   eco2_clear_next \
-  $clear_flop           D   eco2_clear_next \
-  $clear_flop           QN  eco2_clear_n \
-  ${spare_group}_nand0  A   _04902_ \
-  ${spare_group}_nand0  B   eco2_clear_n \
-  ${spare_group}_nand0  Y   eco2_hold_n \
-  ${spare_group}_inv0   A   eco2_hold_n \
-  ${spare_group}_inv0   Y   eco2_hold \
-  _07323_               B2  eco2_hold \
-]
-
-# Used spares and their function, for the spare check and the hand-off
-set used_spares [list \
-  $clear_flop           "overrun clear register (u_command.overrun_clear), chain $chain_index" \
-  ${spare_group}_nor0   "clear condition: run word load and captured address bit 4" \
-  ${spare_group}_nand0  "overrun hold term, inverted" \
-  ${spare_group}_inv0   "overrun hold term to the overrun register's next state" \
-]
 
 # ----------------------------------------------------------------------------
 # Checks of the released database
@@ -153,41 +113,227 @@ if {$busy_driver eq "" || ![string match INV* [[$busy_driver getMaster] getName]
   error "eco: _07052_/C is not the inverse of busy's QN"
 }
 
-# Every used spare must still be unloaded and tied
-set tie_nets {}
-foreach {inst function} $used_spares {
-  foreach iterm [[find_inst $inst] getITerms] {
+# ----------------------------------------------------------------------------
+# Spare group
+# ----------------------------------------------------------------------------
+# The nearest core_clk group on the way from the load enable's inverter to
+# the overrun register's next-state gate, by the sum of both distances. The
+# group beside the hop pins hangs from the hop registers' early clock net
+# and is left out, as is a group without an unused flop, NOR2, NAND2 and
+# inverter.
+proc spare_unused {inst} {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if {$pin in {VDD VSS CLK}} { continue }
     if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL"} { error "eco: spare $inst/$pin already drives [$net getName]" }
-    } elseif {$net eq "NULL" || ![string match ${spare_group}_tied_* [$net getName]]} {
-      error "eco: spare $inst/$pin is not on a tie net of its group"
-    } else {
-      lappend tie_nets [$net getName]
+      if {$net ne "NULL"} { return 0 }
+    } elseif {$net eq "NULL" || ![string match $::spare_prefix*_tied_* [$net getName]]} {
+      return 0
     }
   }
-}
-set clear_clock [pin_net $clear_flop CLK]
-if {![string match *core_clk* $clear_clock]} {
-  error "eco: $clear_flop is clocked by $clear_clock, not a core_clk leaf"
+  return 1
 }
 
-# Chain link: the clear register goes between two neighbouring flops of a
-# top core_clk chain, whose link is a plain net from QN to SI.
-set link_net [pin_net $chain_after QN]
-if {[pin_net $chain_next SI] ne $link_net} {
-  error "eco: $chain_next/SI is not on $chain_after's QN net $link_net"
+# Spare cells by group, from their names
+set group_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> group]} {
+    dict lappend group_cells $group $inst
+  }
 }
-set scan_enable_net [pin_net $chain_next SE]
-lappend connections $clear_flop SI $link_net $clear_flop SE $scan_enable_net $chain_next SI eco2_clear_n
+
+proc spare_of_type {group pattern} {
+  set names {}
+  foreach inst [dict get $::group_cells $group] {
+    if {[string match $pattern [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+  }
+  foreach name [lsort -dictionary $names] {
+    if {[spare_unused [find_inst $name]]} { return $name }
+  }
+  return ""
+}
+
+spare_load_groups
+set tap_cell  _07054_
+set load_cell _07323_
+lassign [centre_um $tap_cell] tap_x tap_y
+lassign [centre_um $load_cell] load_x load_y
+set candidates {}
+foreach group $spare_groups {
+  lassign $group name - clock x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set clock_net [$block findNet $clock]
+  set reason ""
+  if {$clock_net eq "NULL" || [spare_clock_root $clock_net] ne "core_clk"} {
+    set reason "not on core_clk"
+  } elseif {$clock eq "hop_clock_lead_net"} {
+    set reason "hop registers' early clock"
+  }
+  set cells {}
+  if {$reason eq ""} {
+    foreach pattern {SDF* NOR2* NAND2* INV*} {
+      set cell [spare_of_type $name $pattern]
+      if {$cell eq ""} {
+        set reason "no unused [string trimright $pattern *]"
+        break
+      }
+      lappend cells $cell
+    }
+  }
+  set to_tap  [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set to_load [expr {abs($x - $load_x) + abs($y - $load_y)}]
+  lappend candidates [list $name [expr {$to_tap + $to_load}] $to_tap $to_load $clock $reason $cells]
+}
+set candidates [lsort -real -index 1 $candidates]
+
+set spare_group ""
+set out [open $run_dir/reports/eco_groups.rpt w]
+puts $out "# spare groups by distance from $tap_cell to the group and on to $load_cell (um)"
+foreach row $candidates {
+  lassign $row name total to_tap to_load clock reason cells
+  if {$spare_group eq "" && $reason eq ""} {
+    set spare_group $name
+    lassign $cells clear_flop spare_nor spare_nand spare_inv
+    set reason "chosen"
+  }
+  puts $out [format "%-10s %7.1f %7.1f %7.1f  %-28s %s" $name $total $to_tap $to_load $clock $reason]
+}
+close $out
+if {$spare_group eq ""} { error "eco: no core_clk spare group with the four spares free" }
+puts "eco: spare group $spare_group, flop $clear_flop, $spare_nor, $spare_nand, $spare_inv"
 
 # ----------------------------------------------------------------------------
-# Distances and timing of 2.1
+# Chain link
+# ----------------------------------------------------------------------------
+# Two neighbouring flops of a top core_clk chain, whose link is a plain net
+# from QN to SI, on the clock leaf nearest the clear register. Shift hold
+# through the new flop then sees the skew of one leaf. Of the pairs on that
+# leaf, the one that adds the least wire.
+proc is_scan_flop {inst} {
+  return [expr {[string match SDF* [[$inst getMaster] getName]] && \
+                ![string match $::spare_prefix* [$inst getName]]}]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} { continue }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getName] eq "hop_clock_lead_net"} { continue }
+  dict lappend leaves [$net getName] $inst
+}
+lassign [centre_um $clear_flop] clear_x clear_y
+set ranked {}
+dict for {leaf flops} $leaves {
+  set nearest {}
+  foreach inst $flops {
+    lassign [centre_um [$inst getName]] x y
+    set distance [expr {abs($x - $clear_x) + abs($y - $clear_y)}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  lappend ranked [list $leaf $nearest]
+}
+set ranked [lsort -real -index 1 $ranked]
+
+set chain_after ""
+foreach row $ranked {
+  lassign $row leaf -
+  if {[spare_clock_root [find_net $leaf]] ne "core_clk"} { continue }
+  set on_leaf [dict get $leaves $leaf]
+  set best ""
+  foreach inst $on_leaf {
+    set link [[$inst findITerm QN] getNet]
+    if {$link eq "NULL"} { continue }
+    foreach iterm [$link getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SI"} { continue }
+      set next [$iterm getInst]
+      if {[lsearch -exact $on_leaf $next] < 0} { continue }
+      set added [expr {[distance_um [$inst getName] $clear_flop] + \
+                       [distance_um $clear_flop [$next getName]] - \
+                       [distance_um [$inst getName] [$next getName]]}]
+      if {$best eq "" || $added < [lindex $best 2]} {
+        set best [list [$inst getName] [$next getName] $added]
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best chain_after chain_next link_added
+    set chain_leaf $leaf
+    break
+  }
+}
+if {$chain_after eq ""} { error "eco: no chain link on a core_clk leaf" }
+
+# Chain index, traced back from the link through flops and buffers to its
+# scan_in port
+proc chain_port_of {inst_name} {
+  set net [[[find_inst $inst_name] findITerm SI] getNet]
+  for {set step 0} {$step < 4000 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { return $index }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set input [$inst findITerm [expr {[$inst findITerm SI] ne "NULL" ? "SI" : "A"}]]
+      if {$input ne "NULL"} { set next [$input getNet] }
+    }
+    set net $next
+  }
+  error "eco: $inst_name reaches no scan_in port"
+}
+set chain_index [chain_port_of $chain_after]
+puts [format "eco: chain %d, %s to %s on %s, %.1f um added" \
+  $chain_index $chain_after $chain_next $chain_leaf $link_added]
+
+# ----------------------------------------------------------------------------
+# Change
+# ----------------------------------------------------------------------------
+# Cones of the patched netlist against the released one's. The run word loads on net
+# _04673_ (AND3 of busy and both type bits low), whose inverse _04675_
+# feeds the run word's hold term. The overrun register's next state is
+# AO32 _07323_: reset_n & hop_read & strobe_pin | reset_n & overrun, with
+# overrun on B2 through INV _07281_ (net _04902_). The clear is
+#   clear_next = load & captured_address[4] = NOR2(_04675_, _00625_)
+#   B2         = overrun & !clear           = INV(NAND2(_04902_, clear QN))
+# so the priority of reset, then a new overrun, then the clear is the AO32's.
+# The flops have only QN, and the spare keeps the RTL register's polarity:
+# it stores clear_next and drives clear QN.
+# New connections: instance, pin, net. Names starting eco2_ are new nets.
+set link_net [pin_net $chain_after QN]
+set scan_enable_net [pin_net $chain_next SE]
+set connections [list \
+  $spare_nor   A   _04675_ \
+  $spare_nor   B   _00625_ \
+  $spare_nor   Y   eco2_clear_next \
+  $clear_flop  D   eco2_clear_next \
+  $clear_flop  QN  eco2_clear_n \
+  $spare_nand  A   _04902_ \
+  $spare_nand  B   eco2_clear_n \
+  $spare_nand  Y   eco2_hold_n \
+  $spare_inv   A   eco2_hold_n \
+  $spare_inv   Y   eco2_hold \
+  _07323_      B2  eco2_hold \
+  $clear_flop  SI  $link_net \
+  $clear_flop  SE  $scan_enable_net \
+  $chain_next  SI  eco2_clear_n \
+]
+
+# Used spares and their function, for the spare check and the hand-off
+set used_spares [list \
+  $clear_flop  "overrun clear register (u_command.overrun_clear), chain $chain_index" \
+  $spare_nor   "clear condition: run word load and captured address bit 4" \
+  $spare_nand  "overrun hold term, inverted" \
+  $spare_inv   "overrun hold term to the overrun register's next state" \
+]
+
+# ----------------------------------------------------------------------------
+# Distances and timing before the change
 # ----------------------------------------------------------------------------
 set out [open $run_dir/reports/eco_distances.rpt w]
-puts $out "# Manhattan distance between cell centres, and routed length of 2.1 nets (um)"
+puts $out "# Manhattan distance between cell centres, and routed length of released nets (um)"
 foreach {from to} [list \
     {u_command.busy$_DFFE_PP_} {u_hop.overrun$_DFFE_PP_} \
     {u_command.captured_address\[4\]$_DFF_P_} {u_hop.overrun$_DFFE_PP_} \
@@ -321,7 +467,7 @@ save_stage route
 # Lists
 # ----------------------------------------------------------------------------
 set out [open $run_dir/reports/eco.connections w]
-puts $out "# instance, pin, net after the change, net in 2.1"
+puts $out "# instance, pin, net after the change"
 foreach {inst pin net_name} $connections {
   puts $out [format "%-40s %-3s %-24s" $inst $pin $net_name]
 }
@@ -336,6 +482,22 @@ close $out
 
 set out [open $run_dir/reports/eco.chain w]
 puts $out "chain $chain_index after $chain_after flop $clear_flop before $chain_next"
+close $out
+
+# Box of the patch picture: the used spares, the cells they tap and the
+# chain neighbours, with 4 um around them
+set xs {}
+set ys {}
+foreach name [concat [dict keys $used_spares] $tap_cell $load_cell $chain_after $chain_next \
+                {{u_command.captured_address\[4\]$_DFF_P_}}] {
+  lassign [centre_um $name] x y
+  lappend xs $x
+  lappend ys $y
+}
+set out [open $run_dir/reports/eco.area w]
+puts $out [format "%.0f %.0f %.0f %.0f" [expr {floor([tcl::mathfunc::min {*}$xs] - 4)}] \
+  [expr {floor([tcl::mathfunc::min {*}$ys] - 4)}] [expr {ceil([tcl::mathfunc::max {*}$xs] + 4)}] \
+  [expr {ceil([tcl::mathfunc::max {*}$ys] + 4)}]]
 close $out
 
 set out [open $run_dir/reports/eco.nets w]
@@ -393,7 +555,7 @@ set after  [read_endpoint_slack $run_dir/reports/eco.endpoints]
 set change_nets [get_nets $touched]
 set unexplained 0
 set out [open $run_dir/reports/eco.moved w]
-puts $out "# endpoint, check, 2.1 slack, 2.2 slack (ps), through the change"
+puts $out "# endpoint, check, slack before and after the change (ps), through the change"
 dict for {pin slacks} $after {
   foreach check {setup hold} side {max min} index {0 1} {
     set new [lindex $slacks $index]

@@ -32,11 +32,13 @@ eco2_spares_test := $(BUILD)/test-spares-1200_eco
 eco2_spare_cases := tied unloaded unchained listed unlisted
 eco2_spare_tests := $(addprefix test-spares-dds_top_1200_eco-,$(eco2_spare_cases))
 
-eco2_spare_flop  := spare_05_flop0
-eco2_spare_group := $(firstword $(subst _flop, ,$(eco2_spare_flop)))
-eco2_spare_gate  := spare_05_nand0
+# The spares that the stage chose, read from its list when a case runs
+eco2_spare_used  = $(shell awk '/$(1)/ { print $$1 }' $(eco2_spares_used))
+eco2_spare_flop  = $(call eco2_spare_used,overrun clear register)
+eco2_spare_group = $(firstword $(subst _flop, ,$(eco2_spare_flop)))
+eco2_spare_gate  = $(call eco2_spare_used,hold term. inverted)
 eco2_spare_load  := _07323_ B2
-eco2_spare_typo  := spare_05_nand2
+eco2_spare_typo  = $(eco2_spare_group)_nand2
 
 eco2_spoil = $(PYTHON) scripts/spoil_floorplan_top.py
 
@@ -62,6 +64,8 @@ $(eco2_spare_tests): spare_case = $(patsubst dds_top_1200_eco-%,%,$*)
 $(eco2_spare_tests): spare_copy = $(eco2_spares_test)/$(spare_case)
 $(eco2_spare_tests): test-spares-%:
 	@mkdir -p $(eco2_spares_test)
+	@[ -n "$(eco2_spare_flop)" ] && [ -n "$(eco2_spare_gate)" ] \
+	    || { echo "$@: no clear register or hold gate in $(eco2_spares_used)"; exit 1; }
 	@rm -f $(spare_copy).def $(spare_copy).spares $(spare_copy).json
 	@$(eco2_spare_copy_$(spare_case))
 	@def=$(spare_copy).def; [ -e $$def ] || def=$(eco2_spares_def); \
