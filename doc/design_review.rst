@@ -519,3 +519,38 @@ edge sound. The table gives its four findings. The change is specified in
        OKAY returns the value that it registered one edge later still.
      - ``top:hop_while_stopped`` with ``+overrun_clear``, with a ``STATUS``
        read right after each OKAY across the sweep
+
+7. Two-port register-file derivative
+====================================
+
+The plan of a derivative with two-port register files was reviewed in the
+same way, from the requirements, the plan and the released layouts. Its
+finding V1 concerns every released top and is fixed in releases 1.2 and 2.3
+(*Dunefield-DDS specification*, section 12). The table gives it.
+
+.. list-table:: Two-port register-file derivative findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The top's floorplan steps the partitions by their width plus 12 um
+       rounded up to the 0.048 um M5 pitch of their pins. The partition is
+       202.392 um wide, 4,216.5 pitches, so the step is 214.416 um and
+       every channel between partitions 12.024 um, against at most 12 um.
+       The top floorplan check compared each channel with 12.0 um within
+       0.1 um and passed it, and the README gave 12.0 um. Every top from
+       release 1.0 to 2.2 has these channels.
+     - serious
+     - The step is rounded down, to 214.368 um, which gives 11.976 um
+       channels with the partitions' pins still on M5 tracks. The check
+       bounds every channel at 12.000 um with no tolerance above, and its
+       spoiled copy with 12.024 um channels must fail. Every other bound of
+       the own checks is read against the specification's wording in the
+       same way. Every top is rebuilt, as releases 1.2 and 2.3.
+     - the top floorplan check on every routed top, and its spoiled copy,
+       in the release run of 1.2 and 2.3

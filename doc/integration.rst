@@ -158,7 +158,7 @@ Clock           SS (ps)               TT (ps)               FF (ps)
 
 The partitions' registers are balanced against the top's, and
 ``make clock-skew`` fails where a partition copy's mean arrival lies more
-than 45.5 ps (5% of the period) from the top's. The chip's clock tree must
+than 45.45 ps (5% of the period) from the top's. The chip's clock tree must
 deliver each clock to the block's pin ahead of the chip's own registers by
 the insertion delay, so that both sides of every port work from the same
 edge.
@@ -643,3 +643,84 @@ next, so the chain now delivers its data with the opposite polarity to
 release 2.1. The other 71 chains are unchanged. The top's ``core_clk``
 chains are no longer balanced within one flop, which the pattern set must
 allow for.
+
+16. Releases 1.2 and 2.3: routing channel width
+===============================================
+
+16.1 Change
+-----------
+
+Releases 1.2 and 2.3 rebuild every top of both grades with routing channels
+of 11.976 um between the partitions. Releases 1.0 to 2.2 had 12.024 um,
+above the bound of 12 um (*Dunefield-DDS specification*, section 12). A chip
+that integrated release 1.1 moves to 1.2, and one that integrated release
+2.2 moves to 2.3. The function, the partitions, the port budgets, the resets
+and the scan ports are those of releases 1.1 and 2.2, and sections 1 to 15
+hold for the new releases apart from what this section gives.
+
+The die before and after is given below. The west, south and north edges
+and partition 0 stay where they were, and the east edge moves 0.108 um
+west.
+
+=================  =========================  =========================
+Figure             Releases 1.1 and 2.2       Releases 1.2 and 2.3
+=================  =========================  =========================
+Die                849.960 x 210.060 um       849.852 x 210.060 um
+Die area           178,543 um2                178,520 um2
+Routing channels   12.024 um                  11.976 um
+=================  =========================  =========================
+
+16.2 Pins
+---------
+
+The pins that moved are listed below by group, from the routed top of
+release 1.1 to that of release 1.2. Every move is along the pin's own edge,
+and a negative move is to the west. The grade's top moves its pins by the
+same amounts from release 2.2 to release 2.3, and both grades keep the same
+pin places.
+
+===========================================  ======  =====  =====  =========
+Pins                                         Edge    Layer  Count  Move (um)
+===========================================  ======  =====  =====  =========
+``mix1_data``, ``mix1_valid``                south   M5     257    -0.048
+``mix2_data``, ``mix2_valid``                south   M5     257    -0.096
+``mix3_data``, ``mix3_valid``                south   M5     257    -0.144
+``fabric_clk``                               south   M5     1      -0.096
+AHB pins on M5                               north   M5     46     -0.096
+AHB pins on M7                               north   M7     45     -0.064
+``scan_en``, ``scan_in``, ``scan_out``       east    M4     145    -0.108
+===========================================  ======  =====  =====  =========
+
+The pins of channel 0's sample bus and the 13 pins of the west edge
+(``core_clk``, ``core_rst_n`` and the hop pins) do not move. No pin changes
+layer, edge or order. The full list, with every signal pin's centre before
+and after, is ``runs/pin_moves.csv``, written by
+``scripts/compare_pins.py``. The chip's floorplan keeps the block's place,
+and its routes to the moved pins must follow them.
+
+16.3 Views
+----------
+
+Placement, routing and the extracted parasitics of every top changed, so
+every view of the top must be taken again: GDS, LEF, Liberty at SS, TT and
+FF, both netlists, SPEF and the SDC of both modes. ``make handoff`` builds
+them in ``build/handoff/dds_top/`` from ECO 1's database of release 1.2 and
+in ``build/handoff_1200/dds_top/`` from ECO 2's database of release 2.3.
+The partition views of both grades are unchanged, byte for byte as those of
+release 2.2.
+
+The top's chains keep their ports and are stitched again in placement order
+on the new layout, so the order of their flops differs from releases 1.1 and
+2.2. The test program must take that order from the new netlist. In release
+2.3 ECO 2 stitches the clear register into the top ``core_clk`` chain that
+its stage finds on the new database, which need not be chain 1 of release
+2.2 (section 15.3), and the spare list names the spares that it uses.
+
+16.4 Clocks and timing
+----------------------
+
+The clock trees of both tops are built again on the new placement, so the
+insertion delay at the block's pins changes. A chip must balance
+``core_clk`` and ``fabric_clk`` again to the insertion delays of the new
+release, measured as in section 3. The port budgets of sections 4 and 13.2
+are unchanged.

@@ -451,13 +451,15 @@ entry. Otherwise it gets an ERROR response and has no effect.
 =========================
 
 The die is a rectangle of about 4:1. The four partitions sit in a row along
-the north edge, in channel order from west to east, separated by 12 um
-routing channels that hold no cells. The south spine holds the top logic and
-the four profile SRAMs, one under the centre of each partition. The hop logic
-and the ``core_clk`` pin lie in the south-west corner. The AHB pins are on the
-north edge above the middle channel, and ``fabric_clk`` enters on the south
-edge under it, beside the AHB slave. The output alignment registers lie in a
-row along the south edge, each sample bus under its own channel.
+the north edge, in channel order from west to east, separated by routing
+channels of at most 12 um that hold no cells. The partitions step by their
+width plus 12 um, rounded down to the 0.048 um pitch of M5 on which their pins
+lie, so every routing channel is 11.976 um wide. The south spine holds the top logic
+and the four profile SRAMs, one under the centre of each partition. The hop
+logic and the ``core_clk`` pin lie in the south-west corner. The AHB pins are
+on the north edge above the middle channel, and ``fabric_clk`` enters on the
+south edge under it, beside the AHB slave. The output alignment registers lie
+in a row along the south edge, each sample bus under its own channel.
 
 In the partition, the lanes form eight regular columns, lane 0 in the west.
 Each column holds its two SRAMs stacked against the north edge, pins facing a
@@ -514,11 +516,13 @@ shared pin strip of 16.56 um.
 8.3 Die outline
 ---------------
 
-The die is four partitions, three 12 um channels and 2.16 um margins wide,
-and a partition, the spine and the margins tall. The spine is 92.34 um, set
-by the 84 um profile SRAM, its halo and three rows of output alignment
-registers along the south edge. This gives a die of about 848 x 210 um
-(4.04:1). The exact figures of each run are in its run record.
+The die is four partitions, three channels of at most 12 um and 2.16 um
+margins wide, and a partition, the spine and the margins tall. The spine is
+92.34 um, set by the 84 um profile SRAM, its halo and three rows of output
+alignment registers along the south edge. With the partition's abstract of
+202.392 x 113.400 um and the step of 214.368 um (section 7), the core is
+3 x 214.368 + 202.392 = 845.496 um wide, rounded up to the 0.054 um site to
+845.532 um. The die is therefore 849.852 x 210.060 um.
 
 9. Verification
 ===============
@@ -1019,7 +1023,7 @@ clocked apart from the mean. The insertion delays at each corner are given
 in the integration notes.
 
 Each partition copy's registers must meet the top's on the mean within 5%
-of the period, 41.7 ps at the grade against 45.5 ps in release 1.1, at SS,
+of the period, 41.65 ps at the grade against 45.45 ps in release 1.1, at SS,
 TT and FF. The other registers at the ports must lie within sign-off's
 bound of the mean, and the clock slew at every register pin within its
 60 ps at TT. The constraints set no clock slew limit of their own.
@@ -1262,3 +1266,64 @@ net, an unloaded output, or a used spare flop outside a chain.
 ``make signoff`` builds and signs off six levels: ``dds_channel``,
 ``dds_top``, ``dds_top_eco``, ``dds_channel_1200``, ``dds_top_1200`` and
 ``dds_top_1200_eco``.
+
+12. Routing channel width in every top (releases 1.2 and 2.3)
+=============================================================
+
+Releases 1.0 to 2.2 rounded the partitions' step up to the M5 pitch. The
+partition is 202.392 um wide, which is 4,216.5 pitches, so the step came
+out at 214.416 um and every routing channel at 12.024 um, above the bound of
+section 7. This holds in every top built on that floorplan: ``dds_top`` and
+``dds_top_eco`` of releases 1.0 and 1.1, and ``dds_top_1200`` and
+``dds_top_1200_eco`` of releases 2.0 to 2.2. The top floorplan check
+compared each channel with 12.0 um within 0.1 um either way, and passed
+them.
+
+From releases 1.2 and 2.3 the step is rounded down, as section 7 gives. The
+change is summarized below.
+
+==================  ========================  ========================
+Figure              Releases 1.0 to 2.2       Releases 1.2 and 2.3
+==================  ========================  ========================
+Partition step      214.416 um                214.368 um
+Channel width       12.024 um                 11.976 um
+Die                 849.960 x 210.060 um      849.852 x 210.060 um
+==================  ========================  ========================
+
+The partitions' pins stay on M5 tracks. The grade's top keeps the floorplan
+and pins of the 1.1 GHz grade, now those of release 1.2. The top's pins keep
+their layers, edges and order, and move along their edges by at most
+0.144 um (the integration notes list the moves). The top floorplan check
+bounds every channel at 12.000 um with no tolerance above, and must fail on
+a copy of a routed top with 12.024 um channels. Every other bound of the project's
+own checks is read against the wording of this specification in the same
+way, so that a maximum has no tolerance above it and a minimum none below
+it.
+
+Every top is rebuilt on the new floorplan. The table names the levels of the
+two releases.
+
+=======  ======================  ==============================================
+Release  Level                   Content
+=======  ======================  ==============================================
+1.2      ``dds_top``             the base of the 1.1 GHz grade
+1.2      ``dds_top_eco``         ECO 1's stage on the new base
+2.3      ``dds_top_1200``        the grade's tape-out database, with spare
+                                 cells, decoupling and the hop inputs' hold
+                                 trim
+2.3      ``dds_top_1200_eco``    ECO 2 derived again on the new database
+=======  ======================  ==============================================
+
+ECO 2 keeps the function, logic, taps, mask targets and timing rules of
+section 11. Its stage finds the spare group and the chain link by query on
+the new database, where release 2.2 named ``spare_05`` and chain 1. The
+group is the nearest ``core_clk`` group with a flop, a NOR2, a NAND2 and an
+inverter unused, by the distance from the inverter of the run word's load
+enable to the group and on to the flag's next-state gate. The group at the
+hop pins is left out. The link joins two neighbouring flops of a top
+``core_clk`` chain on the clock leaf nearest the clear register, and of the
+pairs on that leaf it adds the least wire.
+
+The partitions and their views, the RTL and the ECO patches, the constraints
+and the benches do not change. Releases 1.0 to 2.2 stay buildable from their
+own commits, with their recorded figures.

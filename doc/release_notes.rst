@@ -206,7 +206,7 @@ The results of release 2.0 are listed below.
   unknown-output check after reset, equivalence of the routed netlists to
   their RTL (the top's with ECO 1), the partition views' functional arcs,
   flat timing across both levels at SS and FF in both modes, clock skew
-  between the levels (bound 41.7 ps), the SLVT check on every netlist, DEF
+  between the levels (bound 41.65 ps), the SLVT check on every netlist, DEF
   and GDS, the partition held to release 1.1's outline and the top's pins
   held to release 1.1's routed top.
 * Hand-off views of the grade in ``build/handoff_1200``, with the plain SDC
@@ -272,7 +272,7 @@ run that made it. Every figure is from the release 2.0 run at commit
      - 528.4 ps at SS, 336.2 ps at FF
      - top sign-off
    * - Clock skew between the levels
-     - 5% of the period, 41.7 ps
+     - 5% of the period, 41.65 ps
      - partitions within 8.2 ps of the top's mean at SS, TT and FF
      - ``make clock-skew-1200``
    * - SLVT cells and shapes
@@ -438,7 +438,8 @@ and differ only where the table gives both.
      - partition placement record
    * - Channels between partitions
      - at most 12 um
-     - 12.0 um, no cells
+     - 12.024 um, no cells, above the bound and passed by the check's
+       0.1 um tolerance (design review, finding V1)
      - top floorplan check
    * - Routing layers
      - partition M1 to M6, top M1 to M7, M8 and M9 power
