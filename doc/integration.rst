@@ -709,12 +709,14 @@ in ``build/handoff_1200/dds_top/`` from ECO 2's database of release 2.3.
 The partition views of both grades are unchanged, byte for byte as those of
 release 2.2.
 
-The top's chains keep their ports and are stitched again in placement order
-on the new layout, so the order of their flops differs from releases 1.1 and
-2.2. The test program must take that order from the new netlist. In release
-2.3 ECO 2 stitches the clear register into the top ``core_clk`` chain that
-its stage finds on the new database, which need not be chain 1 of release
-2.2 (section 15.3), and the spare list names the spares that it uses.
+The top's chains keep their ports and lengths but are stitched again in
+placement order on the new layout, so the flops of every top chain and
+their order differ from releases 1.1 and 2.2. The test program must take
+them from the new netlist. In release 2.3 ECO 2 stitches the clear
+register, ``spare_04_flop0``, into chain 1 again, which grows to 286 flops,
+at position 180 of the chain list (200 in release 2.2, section 15.3). The
+spare list names the four spares of group ``spare_04`` that it uses in
+place of those of ``spare_05``.
 
 16.4 Clocks and timing
 ----------------------

@@ -1322,7 +1322,10 @@ inverter unused, by the distance from the inverter of the run word's load
 enable to the group and on to the flag's next-state gate. The group at the
 hop pins is left out. The link joins two neighbouring flops of a top
 ``core_clk`` chain on the clock leaf nearest the clear register, and of the
-pairs on that leaf it adds the least wire.
+pairs on that leaf it adds the least wire. On the tape-out database of
+release 2.3 the stage takes the four spares of ``spare_04`` and the link
+between the core reset's drain stages ``drain_line[2]`` and
+``drain_line[0]`` in chain 1.
 
 The partitions and their views, the RTL and the ECO patches, the constraints
 and the benches do not change. Releases 1.0 to 2.2 stay buildable from their
