@@ -358,3 +358,23 @@ own in this folder.
      - 0
      - 8,619, 1,151, 1,155, 8,733, 1,230 and 1,230
      - ``release_2.2.rst``
+   * - 34
+     - four tops
+     - development build of the tops on the floorplan with the partition step rounded down (11.976 um channels), ECO 1's stage on the new base and ECO 2 with its spare group and chain link found by query (``spare_04``, chain 1); the stages' own figures, before the release run
+     - +18.1 (``dds_top`` route), +28.6 (ECO 2 stage)
+     - 0
+     - +7.2 (``dds_top`` route), +6.2 (ECO 2 stage)
+     - 0
+     - 0
+     - not read
+     - ``channel_width.rst``, ``eco_2_release_2.3.rst``
+   * - 35
+     - all six
+     - release run of 1.2 and 2.3 at commit 005c912 from an empty build: SIGNOFF PASS at every level, every own check passed, the partitions' files equal to release 2.2's
+     - +98.1, +23.2, +23.2, +79.9, +28.5 and +28.1
+     - 0
+     - +13.0, +4.0, +4.5, +11.8, +4.9 and +4.9
+     - 0
+     - 0
+     - 8,619, 1,144, 1,149, 8,733, 1,169 and 1,169
+     - ``release_1.2_2.3.rst``
