@@ -552,5 +552,6 @@ finding V1 concerns every released top and is fixed in releases 1.2 and 2.3
        spoiled copy with 12.024 um channels must fail. Every other bound of
        the own checks is read against the specification's wording in the
        same way. Every top is rebuilt, as releases 1.2 and 2.3.
-     - the top floorplan check on every routed top, and its spoiled copy,
-       in the release run of 1.2 and 2.3
+     - the top floorplan check on every routed top, and its spoiled copy
+       with 12.024 um channels, in the release run of 1.2 and 2.3 at commit
+       ``005c912`` (``runs/release_1.2_2.3.rst``, ``runs/channel_width.rst``)

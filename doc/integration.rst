@@ -713,16 +713,35 @@ The top's chains keep their ports and lengths but are stitched again in
 placement order on the new layout, so the flops of every top chain and
 their order differ from releases 1.1 and 2.2. The test program must take
 them from the new netlist. In release 2.3 ECO 2 stitches the clear
-register, ``spare_04_flop0``, into chain 1 again, which grows to 286 flops,
-at position 180 of the chain list (200 in release 2.2, section 15.3). The
-spare list names the four spares of group ``spare_04`` that it uses in
-place of those of ``spare_05``.
+register, ``spare_04_flop0``, into chain 1 again as the 181st of its 286
+flops (the 200th in release 2.2, section 15.3). The spare list names the
+four spares of group ``spare_04`` that it uses in place of those of
+``spare_05``.
 
 16.4 Clocks and timing
 ----------------------
 
 The clock trees of both tops are built again on the new placement, so the
-insertion delay at the block's pins changes. A chip must balance
-``core_clk`` and ``fabric_clk`` again to the insertion delays of the new
-release, measured as in section 3. The port budgets of sections 4 and 13.2
-are unchanged.
+insertion delay at the block's pins changes, and a chip must balance
+``core_clk`` and ``fabric_clk`` again to the figures below. They are
+measured as in section 3 and come from the release run of 1.2 and 2.3
+(``runs/release_1.2_2.3.rst``), with releases 1.1 and 2.2 in brackets. They
+replace the figures of sections 3 and 13 for the new releases.
+
+=======  ==============  =============  =============  =============
+Release  Clock           SS (ps)        TT (ps)        FF (ps)
+=======  ==============  =============  =============  =============
+1.2      ``core_clk``    524.6 (531.3)  405.4 (413.4)  337.4 (345.4)
+1.2      ``fabric_clk``  250.5 (249.0)  183.9 (182.9)  147.3 (146.6)
+2.3      ``core_clk``    513.1 (504.6)  392.7 (386.5)  324.2 (319.2)
+2.3      ``fabric_clk``  234.6 (213.7)  172.6 (156.7)  138.2 (125.2)
+=======  ==============  =============  =============  =============
+
+The partitions' register means lie within 6.20 ps of the top's in release
+1.2 and within 11.29 ps in release 2.3. The port budgets of sections 4 and
+13.2 are unchanged, and every top meets them at SS and FF in both modes.
+Hold at FF keeps +4.5 ps at the top of release 1.2 and +4.9 ps at that of
+release 2.3, against +9.1 and +8.9 ps before. The power at TT on the
+``workload`` test and the static drop of the worse rail at the top are
+490.3 mW and 0.87% in release 1.2 and 521.4 mW and 0.92% in release 2.3,
+within 0.1 mW and 0.01 point of the figures of sections 8 and 13.4.

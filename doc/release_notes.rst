@@ -10,18 +10,21 @@ Dunefield-DDS release notes
 1. Releases
 ===========
 
-The block has been released six times. Releases 1.0 and 1.1 are the
-1.1 GHz grade, and releases 2.0, 2.0.1, 2.1 and 2.2 add the 1.2 GHz grade
-beside them with the same outline and pins. Release 2.1 is the grade's
-tape-out database, and release 2.2 adds a clear of the hop overrun flag to
-it by a metal-only ECO. Each release is one commit at
-which a single ``make signoff`` from an empty build rebuilt and signed off
-every level, and ``make handoff`` built the views. The table lists them,
-newest first.
+The block has been released eight times. Releases 1.0, 1.1 and 1.2 are the
+1.1 GHz grade, and releases 2.0, 2.0.1, 2.1, 2.2 and 2.3 add the 1.2 GHz
+grade beside them with the same outline and pins. Release 2.1 is the
+grade's tape-out database, and release 2.2 adds a clear of the hop overrun
+flag to it by a metal-only ECO. Releases 1.2 and 2.3 rebuild every top of
+both grades with routing channels of 11.976 um, within the specification's
+bound of 12 um. Each release is one commit at which a single
+``make signoff`` from an empty build rebuilt and signed off every level,
+and ``make handoff`` built the views. The table lists them, newest first.
 
 =======  ===========  ===========================================  ==============================
 Release  Commit       Content                                      Record
 =======  ===========  ===========================================  ==============================
+2.3      ``005c912``  routing channels of 11.976 um in the grade   ``runs/release_1.2_2.3.rst``
+1.2      ``005c912``  routing channels of 11.976 um                ``runs/release_1.2_2.3.rst``
 2.2      ``13a0b12``  ECO 2, hop overrun clear in the grade        ``runs/release_2.2.rst``
 2.1      ``2d8d349``  spare cells and decoupling in the grade      ``runs/release_2.1.rst``
 2.0.1    ``7706cbd``  top bench mended at the grade's clock ratio  ``runs/release_2.0.1.rst``
@@ -34,11 +37,112 @@ Release  Commit       Content                                      Record
 The RTL is frozen at commit ``5aa73f3``, the last change to ``rtl/``. ECO 1
 changes it only through ``eco/reset_reentry_rtl.patch``, and ECO 2 through
 ``eco/overrun_clear_rtl.patch`` applied after it, each to a copy made by
-make. The outline is fixed at that commit and held by the locked limits:
-partition 202.392 x 113.400 um (22,951 um2), die about 848 x 210 um
-(178,543 um2, 4.04:1), derived in the specification, section 8.
+make. The outline is held by the locked limits: partition
+202.392 x 113.400 um (22,951 um2) and die 849.852 x 210.060 um
+(178,520 um2) from releases 1.2 and 2.3, derived in the specification,
+section 8. Releases 1.0 to 2.2 have a die of 849.960 x 210.060 um
+(178,543 um2).
 
-2. Release 2.2, hop overrun clear (ECO 2)
+2. Release 2.3, routing channels of the grade's top
+===================================================
+
+Release 2.3 rebuilds the 1.2 GHz grade's top with routing channels of
+11.976 um between the partitions (specification, section 12). Releases 2.0
+to 2.2, like 1.0 and 1.1, stepped the partitions by their width plus 12 um
+rounded up to the 0.048 um pitch of M5, which gave a step of 214.416 um and
+channels of 12.024 um, above the bound of 12 um. The top floorplan check
+compared each channel with 12.0 um within 0.1 um and passed them (design
+review, finding V1). The step is now rounded down to 214.368 um, and the die
+is 849.852 x 210.060 um, 0.108 um narrower. The check bounds every channel
+at 12.000 um with no tolerance above, and a spoiled copy with 12.024 um
+channels fails it.
+
+Both top levels of the grade are built again on the new floorplan.
+``dds_top_1200`` is the grade's tape-out database, with its spare cells,
+decoupling and the hop inputs' hold trim. ``dds_top_1200_eco`` is ECO 2
+derived again on that database, with the function, logic, taps and mask
+targets of release 2.2. Its stage finds the spare group and the chain link
+by query, where release 2.2 named ``spare_05`` and chain 1. On the 2.3
+database it took the four spares of ``spare_04`` and stitched the clear
+register into chain 1 again, which grows to 286 flops
+(``runs/eco_2_release_2.3.rst``).
+
+The partition ``dds_channel_1200`` and its views, the RTL and the ECO
+patches, the constraints, the port budgets and the benches are those of
+release 2.2. The top's pins keep their layers, edges and order, and move
+along their edges by at most 0.144 um, by the same amounts as in release
+1.2 (``runs/pin_moves.csv``). A chip that integrated release 2.2 must take
+the grade top's new views (GDS, LEF, Liberty, netlists, SPEF and SDC), the
+new flops and order of the top's chains in its test program, the new spare
+list, and the new insertion delay for its clock balance (integration
+notes, section 16). Releases 2.0 to 2.2 stay buildable from their own
+commits.
+
+Release 2.3 is commit ``005c912``. At that commit one ``make signoff``
+from an empty build in a fresh clone gave SIGNOFF PASS at all six levels,
+and ``make handoff`` built the views of both grades
+(``runs/release_1.2_2.3.rst``). Its results are listed below.
+
+* ``dds_top_1200``: SIGNOFF PASS with 30 checks, setup +28.5 ps at SS and
+  hold +4.9 ps at FF (release 2.2: +36.0 and +8.9 ps), power 521.4 mW at TT
+  and a static drop of 0.92%.
+* ``dds_top_1200_eco``: SIGNOFF PASS with 31 checks, setup +28.1 ps and
+  hold +4.9 ps (release 2.2: +36.1 and +8.9 ps), flat timing +28.49 ps and
+  +4.92 ps, frozen base layers, clock tree, pins and outline, 11 nets
+  rerouted, and wires and vias changed on M2 to M5 and V1 to V4 only.
+* The new paths on the ECO stage's extraction: into the clear register
+  +461.5 ps at SS and +59.1 ps at FF, and from it to the flag +534.7 ps and
+  +66.3 ps (release 2.2: +473.3 and +44.7 ps into it, +66.9 ps at FF from
+  it).
+* The grade's ``core_clk`` insertion delay is 513.1, 392.7 and 324.2 ps at
+  SS, TT and FF (release 2.2: 504.6, 386.5 and 319.2 ps), and the
+  partitions lie within 11.29 ps of the top's mean against the bound of
+  41.65 ps.
+* The top floorplan check finds 11.976 um channels on both routed tops of
+  the grade, and fails on their copies with 12.024 um channels.
+* ``scripts/compare_pins.py`` finds 1,008 of the 1,278 signal pins moved
+  from release 2.2, by at most 0.144 um, with no change of layer, edge or
+  order.
+* ``dds_channel_1200``: SIGNOFF PASS with release 2.2's figures, and its
+  files and views byte for byte as release 2.2's.
+
+3. Release 1.2, routing channels of the 1.1 GHz grade's top
+===========================================================
+
+Release 1.2 rebuilds the 1.1 GHz grade's top on the floorplan of release
+2.3 (section 2), with routing channels of 11.976 um and a die of
+849.852 x 210.060 um. ``dds_top`` is the new base, built by the scripts of
+release 1.0 with the step rounded down, and ``dds_top_eco`` is ECO 1's
+stage run on that base, which adds its 43 cells and reroutes 171 nets
+(release 1.1: 172). The partition ``dds_channel`` and its views, the RTL,
+the ECO patch, the constraints, the port budgets and the benches are those
+of release 1.1. The top's pins move along their edges by at most 0.144 um,
+with no change of layer, edge or order (``runs/pin_moves.csv``, from the
+routed tops of ECO 1 in releases 1.1 and 1.2). A chip that integrated
+release 1.1 must take the top's new views, the new flops and order of the
+top's chains and the new insertion delay (integration notes, section 16).
+Releases 1.0 and 1.1 stay buildable from their own commits.
+
+Release 1.2 is commit ``005c912``, the commit of release 2.3, and the same
+run gave its results, listed below.
+
+* ``dds_top``: SIGNOFF PASS with 29 checks, setup +23.2 ps at SS and hold
+  +4.0 ps at FF (release 1.0: +9.6 and +9.0 ps).
+* ``dds_top_eco``: SIGNOFF PASS with 30 checks, setup +23.2 ps and hold
+  +4.5 ps (release 1.1: +8.2 and +9.1 ps), flat timing +23.34 ps and
+  +4.01 ps, power 490.3 mW at TT and a static drop of 0.87%.
+* The ``core_clk`` insertion delay is 524.6, 405.4 and 337.4 ps at SS, TT
+  and FF (release 1.1: 531.3, 413.4 and 345.4 ps), and the partitions lie
+  within 6.20 ps of the top's mean against the bound of 45.45 ps.
+* The top floorplan check finds 11.976 um channels on both routed tops, and
+  fails on their copies with 12.024 um channels.
+* ``scripts/compare_pins.py`` finds 1,008 of the 1,278 signal pins moved
+  from release 1.1, by at most 0.144 um, with no change of layer, edge or
+  order.
+* ``dds_channel``: SIGNOFF PASS with release 1.1's figures, and its files
+  and views byte for byte as release 2.2's.
+
+4. Release 2.2, hop overrun clear (ECO 2)
 =========================================
 
 Release 2.2 lets a ``CTRL`` write with bit 4 set clear the hop overrun flag,
@@ -88,8 +192,8 @@ results are listed below.
   routed DEFs and GDS equal to those of a build of release 2.1 (GDS apart
   from header dates).
 
-3. Release 2.1, the grade's tape-out database
-==============================================
+5. Release 2.1, the grade's tape-out database
+=============================================
 
 Release 2.1 adds spare-cell groups to both levels of the 1.2 GHz grade and
 fills the partition's free sites with decoupling cells, so that a later fix
@@ -129,7 +233,7 @@ grades. The results are listed below, with the run in
   2.0.1's (the tops' GDS apart from their header dates).
 * ``signoff/pending`` is empty.
 
-4. Release 2.0.1
+6. Release 2.0.1
 ================
 
 Release 2.0.1 mends two faults of the top bench that the grade's clock
@@ -166,10 +270,10 @@ the layouts are the same. The results are listed below, with the run in
   the specification reports the grade's insertion delay and sets no bound
   on it.
 
-5. Release 2.0, the 1.2 GHz grade
+7. Release 2.0, the 1.2 GHz grade
 =================================
 
-5.1 Run
+7.1 Run
 -------
 
 Release 2.0 is commit ``9c5d380``. It adds the 1.2 GHz grade, the block of
@@ -183,7 +287,7 @@ every own check, and ``make handoff`` built the views of release 1.1 and of
 the grade. The run is recorded in ``runs/release_2.0.rst``, with the
 sign-off excerpts in ``runs/dds_channel_1200_signoff.txt`` and
 ``runs/dds_top_1200_signoff.txt`` and the figures in ``runs/signoff.csv``.
-The grade's figures in section 5.2 come from that run unless another run is
+The grade's figures in section 7.2 come from that run unless another run is
 named.
 
 In that run the grade's partition gave SIGNOFF PASS and its top SIGNOFF
@@ -192,7 +296,7 @@ bench's re-entry run failed at the grade's clock ratio on two faults of the
 bench (design review, findings B1 and B2). The bench was held fixed for
 that release, so the run, the gate-level runs of it, coverage and mutants
 stayed in ``signoff/pending``, and the hand-off went on from the grade's
-routed databases. Release 2.0.1 mended the bench (section 4).
+routed databases. Release 2.0.1 mended the bench (section 6).
 
 The results of release 2.0 are listed below.
 
@@ -218,7 +322,7 @@ The results of release 2.0 are listed below.
   and in 35.0 minutes at ``97c04c2`` while the release run shared the
   machine.
 
-5.2 Targets and results
+7.2 Targets and results
 -----------------------
 
 The table gives each target of the grade with its measured result and the
@@ -299,7 +403,7 @@ run that made it. Every figure is from the release 2.0 run at commit
      - sign-off routing check, ``make scan-shift-*_1200``
    * - DRC and LVS
      - clean
-     - clean at both levels (sampled DRC, see section 8)
+     - clean at both levels (sampled DRC, see section 10)
      - sign-off at both levels
    * - Cells
      - as in release 1.1
@@ -314,13 +418,13 @@ run that made it. Every figure is from the release 2.0 run at commit
      - pass
      - partition: all pass, coverage 100%, mutants 30 of 30 and 20 of 20;
        top: the re-entry run failed on two faults of the bench, and the rest
-       stayed open with it (closed in release 2.0.1, section 4)
+       stayed open with it (closed in release 2.0.1, section 6)
      - sign-off at both levels, ``signoff/pending``
 
-6. Release 1.1
+8. Release 1.1
 ==============
 
-6.1 Run
+8.1 Run
 -------
 
 Release 1.1 is commit ``8f9066a``. It is release 1.0 with ECO 1, which
@@ -334,7 +438,7 @@ under its own configuration, and every one of the project's own checks
 passed on both. ``make handoff`` then built the 1.1 views. The run is
 recorded in ``runs/eco_1.rst``, with the sign-off excerpt in
 ``runs/dds_top_eco_signoff.txt`` and the figures in ``runs/signoff.csv``.
-The figures of release 1.1 in section 6.2 come from that run unless another
+The figures of release 1.1 in section 8.2 come from that run unless another
 run is named, and the release 2.0 run reproduced them.
 
 After the release, the ECO's bench patch gained ``core_rst_n`` pulses of
@@ -378,7 +482,7 @@ The results of release 1.1 are listed below.
   minutes at commit ``8a4f606``, which includes the ECO bench with the short
   core reset pulses, and in 28.3 minutes at ``df9efd9``.
 
-6.2 Targets and results
+8.2 Targets and results
 -----------------------
 
 The table gives each target of release 1.1 with its measured result and
@@ -457,7 +561,7 @@ and differ only where the table gives both.
      - ``make scan-shift-*``
    * - DRC and LVS
      - clean
-     - clean at both levels (sampled DRC, see section 8)
+     - clean at both levels (sampled DRC, see section 10)
      - sign-off at both levels
    * - Cells
      - about 70,000 a partition, 28,000 at the top
@@ -474,7 +578,7 @@ and differ only where the table gives both.
        SRAM views)
      - sign-off power check
 
-7. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit ``32f1e49`` (``runs/release_1.0.rst``). Its RTL,
@@ -487,8 +591,8 @@ to a copy. The outline is fixed at that commit and held by the locked
 limits: partition 202.392 x 113.400 um (22,951 um2), die about 848 x 210 um
 (178,543 um2, 4.04:1), derived in the specification, section 8.
 
-8. Known weaknesses
-===================
+10. Known weaknesses
+====================
 
 The points below were found by the tests, by the sign-off runs or by
 reasoning, and are not closed. The first group belongs to the 1.2 GHz
@@ -506,9 +610,9 @@ grade.
   old and the new profile as the switch. If a design's first new sample
   equalled the old profile's sample of the same cycle, the bench would
   report no switch on that lane, a false failure. No run has shown it.
-* The grade's insertion delay is 504.6 ps at SS in release 2.1 (528.4 ps in
-  release 2.0.1), not the 454 ps that the plan expected, and a chip that
-  balanced its tree to release 2.0.1 must balance it again. The partitions' registers
+* The grade's insertion delay is 513.1 ps at SS in release 2.3 (504.6 ps
+  in release 2.1, 528.4 ps in release 2.0.1), not the 454 ps that the plan
+  expected, and a chip must balance its tree to the release it takes. The partitions' registers
   are balanced against the top's, and they lie at the partitions' own 199 ps
   behind a pin that is at least 310 ps from the ``core_clk`` pin at SS.
   Three designed trunks to the partitions' pins reached them later than the
@@ -518,7 +622,9 @@ grade.
 * The hop input registers are clocked ahead of the mean and listed as
   clocked apart. In release 2.1 their hold at FF is +14.9 ps and the grade
   top's smallest hold margin is +8.9 ps, on a shift link of the command
-  block (release 2.0.1: +6.0 ps on the hop inputs).
+  block (release 2.0.1: +6.0 ps on the hop inputs). In release 2.3 they keep
+  +7.2 ps, and the top's smallest margin is +4.9 ps, on a path between top
+  registers.
 * The top's tree stage and the released route stage read the constraints
   before any wire is estimated, so they repair the port paths against a
   reference register some picoseconds off the routed mean. The trim stage
@@ -556,15 +662,19 @@ grade.
 
 The points below hold for both grades unless they name a release.
 
+* Releases 1.0 to 2.2 keep their routing channels of 12.024 um, 0.024 um
+  above the specification's bound. A chip that stays on one of them keeps
+  that outline, and only releases 1.2 and 2.3 meet the bound.
 * In releases 1.0 and 1.1 the hop inputs close with about 8 to 10 ps of
-  setup at SS. Their hold at FF
-  needs four buffers, which the 590 ps budget leaves little room for; two
+  setup at SS, and in release 1.2 with +23.6 ps, while their hold at FF
+  fell from about +15 to +4.0 ps. Their hold at FF needs four buffers, which the 590 ps budget leaves little room for; two
   changes to their hold repair gained nothing (``runs/closure.rst``).
 * No crosstalk or noise analysis is run at either level, and the top's
   repair runs with its crosstalk cures and its hold padding for coupling
   turned off. The hold margin kept at FF is +13.0 ps in the partition and
   +9.1 ps at the top in release 1.1, and +11.9 ps and +8.9 ps in the
-  grade.
+  grade's release 2.2. The new placement of releases 1.2 and 2.3 leaves
+  +4.5 ps and +4.9 ps at the top.
 * The SRAMs are the kit's abstracts with typical-only views and no layout, so
   every figure that involves them is an estimate.
 * The sign-off DRC deck samples windows: 51 of the partition's 252 and 374 of
@@ -595,10 +705,11 @@ The points below hold for both grades unless they name a release.
   shift, which the RTL benches do not run, would show it.
 * In functional mode the partitions' chain outputs cross the die to the
   top's scan ports on the east edge, so the path from channel 0 keeps only
-  +22.5 ps against the 200 ps scan budget (``runs/closure.rst``).
+  +22.5 ps against the 200 ps scan budget (``runs/closure.rst``), and
+  +63.5 ps in release 1.2.
 
-9. Repository and commands
-==========================
+11. Repository and commands
+===========================
 
 The main folders are listed below.
 
