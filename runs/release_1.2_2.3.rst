@@ -156,7 +156,10 @@ integration notes, section 16, and ``pin_moves.csv``.
 
 At commit ``005c912`` CI passed with 73 steps, 0 failed, in 1,473 s (24.6
 minutes) in a fresh clone with an empty ``HOME``, beside the release run.
-The four new steps are the channel tests of the four tops.
+The four new steps are the channel tests of the four tops. At commit ``911cf55``,
+which changes only records, documents and the tool notes after
+``005c912``, CI passed again with 73 steps, 0 failed, in 1,624 s (27.1
+minutes), alone on the machine.
 
 7. Not checked
 ==============
