@@ -378,3 +378,13 @@ own in this folder.
      - 0
      - 8,619, 1,144, 1,149, 8,733, 1,169 and 1,169
      - ``release_1.2_2.3.rst``
+   * - 36
+     - all six
+     - repeat of the release run of 1.2 and 2.3 at commit 5e8959f (records and documents only after 005c912) from an empty build on a new machine: SIGNOFF PASS at every level, every own check passed, ``signoff.csv`` equal to run 35's
+     - +98.1, +23.2, +23.2, +79.9, +28.5 and +28.1
+     - 0
+     - +13.0, +4.0, +4.5, +11.8, +4.9 and +4.9
+     - 0
+     - 0
+     - 8,619, 1,144, 1,149, 8,733, 1,169 and 1,169
+     - ``release_1.2_2.3.rst``

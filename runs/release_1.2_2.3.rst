@@ -164,10 +164,36 @@ minutes), alone on the machine.
 7. Not checked
 ==============
 
-Releases 1.0 to 2.2 were not rebuilt in this session. They stay buildable
+Releases 1.0 to 2.2 were not rebuilt by this run. They stay buildable
 from their own commits, and their records keep their figures, with the
 12.024 um channels of their floorplan. The new tops' GDS were not compared
 with release 2.2's, since every top changed by design. The hold margins of
 the tops dropped from about 9 ps to 4 to 5 ps with the new placement and
 were not raised, because they pass with the 8 ps hold uncertainty already
 in the constraints.
+
+8. Repeat at 5e8959f
+====================
+
+The machine of the release run was replaced, and its build folders went
+with it. A fresh clone of commit ``5e8959f`` (records, documents and tool
+notes only after ``005c912``), with an empty ``build/`` and the lock beside
+it, ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
+on the new machine, with the tools at the versions in ``tools/README.rst``.
+``make signoff`` ended with exit 0 after 10,240 s (170.7 minutes; a CI run
+shared the machine for its first 30 minutes) and gave SIGNOFF PASS at all
+six levels with 28, 29, 30, 28, 30 and 31 checks, as in section 2. Every
+own check passed, and every spoiled copy and planted fault failed on its
+target. The run rewrote ``signoff.csv`` and left it equal to the committed
+file, so every recorded figure (slacks, power, IR drop, areas, cell and
+endpoint counts, wire lengths) is the release run's to the last digit.
+``make handoff`` passed in 161 s. The grade top's spare list again names
+the four used spares of ``spare_04``, and the views of the partition at SS,
+TT and FF have mean rise delays of 336.8, 240.4 and 186.1 ps, so the fast
+view does not carry the slow corner's delays.
+
+The old build was gone, so no output file was compared byte for byte with
+the release run's, and ``pin_moves.csv`` was not written again, since that
+needs a build of release 1.1. CI of ``5e8959f`` passed in a fresh clone with
+an empty ``HOME``: 73 steps, 0 failed, in 1,829 s (30.5 minutes), beside
+the repeat.
