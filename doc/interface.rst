@@ -96,12 +96,13 @@ override it.
 
 The slave takes 32-bit transfers (``ahb_hsize`` = 2) to word-aligned
 addresses. A transfer of another size, to an unaligned or unmapped address,
-or a write to a read-only register, gets an ERROR response and has no
-effect. ERROR is the usual two-cycle response: ``ahb_hreadyout`` low with
-``ahb_hresp`` high, then high with ``ahb_hresp`` high. IDLE and BUSY
-transfers get a zero-wait OKAY. Fabric-side registers answer with no wait
-state. A write to a command register or to ``CTRL`` holds ``ahb_hreadyout``
-low until the core domain has answered, for at most 16 fabric cycles.
+or a write to a read-only register, gets an ERROR response with no wait
+state, also at a command register, and has no effect. ERROR is the usual
+two-cycle response: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then high
+with ``ahb_hresp`` high. IDLE and BUSY transfers get a zero-wait OKAY.
+Fabric-side registers answer with no wait state. A write to a command
+register or to ``CTRL`` holds ``ahb_hreadyout`` low until the core domain has
+answered, for at most 16 fabric cycles.
 
 3.2 Register map
 ----------------
@@ -113,15 +114,17 @@ Offset      Name              Access  Reset       Content
 ==========  ================  ======  ==========  ==========================================================
 ``0x0000``  ``ID``            RO      0x44445331  identification
 ``0x0004``  ``CTRL``          RW      0           ``[3:0]`` run bit of each channel, ``[4]`` overrun clear
-``0x0008``  ``STATUS``        RO      0           see below
+``0x0008``  ``STATUS``        RO      core flags  see below
 ``0x0010``  ``COEF_LO``       RW      0           table word bits ``[31:0]``
 ``0x0014``  ``COEF_HI``       RW      0           table word bits ``[63:32]``
-``0x0018``  ``COEF_CMD``      WO      0           ``[6:0]`` segment: writes the table word to every lane
+``0x0018``  ``COEF_CMD``      WO      0           ``[6:0]`` segment: writes the table word to every lane,
+                                                  ``[31:7]`` ignored
 ``0x0020``  ``PROF_W0``       RW      0           profile bits ``[31:0]``
 ``0x0024``  ``PROF_W1``       RW      0           profile bits ``[63:32]``
 ``0x0028``  ``PROF_W2``       RW      0           profile bits ``[95:64]``
 ``0x002C``  ``PROF_W3``       RW      0           profile bits ``[127:96]``
-``0x0030``  ``PROF_CMD``      WO      0           ``[7:0]`` index, ``[9:8]`` channel: writes the profile
+``0x0030``  ``PROF_CMD``      WO      0           ``[7:0]`` index, ``[9:8]`` channel: writes the profile,
+                                                  ``[31:10]`` ignored
 ==========  ================  ======  ==========  ==========================================================
 
 Reads of ``COEF_CMD`` and ``PROF_CMD`` return zero. The ``CTRL`` bits are
@@ -130,17 +133,25 @@ listed below.
 ==========  ==========================================  ==========================================
 Bits        Write                                       Read
 ==========  ==========================================  ==========================================
-``[3:0]``   run bit of each channel, sent to the core   the run bits last written, cleared by a
-            as the run word                             fabric reset and when the ERROR window
-                                                        opens
+``[3:0]``   run bit of each channel, sent to the core   The run bits last written, cleared by a
+            as the run word                             fabric reset and at the third fabric edge
+                                                        after ``core_rst_n`` falls, from which a
+                                                        ``CTRL`` read gets ERROR, even with a
+                                                        ``CTRL`` write in flight. A read whose
+                                                        address phase ends at the second edge
+                                                        therefore returns the old bits, and every
+                                                        read after the window closes returns 0
+                                                        until the next ``CTRL`` write.
 ``[4]``     1 clears the hop overrun flag in release    0
             2.2 of the 1.2 GHz grade (section 3.4),
             ignored in releases 1.0, 1.1 and 2.1
 ``[31:5]``  ignored                                     0
 ==========  ==========================================  ==========================================
 
-The ``STATUS`` bits are synchronized copies of core-domain flags, so a
-change reaches ``STATUS`` within three fabric cycles.
+The ``STATUS`` bits are synchronized copies of core-domain flags.
+``ahb_hresetn`` does not reset them, and a change reaches ``STATUS`` within
+three fabric cycles, counted from the change in the core domain to the end of
+the read's data phase.
 
 ==========  ======================================================================
 Bits        Content
@@ -167,7 +178,8 @@ Command            Core action                                           Respons
                    and in release 2.2 of the grade clears the hop
                    overrun flag one edge later if bit 4 is set
 ``COEF_CMD``       writes every lane SRAM, if every channel has been     OKAY
-                   stopped for at least 16 core cycles
+                   stopped for at least 16 core cycles, counted from
+                   the core edge after the one that applies the stop
 ``COEF_CMD``       otherwise nothing                                     ERROR
 ``PROF_CMD``       writes the profile SRAM of the channel at the index   OKAY
 =================  ====================================================  ==================

@@ -43,11 +43,12 @@ Functional mode               ``func``               ``scan_en`` held at 0
 Scan shift mode               ``shift``              ``scan_en`` held at 1
 ============================  =====================  ===========================================
 
-The two clocks are asynchronous. Uncertainty is 30 ps (setup) and 8 ps (hold)
-on ``core_clk``, and 120 ps and 8 ps on ``fabric_clk``, in both modes. Setup
-is closed at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation on
-cells and nets. The SRAM views are typical only, so their arcs carry a 10%
-derate and every figure that depends on them is an estimate.
+The two clocks are asynchronous. The rules hold at the periods of the table,
+and other periods are not specified. Uncertainty is 30 ps (setup) and 8 ps
+(hold) on ``core_clk``, and 120 ps and 8 ps on ``fabric_clk``, in both modes.
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip
+variation on cells and nets. The SRAM views are typical only, so their arcs
+carry a 10% derate and every figure that depends on them is an estimate.
 
 3. Arithmetic
 =============
@@ -328,7 +329,8 @@ First hop strobe taken                                          ``E + 6``
 
 Until edge ``A + 134`` the channels run on with the run word they had, and
 after the release every channel is stopped until software sets its run bit.
-The strobes registered from ``A + 3`` to ``E + 5`` are ignored, which covers
+The strobes registered from ``A + 3`` to ``E + 5`` are ignored and set no
+overrun flag, even right after the hop taken at ``A + 2``. These edges cover
 the whole internal reset.
 
 The fabric side sees the reset as the ERROR window. A transfer to ``CTRL``,
@@ -381,8 +383,11 @@ time makes sure that the fabric transfers in flight settle.
 A reset of one domain alone leaves the other consistent:
 
 * A fabric reset clears the register file, including the run bits and the
-  staging words. The core domain sees the reset through a synchronizer and
-  holds its run word clear while the pin is low, so every channel stops. The
+  staging words. The fabric side's synchronizers of the core flags are not
+  reset, and ``STATUS`` and the ERROR window follow the core through the
+  reset. The core domain sees the reset through a synchronizer and holds its
+  run word clear while the pin is low. Every channel therefore stops, and
+  stays stopped after the release until software sets its run bit. The
   table contents, profiles and sticky flags are kept, and hop strobes are
   taken as usual. A command whose request rose by the second fabric edge
   after the fall completes in the core with its full data, because the
@@ -445,7 +450,10 @@ between two resets. Release 1.1 (ECO 1) removes that rule.
 A coefficient write is broadcast to both SRAMs of every lane of every channel.
 It is accepted only when every channel has been stopped for at least 16 core
 cycles, long enough for every sample in the pipeline to have read its table
-entry. Otherwise it gets an ERROR response and has no effect.
+entry. Otherwise it gets an ERROR response and has no effect. The cycles are
+counted from the core edge after the one that applies the stop, so a write
+that acts in the core 17 or more edges after the stop edge is taken, and one
+that acts 16 or fewer edges after it is refused.
 
 7. Floorplan and clocking
 =========================
@@ -753,6 +761,9 @@ Hold                         closed at FF
 On-chip variation            5% on cells and nets, 10% on the SRAM arcs
 Clock ratio                  4.8 core cycles a fabric cycle (4.4 in release 1.1)
 ===========================  ================================================================
+
+The grade's rules hold at the periods of the table, and other periods are not
+specified.
 
 The targets are given below. Throughput is counted from each channel's first
 valid sample, as the benches' workload runs count it, because 8 pairs a cycle
