@@ -56,8 +56,8 @@ for {set j 0} {$j < 8} {incr j} {
 # it, because the AHB slave and the table loader share one area. As sinks
 # of the tree builder, the spare flops gave a core_clk tree with 9 ps more
 # spread at FF and twice the hold buffers, so they hang on the nearest leaf
-# of their domain once the tree is built. The group at the hop pins goes to
-# the hop registers' early clock below.
+# of their domain once the tree is built and repaired. The group at the hop
+# pins goes to the hop registers' early clock below.
 set clusters {
   ahb       {u_ahb.*}                   {}                     2
   loader    {u_command.*}               {}                     2
@@ -111,7 +111,6 @@ clock_tree_synthesis
 detailed_placement
 check_placement -verbose
 set after_tree [instance_count]
-puts "cts: [spare_hang_flops] spare flops hung on leaf nets"
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -252,6 +251,12 @@ set after_hold [instance_count]
 
 detailed_placement
 check_placement -verbose
+
+# Spare flops on their leaf nets
+# The repairs move the registers, so the groups that take the clock of the
+# registers around them are voted and hung only now, on the placement that
+# routing keeps.
+puts "cts: [spare_hang_flops] spare flops hung on leaf nets"
 
 # ----------------------------------------------------------------------------
 # Reports

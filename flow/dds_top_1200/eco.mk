@@ -77,12 +77,13 @@ $(eco2_dir)/final.gds: $(eco2_dir)/final.sha256
 	@$(PYTHON_KLAYOUT) scripts/check_vt.py $(eco2_dir)/route.def $@
 
 # Picture of the patch area at 0.05 um a pixel, used spares highlighted.
-# The stage writes the box and the list of used spares.
+# The stage writes the box, the list of used spares and the released nets
+# that they tap.
 $(eco2_dir)/patch.png: $(eco2_dir)/route.def flow/lib/patch_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(grade_top_channel_lef) DEF=$< \
 	    IMAGE=$(eco2_dir)/patch_full.png RESOLUTION=0.05 AREA="$$(cat $(eco2_dir)/reports/eco.area)" \
 	    CELLS="$$(awk '!/^#/ { print $$1 }' $(eco2_dir)/reports/eco.spares | paste -sd' ')" \
-	    NETS='eco2_* _04675_ _00625_ _04902_' \
+	    NETS="eco2_* $$(awk '$$1 ~ /^(tap|address|flag)$$/ { print $$4 }' $(eco2_dir)/reports/eco.released | paste -sd' ')" \
 	    $(OPENROAD) -gui -exit flow/lib/patch_picture.tcl > $(eco2_dir)/logs/patch_picture.log 2>&1
 	$(IMAGE_CONVERT) $(eco2_dir)/patch_full.png -colors 64 PNG8:$@
 

@@ -63,55 +63,110 @@ proc wire_um {name} {
 # ----------------------------------------------------------------------------
 # Released cells and nets
 # ----------------------------------------------------------------------------
-# The released cells and nets that the change reads, with the function
-# that each must have in the trimmed database: instance, pin, net
-set released {
-  {u_command.busy$_DFFE_PP_}                  QN  _02047_
-  {u_command.captured_type\[0\]$_DFF_P_}      QN  _01856_
-  {u_command.captured_type\[1\]$_DFF_P_}      QN  _01857_
-  {u_command.captured_address\[4\]$_DFF_P_}   QN  _00625_
-  _07052_                                     Y   _04673_
-  _07054_                                     A   _04673_
-  _07054_                                     Y   _04675_
-  {u_hop.overrun$_DFFE_PP_}                   QN  _02077_
-  _07281_                                     A   _02077_
-  _07281_                                     Y   _04902_
-  _07323_                                     B2  _04902_
-  _07323_                                     Y   _04944_
-  {u_hop.overrun$_DFFE_PP_}                   D   _04944_
-}
-set masters {
-  _07052_ AND3x1_ASAP7_75t_R
-  _07054_ INVx1_ASAP7_75t_R
-  _07281_ INVx1_ASAP7_75t_R
-  _07323_ AO32x1_ASAP7_75t_R
+# Synthesis renumbers its generated names whenever the RTL changes, so the
+# cells and nets that the change reads are found from the RTL registers by
+# following the netlist. Each must have the function given here.
+proc net_driver {name} {
+  foreach iterm [[find_net $name] getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  return ""
 }
 
-# ----------------------------------------------------------------------------
-# Checks of the released database
-# ----------------------------------------------------------------------------
-foreach {inst pin net} $released {
-  set found [pin_net $inst $pin]
-  if {$found ne $net} { error "eco: $inst/$pin is on '$found', expected $net" }
+proc net_loads {name pattern pin} {
+  set names {}
+  foreach iterm [[find_net $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $pin && [string match $pattern [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
 }
+
+proc only_one {what names} {
+  if {[llength $names] == 0} { error "eco: no $what" }
+  if {[llength $names] > 1} { error "eco: [llength $names] cells for $what: $names" }
+  return [lindex $names 0]
+}
+
+proc connected_net {inst pin} {
+  set net [pin_net $inst $pin]
+  if {$net eq ""} { error "eco: $inst/$pin is unconnected" }
+  return $net
+}
+
+set busy_flop    {u_command.busy$_DFFE_PP_}
+set type0_flop   {u_command.captured_type\[0\]$_DFF_P_}
+set type1_flop   {u_command.captured_type\[1\]$_DFF_P_}
+set address_flop {u_command.captured_address\[4\]$_DFF_P_}
+set overrun_flop {u_hop.overrun$_DFFE_PP_}
+
+set busy_qn      [connected_net $busy_flop QN]
+set type0_qn     [connected_net $type0_flop QN]
+set type1_qn     [connected_net $type1_flop QN]
+set address_qn   [connected_net $address_flop QN]
+set overrun_qn   [connected_net $overrun_flop QN]
+set overrun_next [connected_net $overrun_flop D]
+
+# The load enable must be busy & !type[1] & !type[0]: AND3 of both type QNs
+# and the inverse of busy's QN
+set gates {}
+foreach gate [net_loads $type0_qn AND3* A] {
+  if {[pin_net $gate B] ne $type1_qn} { continue }
+  set inverse [pin_net $gate C]
+  if {$inverse eq ""} { continue }
+  set driver [net_driver $inverse]
+  if {$driver ne "" && [string match INV* [[[find_inst $driver] getMaster] getName]] && \
+      [pin_net $driver A] eq $busy_qn} {
+    lappend gates $gate
+  }
+}
+set load_gate   [only_one "AND3 of both type QNs and the inverse of busy's QN" $gates]
+set load_enable [connected_net $load_gate Y]
+
+# The tap, the load enable inverted
+set tap_cell      [only_one "inverter on the load enable $load_enable" [net_loads $load_enable INV* A]]
+set load_enable_n [connected_net $tap_cell Y]
+
+# The flag, the overrun register's QN inverted
+set flag_inverter [only_one "inverter on the overrun QN $overrun_qn" [net_loads $overrun_qn INV* A]]
+set flag_net      [connected_net $flag_inverter Y]
+
+# The overrun register's next state, an AO32 with the flag on B2
+set load_cell [net_driver $overrun_next]
+if {$load_cell eq "" || ![string match AO32* [[[find_inst $load_cell] getMaster] getName]]} {
+  error "eco: the overrun register's D ($overrun_next) is not driven by an AO32"
+}
+if {[pin_net $load_cell B2] ne $flag_net} {
+  error "eco: $load_cell/B2 is not on the flag $flag_net"
+}
+
+set masters [list \
+  $load_gate      AND3x1_ASAP7_75t_R \
+  $tap_cell       INVx1_ASAP7_75t_R \
+  $flag_inverter  INVx1_ASAP7_75t_R \
+  $load_cell      AO32x1_ASAP7_75t_R \
+]
 foreach {inst master} $masters {
   set found [[[find_inst $inst] getMaster] getName]
   if {$found ne $master} { error "eco: $inst is $found, expected $master" }
 }
-# _04673_ must be busy & !type[1] & !type[0]: AND3 of both type QNs and the
-# inverse of busy's QN
-foreach pin {A B} net {_01856_ _01857_} {
-  if {[pin_net _07052_ $pin] ne $net} { error "eco: _07052_/$pin is not on $net" }
-}
-set busy_inverter [[[[find_inst _07052_] findITerm C] getNet] getName]
-set busy_driver ""
-foreach iterm [[find_net $busy_inverter] getITerms] {
-  if {[$iterm isOutputSignal]} { set busy_driver [$iterm getInst] }
-}
-if {$busy_driver eq "" || ![string match INV* [[$busy_driver getMaster] getName]] || \
-    [[[$busy_driver findITerm A] getNet] getName] ne "_02047_"} {
-  error "eco: _07052_/C is not the inverse of busy's QN"
-}
+
+# What was found, by role, for the report and the make files
+set released [list \
+  busy         $busy_flop      QN  $busy_qn \
+  type0        $type0_flop     QN  $type0_qn \
+  type1        $type1_flop     QN  $type1_qn \
+  address      $address_flop   QN  $address_qn \
+  load_enable  $load_gate      Y   $load_enable \
+  tap          $tap_cell       Y   $load_enable_n \
+  overrun      $overrun_flop   QN  $overrun_qn \
+  flag         $flag_inverter  Y   $flag_net \
+  moved        $load_cell      B2  $flag_net \
+  next_state   $load_cell      Y   $overrun_next \
+]
+puts "eco: load enable $load_gate, tap $tap_cell, flag $flag_inverter, next state $load_cell"
 
 # ----------------------------------------------------------------------------
 # Spare group
@@ -155,8 +210,6 @@ proc spare_of_type {group pattern} {
 }
 
 spare_load_groups
-set tap_cell  _07054_
-set load_cell _07323_
 lassign [centre_um $tap_cell] tap_x tap_y
 lassign [centre_um $load_cell] load_x load_y
 set candidates {}
@@ -210,7 +263,9 @@ puts "eco: spare group $spare_group, flop $clear_flop, $spare_nor, $spare_nand, 
 # Two neighbouring flops of a top core_clk chain, whose link is a plain net
 # from QN to SI, on the clock leaf nearest the clear register. Shift hold
 # through the new flop then sees the skew of one leaf. Of the pairs on that
-# leaf, the one that adds the least wire.
+# leaf, the one that adds the least wire. A leaf behind a clock gate is
+# left out, because the spare flops hang on ungated leaves and a gated
+# leaf arrives later by the gate's delay, which shift hold would not keep.
 proc is_scan_flop {inst} {
   return [expr {[string match SDF* [[$inst getMaster] getName]] && \
                 ![string match $::spare_prefix* [$inst getName]]}]
@@ -240,6 +295,7 @@ set chain_after ""
 foreach row $ranked {
   lassign $row leaf -
   if {[spare_clock_root [find_net $leaf]] ne "core_clk"} { continue }
+  if {[spare_clock_gated [find_net $leaf]]} { continue }
   set on_leaf [dict get $leaves $leaf]
   set best ""
   foreach inst $on_leaf {
@@ -291,13 +347,13 @@ puts [format "eco: chain %d, %s to %s on %s, %.1f um added" \
 # ----------------------------------------------------------------------------
 # Change
 # ----------------------------------------------------------------------------
-# Cones of the patched netlist against the released one's. The run word loads on net
-# _04673_ (AND3 of busy and both type bits low), whose inverse _04675_
-# feeds the run word's hold term. The overrun register's next state is
-# AO32 _07323_: reset_n & hop_read & strobe_pin | reset_n & overrun, with
-# overrun on B2 through INV _07281_ (net _04902_). The clear is
-#   clear_next = load & captured_address[4] = NOR2(_04675_, _00625_)
-#   B2         = overrun & !clear           = INV(NAND2(_04902_, clear QN))
+# Cones of the patched netlist against the released one's. The run word
+# loads on the AND3 of busy and both type bits low, whose inverse, the tap,
+# feeds the run word's hold term. The overrun register's next state is an
+# AO32, reset_n & hop_read & strobe_pin | reset_n & overrun, with overrun on
+# B2 through the inverter of the register's QN. The clear is
+#   clear_next = load & captured_address[4] = NOR2(!load, captured_address[4] QN)
+#   B2         = overrun & !clear           = INV(NAND2(overrun, clear QN))
 # so the priority of reset, then a new overrun, then the clear is the AO32's.
 # The flops have only QN, and the spare keeps the RTL register's polarity:
 # it stores clear_next and drives clear QN.
@@ -305,17 +361,17 @@ puts [format "eco: chain %d, %s to %s on %s, %.1f um added" \
 set link_net [pin_net $chain_after QN]
 set scan_enable_net [pin_net $chain_next SE]
 set connections [list \
-  $spare_nor   A   _04675_ \
-  $spare_nor   B   _00625_ \
+  $spare_nor   A   $load_enable_n \
+  $spare_nor   B   $address_qn \
   $spare_nor   Y   eco2_clear_next \
   $clear_flop  D   eco2_clear_next \
   $clear_flop  QN  eco2_clear_n \
-  $spare_nand  A   _04902_ \
+  $spare_nand  A   $flag_net \
   $spare_nand  B   eco2_clear_n \
   $spare_nand  Y   eco2_hold_n \
   $spare_inv   A   eco2_hold_n \
   $spare_inv   Y   eco2_hold \
-  _07323_      B2  eco2_hold \
+  $load_cell   B2  eco2_hold \
   $clear_flop  SI  $link_net \
   $clear_flop  SE  $scan_enable_net \
   $chain_next  SI  eco2_clear_n \
@@ -335,17 +391,17 @@ set used_spares [list \
 set out [open $run_dir/reports/eco_distances.rpt w]
 puts $out "# Manhattan distance between cell centres, and routed length of released nets (um)"
 foreach {from to} [list \
-    {u_command.busy$_DFFE_PP_} {u_hop.overrun$_DFFE_PP_} \
-    {u_command.captured_address\[4\]$_DFF_P_} {u_hop.overrun$_DFFE_PP_} \
-    _07054_ $clear_flop \
-    {u_command.captured_address\[4\]$_DFF_P_} $clear_flop \
-    $clear_flop _07323_ \
-    _07281_ $clear_flop \
+    $busy_flop $overrun_flop \
+    $address_flop $overrun_flop \
+    $tap_cell $clear_flop \
+    $address_flop $clear_flop \
+    $clear_flop $load_cell \
+    $flag_inverter $clear_flop \
     $chain_after $clear_flop \
     $clear_flop $chain_next] {
   puts $out [format "distance  %-44s %-44s %7.1f" $from $to [distance_um $from $to]]
 }
-foreach net {_04673_ _04675_ _00625_ _02077_ _04902_} {
+foreach net [list $load_enable $load_enable_n $address_qn $overrun_qn $flag_net] {
   puts $out [format "wire      %-44s %7.1f" $net [wire_um $net]]
 }
 puts $out [format "wire      %-44s %7.1f" $link_net [wire_um $link_net]]
@@ -385,7 +441,7 @@ proc write_net_slack {file nets} {
   }
   close $out
 }
-set tapped [list _04675_ _00625_ _04902_ _04944_ $link_net $scan_enable_net]
+set tapped [list $load_enable_n $address_qn $flag_net $overrun_next $link_net $scan_enable_net]
 write_net_slack $run_dir/reports/eco_start.nets $tapped
 
 # ----------------------------------------------------------------------------
@@ -473,6 +529,13 @@ foreach {inst pin net_name} $connections {
 }
 close $out
 
+set out [open $run_dir/reports/eco.released w]
+puts $out "# released cells and nets that the change reads: role, instance, pin, net"
+foreach {role inst pin net_name} $released {
+  puts $out [format "%-12s %-44s %-3s %s" $role $inst $pin $net_name]
+}
+close $out
+
 set out [open $run_dir/reports/eco.spares w]
 puts $out "# spares used by ECO 2, and their function"
 foreach {inst function} $used_spares {
@@ -488,8 +551,8 @@ close $out
 # chain neighbours, with 4 um around them
 set xs {}
 set ys {}
-foreach name [concat [dict keys $used_spares] $tap_cell $load_cell $chain_after $chain_next \
-                {{u_command.captured_address\[4\]$_DFF_P_}}] {
+foreach name [concat [dict keys $used_spares] [list $tap_cell $load_cell $chain_after $chain_next \
+                $address_flop]] {
   lassign [centre_um $name] x y
   lappend xs $x
   lappend ys $y

@@ -102,6 +102,31 @@ foreach register $hop_registers {
 }
 puts "trim: [llength $removed] hold buffers of the hop inputs removed"
 
+# Padding
+# A small change of the placement can leave an input one buffer short of
+# the margin on extracted wires, and this stage then gets it one more, at
+# most two, beside its register. The resizing below trades each against
+# setup as for the rest.
+set padded {}
+set dbu [$block getDbUnitsPerMicron]
+foreach register $hop_registers {
+  set end [get_pins [$register getName]/D]
+  for {set added 0} {$added < 2 && [get_property $end slack_min] < $hold_margin} {incr added} {
+    set box [$register getBBox]
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $end \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name hold_trim -net_name hold_trim
+    set buffer [[[$register findITerm D] getNet] getITerms]
+    set buffer [lsearch -inline -all -not -exact [lmap iterm $buffer { $iterm getInst }] $register]
+    if {[llength $buffer] != 1 || [llength [$block getInsts]] != $before + 1} {
+      error "trim: no buffer inserted before [$register getName]/D"
+    }
+    lappend padded [lindex $buffer 0]
+  }
+}
+puts "trim: [llength $padded] hold buffers of the hop inputs added"
+
 set resized {}
 foreach register $hop_registers {
   set end [get_pins [$register getName]/D]
@@ -134,8 +159,8 @@ foreach load $merged_pins {
   lassign $load inst pin
   lappend rerouted [[[$block findInst $inst] findITerm $pin] getNet]
 }
-foreach item $resized {
-  foreach iterm [[lindex $item 0] getITerms] {
+foreach buffer [concat [lmap item $resized { lindex $item 0 }] $padded] {
+  foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend rerouted $net }
   }
@@ -150,6 +175,7 @@ if {[llength $rerouted]} {
     }
   }
   foreach item $resized { [lindex $item 0] setPlacementStatus PLACED }
+  foreach buffer $padded { $buffer setPlacementStatus PLACED }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
@@ -192,6 +218,7 @@ close $out
 set out [open $run_dir/reports/trim.summary w]
 puts $out [format "removed_buffers   %d" [llength $removed]]
 puts $out [format "resized_buffers   %d" [llength $resized]]
+puts $out [format "added_buffers     %d" [llength $padded]]
 puts $out [format "router_drc        %d" $drc]
 puts $out [format "unrouted_nets     %d" [llength $unrouted]]
 foreach item $removed {
@@ -201,6 +228,9 @@ foreach item $removed {
 foreach item $resized {
   lassign $item buffer start best
   puts $out [format "%-16s %-20s -> %s" [$buffer getName] $start $best]
+}
+foreach buffer $padded {
+  puts $out [format "%-16s %-20s -> added" [$buffer getName] [[$buffer getMaster] getName]]
 }
 close $out
 

@@ -2,11 +2,12 @@
 # eco_1200_spares.mk : spare-cell check and tests of ECO 2
 # ============================================================================
 
-# The ECO's DEF, used list and chain list are read where they stand and
-# never remade from here.
-eco2_spares_def    := $(eco2_dir)/route.def
-eco2_spares_used   := $(eco2_dir)/reports/eco.spares
-eco2_spares_chains := $(eco2_dir)/reports/scan_chains.json
+# The ECO's DEF, used list, chain list and released list are read where
+# they stand and never remade from here.
+eco2_spares_def      := $(eco2_dir)/route.def
+eco2_spares_used     := $(eco2_dir)/reports/eco.spares
+eco2_spares_chains   := $(eco2_dir)/reports/scan_chains.json
+eco2_spares_released := $(eco2_dir)/reports/eco.released
 
 eco2_spares = $(PYTHON) scripts/check_spares.py --level top $(foreach lef,$(grade_top_lefs),--lef $(lef))
 
@@ -32,12 +33,13 @@ eco2_spares_test := $(BUILD)/test-spares-1200_eco
 eco2_spare_cases := tied unloaded unchained listed unlisted
 eco2_spare_tests := $(addprefix test-spares-dds_top_1200_eco-,$(eco2_spare_cases))
 
-# The spares that the stage chose, read from its list when a case runs
+# The spares that the stage chose and the released pin that it moved to the
+# hold term, read from its lists when a case runs
 eco2_spare_used  = $(shell awk '/$(1)/ { print $$1 }' $(eco2_spares_used))
 eco2_spare_flop  = $(call eco2_spare_used,overrun clear register)
 eco2_spare_group = $(firstword $(subst _flop, ,$(eco2_spare_flop)))
 eco2_spare_gate  = $(call eco2_spare_used,hold term. inverted)
-eco2_spare_load  := _07323_ B2
+eco2_spare_load  = $(shell awk '$$1 == "moved" { print $$2, $$3 }' $(eco2_spares_released))
 eco2_spare_typo  = $(eco2_spare_group)_nand2
 
 eco2_spoil = $(PYTHON) scripts/spoil_floorplan_top.py
@@ -66,6 +68,7 @@ $(eco2_spare_tests): test-spares-%:
 	@mkdir -p $(eco2_spares_test)
 	@[ -n "$(eco2_spare_flop)" ] && [ -n "$(eco2_spare_gate)" ] \
 	    || { echo "$@: no clear register or hold gate in $(eco2_spares_used)"; exit 1; }
+	@[ -n "$(eco2_spare_load)" ] || { echo "$@: no moved pin in $(eco2_spares_released)"; exit 1; }
 	@rm -f $(spare_copy).def $(spare_copy).spares $(spare_copy).json
 	@$(eco2_spare_copy_$(spare_case))
 	@def=$(spare_copy).def; [ -e $$def ] || def=$(eco2_spares_def); \

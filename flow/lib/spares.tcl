@@ -253,10 +253,12 @@ proc spare_group {label x y clock_net} {
   if {![llength $slot]} { error "spares: no free slot for $group ($label) near $x $y" }
   lassign $slot left bottom top
 
-  # "nearby": the clock of most of the five registers nearest to the group
+  # "nearby": the clock of most of the five registers nearest to the group,
+  # voted again once the tree stands
   if {$clock_net eq "nearby"} {
     set clock_net [spare_nearby_clock [expr {double($left + $width / 2) / $dbu}] \
                      [expr {double([[$top getBBox] yMin]) / $dbu}] 5]
+    lappend ::spare_nearby $group
   }
 
   set low  [odb::dbNet_create $block ${group}_tied_low]
@@ -371,7 +373,8 @@ proc spare_clock_gated {net} {
 
 # Hangs the flops of the groups that wait for a tree on the leaf net of the
 # nearest register of their domain that a tree buffer drives with no clock
-# gate above it, once the tree stands. The tree is then the one that the
+# gate above it, once the tree stands. A clock gate is no register here,
+# because its clock net sits above the leaves. The tree is then the one that the
 # design alone gives, and the spares share the arrival of the registers
 # around them and run whatever the gates' enables do.
 proc spare_hang_flops {} {
@@ -381,6 +384,7 @@ proc spare_hang_flops {} {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} { continue }
     if {[string match $::spare_prefix* [$inst getName]]} { continue }
+    if {[$master findMTerm GCLK] ne "NULL"} { continue }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
     set net [$clock getNet]
@@ -394,9 +398,19 @@ proc spare_hang_flops {} {
     dict lappend leaves [spare_clock_root $net] \
       [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
   }
+  # Where two domains share an area, the vote taken at placement can turn
+  # once the tree and its repairs have moved the registers, so the groups
+  # that follow the registers around them are voted again here.
   set hung 0
+  set voted {}
   foreach group $::spare_groups {
     lassign $group name label clock x y
+    if {[info exists ::spare_nearby] && $name in $::spare_nearby} {
+      set dbu [$block getDbUnitsPerMicron]
+      set clock [spare_nearby_clock [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] 5]
+      lset group 2 $clock
+    }
+    lappend voted $group
     if {[$block findBTerm $clock] eq "NULL"} { continue }
     if {[[[$block findInst ${name}_flop0] findITerm CLK] getNet] ne "NULL"} { continue }
     if {![dict exists $leaves $clock]} { error "spares: no leaf net of $clock for $name" }
@@ -415,6 +429,7 @@ proc spare_hang_flops {} {
       incr hung
     }
   }
+  set ::spare_groups $voted
   return $hung
 }
 
@@ -574,6 +589,7 @@ proc spare_nearby_clock {x y count} {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} { continue }
     if {[string match $::spare_prefix* [$inst getName]]} { continue }
+    if {[$master findMTerm GCLK] ne "NULL"} { continue }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
     set box [$inst getBBox]
