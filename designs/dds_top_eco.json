@@ -37,7 +37,7 @@
                          "+test=fraction_q7",
                          "+test=start_stop_phases",
                          "+test=core_reset_alone +verilator+rand+reset+2 +verilator+seed+2",
-                         "+test=fabric_reset_alone +verilator+rand+reset+2 +verilator+seed+3",
+                         "+test=fabric_reset_alone +release_fall +verilator+rand+reset+2 +verilator+seed+3",
                          "+test=both_resets +verilator+rand+reset+2 +verilator+seed+4",
                          "+test=table_write_running",
                          "+test=hop_while_stopped",

@@ -85,3 +85,12 @@ fails = "bench:run/test=reset_minimum,reentry,verilator+rand+reset+2,verilator+s
 patch = "tests/cases/faults/lane_hop_late.patch"
 build = "make eco-sources"
 fails = "bench:run/test=reset_minimum,reentry,verilator+rand+reset+2,verilator+seed+5"
+
+# The fabric reset formed from the pin and the synchronizer alone drops the
+# command taken at the first edge after a release when the pin falls again
+# before the next edge, and the fabric release rounds must fail on it. The
+# patch acts on rtl/, so the patched copy is rebuilt.
+[[fault]]
+patch = "tests/cases/faults/release_fall_unmended.patch"
+build = "make eco-sources"
+fails = "bench:run/test=fabric_reset_alone,release_fall,verilator+rand+reset+2,verilator+seed+3"

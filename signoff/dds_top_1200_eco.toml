@@ -128,3 +128,12 @@ fails = "bench:run/test=hop_while_stopped,overrun_clear"
 patch = "tests/cases/faults/overrun_clear_missing.patch"
 build = "make eco2-sources"
 fails = "bench:run/test=hop_while_stopped,overrun_clear"
+
+# The fabric reset formed from the pin and the synchronizer alone drops the
+# command taken at the first edge after a release when the pin falls again
+# before the next edge, and the fabric release rounds must fail on it. The
+# patch acts on rtl/, so the patched copy is rebuilt.
+[[fault]]
+patch = "tests/cases/faults/release_fall_unmended.patch"
+build = "make eco2-sources"
+fails = "bench:run/test=fabric_reset_alone,release_fall,release_clear,verilator+rand+reset+2,verilator+seed+3"

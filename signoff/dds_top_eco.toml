@@ -49,3 +49,15 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 180
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# The fabric reset formed from the pin and the synchronizer alone drops the
+# command taken at the first edge after a release when the pin falls again
+# before the next edge, and the fabric release rounds must fail on it. The
+# patch acts on rtl/, so the patched copy is rebuilt.
+[[fault]]
+patch = "tests/cases/faults/release_fall_unmended.patch"
+build = "make eco-sources"
+fails = "bench:run/test=fabric_reset_alone,release_fall,verilator+rand+reset+2,verilator+seed+3"

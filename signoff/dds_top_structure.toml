@@ -70,6 +70,7 @@ reason = "bus reset, whose assertion may be asynchronous, synchronized on fabric
 [[crossing]]
 scheme = "other"
 from   = ["ahb_hresetn"]
-to     = ["u_ahb.*"]
+to     = ["u_ahb.hresetn_seen", "u_ahb.command_request", "u_ahb.command_wait", "u_ahb.error_first", "u_ahb.error_second",
+          "u_ahb.read_valid", "u_ahb.staging_write", "u_ahb.run_bits", "u_ahb.g_staging*.value", "u_ahb.g_staging*.u_gate*"]
 modes  = ["func"]
-reason = "the release of the bus reset is synchronous to fabric_clk and timed as an AHB input, and its assertion reaches the fabric registers only through the OR with u_ahb.u_hresetn_sync, two fabric cycles late (the specification, section 6.3)"
+reason = "the release of the bus reset is synchronous to fabric_clk and timed as an AHB input. The fabric side's internal reset is the OR of the pin with u_ahb.hresetn_seen, the pin registered, and with u_ahb.u_hresetn_sync, so a fall of the pin reaches the synchronous resets and clock gate enables of these registers only once the pin has been registered low, through the synchronizer two or three fabric edges later, also right after a release (the specification, section 6.3). u_ahb.hresetn_seen can go metastable at a fall, at an edge at which u_ahb.u_hresetn_sync reads the pin high from the edge before and holds the OR high alone"

@@ -5,6 +5,10 @@
 eco_dir     := $(BUILD)/dds_top_eco
 eco_patches := eco/reset_reentry_rtl.patch eco/reset_reentry_tb.patch
 
+# The bench's fabric release rounds, applied after the ECOs' bench patches
+# in every copy
+release_fall_patch := eco/release_fall_tb.patch
+
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
@@ -14,12 +18,12 @@ eco_released_sources := $(sort $(wildcard rtl/*.f rtl/*/*.sv tb/*.sv tb/*/*.sv))
 
 $(ECO_SRC)/src.sha256: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/stamp.py $@ --files $(eco_released_sources) $(eco_patches)
+	@$(PYTHON) scripts/stamp.py $@ --files $(eco_released_sources) $(eco_patches) $(release_fall_patch)
 
 $(RTL_F_dds_top_eco): $(ECO_SRC)/src.sha256
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	@cp -r rtl tb $(ECO_SRC)/
-	@set -e; for patch in $(eco_patches); do \
+	@set -e; for patch in $(eco_patches) $(release_fall_patch); do \
 	    echo "eco: $$patch"; patch -p1 -d $(ECO_SRC) < $$patch | sed 's/^/    /'; \
 	done
 	@sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_F_dds_top) > $@
@@ -28,6 +32,24 @@ $(dds_top_eco_SYNTH_DIR)/inputs.sha256: $(RTL_F_dds_top_eco)
 
 .PHONY: eco-sources
 eco-sources: $(RTL_F_dds_top_eco)
+
+# Bench of the released top, with the fabric release rounds alone
+base_bench_dir := $(BUILD)/dds_top/bench
+base_bench_tb  := $(base_bench_dir)/tb/dds_top_tb.sv
+
+$(base_bench_dir)/bench.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ --files tb/dds_top_tb.sv $(release_fall_patch)
+
+$(base_bench_tb): $(base_bench_dir)/bench.sha256
+	@rm -rf $(base_bench_dir)/tb && mkdir -p $(base_bench_dir)/tb
+	@cp tb/dds_top_tb.sv $(base_bench_dir)/tb/
+	@echo "bench dds_top: $(release_fall_patch)"
+	@patch -p1 -d $(base_bench_dir) < $(release_fall_patch) | sed 's/^/    /'
+
+.PHONY: bench-sources
+bench-sources: $(base_bench_tb)
+bench-dds_top mutants-dds_top signoff-dds_top: $(base_bench_tb)
 
 # ----------------------------------------------------------------------------
 # ECO stage

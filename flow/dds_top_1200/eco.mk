@@ -3,13 +3,13 @@
 # ============================================================================
 
 eco2_dir     := $(BUILD)/dds_top_1200_eco
-eco2_patches := $(eco_patches) eco/overrun_clear_rtl.patch eco/overrun_clear_tb.patch
+eco2_patches := $(eco_patches) eco/overrun_clear_rtl.patch eco/overrun_clear_tb.patch $(release_fall_patch)
 
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-# A copy of rtl/ and tb/ with ECO 1's patches and then ECO 2's applied, and
-# the top's file list pointed at the copy
+# A copy of rtl/ and tb/ with ECO 1's patches, ECO 2's and the bench's
+# fabric release rounds applied, and the top's file list pointed at the copy
 $(ECO2_SRC)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --files $(eco_released_sources) $(eco2_patches)

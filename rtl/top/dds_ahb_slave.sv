@@ -56,6 +56,7 @@ module dds_ahb_slave (
 
     logic             reset_n;
     logic             hresetn_sync;
+    logic             hresetn_seen;
     logic             ack_sync;
     logic             core_rst_n_sync;
     logic             core_ready_sync;
@@ -94,10 +95,17 @@ module dds_ahb_slave (
         .data_out (hresetn_sync)
     );
 
+    // The pin registered high holds the reset off until the synchronizer has
+    // seen the release, so a fall just after a release also asserts it through
+    // the synchronizer alone.
+    always_ff @(posedge clock) begin
+        hresetn_seen <= hresetn;
+    end
+
     // The assertion may be asynchronous, so it goes through the synchronizer.
     // The release is synchronous and comes from the pin, so the first transfer
     // after it is taken.
-    assign reset_n = hresetn || hresetn_sync;
+    assign reset_n = hresetn || hresetn_seen || hresetn_sync;
 
     // ------------------------------------------------------------------------
     // Core flags
