@@ -123,8 +123,11 @@ checkout at both levels, recorded in ``runs/release_1.0.rst``.
        it a cycle before others.
      - major
      - The fabric reset is asserted by a synchronized copy of the pin and
-       released by the pin.
-     - ``top:fabric_reset_alone`` (asynchronous assertion)
+       released by the pin. A register of the pin holds it off from the
+       first edge after a release until the synchronizer reads the pin
+       high (finding W1).
+     - ``top:fabric_reset_alone`` (asynchronous assertion, and with
+       ``+release_fall`` a second fall within two edges of a release)
    * - S3
      - A write withdrawn by a core reset answers ERROR after it has already
        taken effect.
@@ -555,3 +558,52 @@ finding V1 concerns every released top and is fixed in releases 1.2 and 2.3
      - the top floorplan check on every routed top, and its spoiled copy
        with 12.024 um channels, in the release run of 1.2 and 2.3 at commit
        ``005c912`` (``runs/release_1.2_2.3.rst``, ``runs/channel_width.rst``)
+
+8. Fabric release and the ERROR window at 0.909 ns
+==================================================
+
+The two findings below concern every released top, from release 1.0 to 2.3,
+and are fixed in releases 1.3 and 2.4 (*Dunefield-DDS specification*,
+sections 6.3 and 10.5). The table gives them.
+
+.. list-table:: Fabric release findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The fabric reset is the OR of ``ahb_hresetn`` and its synchronized
+       copy, and for two edges after a release the copy still reads the
+       reset that has ended. A fall of the pin between the first and the
+       second edge after a release then reaches the registers' synchronous
+       resets and the staging clock gates without a synchronizer. In
+       simulation it drops the ``PROF_CMD``, ``COEF_CMD`` or ``CTRL`` write
+       taken at the first edge, against the rule that a command whose
+       request rose by the second edge after the fall completes. The
+       crossing entry of sign-off that exempts the pin gave the OR as its
+       reason.
+     - serious
+     - A register of the pin is a third term of the OR, so that a fall is
+       asserted through the synchronizer alone at every edge. The crossing
+       entry names the registers behind the OR and gives the reason that
+       holds for the new logic.
+     - ``top:fabric_reset_alone`` with ``+release_fall`` at every top
+       level, and the planted fault that removes the register, which must
+       fail it
+   * - W2
+     - The 1.1 GHz grade promises that the ERROR window closes between two
+       core resets after a high time of 11 cycles, which leaves 545 ps for
+       core ready's crossing, the pin's two paths, the skew, the sampling
+       window and the period variation. Its constraints bounded core
+       ready's crossing to 909 ps and the pin's path into the core's
+       synchronizer to about 340 ps, so a layout could lose the row with
+       every check passing.
+     - major
+     - The 1.1 GHz constraints bound core ready's crossing to 200 ps and
+       the pin's path into the core's synchronizer to 150 ps.
+     - the slack check of sign-off at ``dds_top`` and ``dds_top_eco``
+

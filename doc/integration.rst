@@ -187,10 +187,12 @@ Scan ports of chains 6 and 7                ``fabric_clk``  200 ps       200 ps
 ==========================================  ==============  ===========  ===========
 
 Every minimum budget is 0 ps. In ``shift`` mode every port has 2000 ps in
-both directions. ``core_rst_n`` starts on ``core_clk`` at 0 ps, and its path
-to the synchronizer is bounded to 909 ps with no hold check. The path from
-``ahb_hresetn`` into the core domain is bounded to 2909 ps, its AHB budget
-plus one core period.
+both directions. ``core_rst_n`` starts at the edge of ``core_clk`` at 0 ps,
+with no reference register, and has no hold check. Its paths to both
+synchronizers are bounded to 909 ps, and the one into the core's
+synchronizer to 150 ps (*Dunefield-DDS specification*, section 10.5). The
+path from ``ahb_hresetn`` into the core domain is bounded to 2909 ps, its
+AHB budget plus one core period.
 
 5. Resets
 =========

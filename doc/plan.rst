@@ -302,10 +302,15 @@ No port takes a transfer while the logic behind it is in reset.
 ``ahb_hresetn`` is the bus's HRESETn. Its release is synchronous to
 ``fabric_clk``, and it is timed like the other AHB inputs. Its assertion may
 be asynchronous, so the fabric domain's internal reset is asserted by a
-two-flop synchronized copy of the pin and released by the pin itself. While
-the slave is in reset it drives ``ahb_hreadyout`` high and ``ahb_hresp`` low
-and takes no transfer. It takes the transfer whose address phase ends at the
-first fabric edge after the release.
+two-flop synchronized copy of the pin and released by the pin itself. The
+pin is also registered once, and from the first fabric edge after a release
+that register holds the internal reset off until the synchronizer reads the
+pin high. A fall within two edges of a release is therefore asserted
+through the synchronizer alone, two or three fabric edges after the fall,
+as any other fall is. The pin has no minimum high time. While the slave is
+in reset it drives ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no
+transfer. It takes the transfer whose address phase ends at the first
+fabric edge after the release.
 
 ``core_rst_n`` is asynchronous. It passes through a two-flop synchronizer.
 After the synchronized assertion, the core completes every request from the
@@ -432,8 +437,9 @@ Where a fabric edge meets both the second reset's ERROR rows of the window
 table and the first reset's "taken again" row, the ERROR rows take
 precedence. For ``H`` from 6 to 10 either outcome is correct, provided that a
 transfer that was taken completes with its effect and one that got ERROR has
-none. At the 1.2 GHz grade the window closes from ``H`` = 12, as section 10.5
-derives.
+none. The row for 11 or more rests on the crossing bounds that section 10.5
+derives at both core periods, and at the 1.2 GHz grade the window closes
+from ``H`` = 12.
 
 Release 1.0 asserted the internal reset from the last drain stage alone, at
 every edge at which the pin had been registered low 2 and 130 edges before.
@@ -988,6 +994,34 @@ bound of one core period, 833 ps, since they do not enter the row. So does the p
 lengthens the time in which both signals read high. The rule that ``d_f`` is
 no larger than ``d_c`` cannot be written as a bound, and is read from the
 grade's timing reports, which list both paths of the pin.
+
+At 0.909 ns the row for ``H`` = 11 keeps 545 ps, which the 1.1 GHz grade
+divides as below. Core ready crosses the spine from the core reset block to
+the AHB slave, so it takes the larger share, while the pin's path runs only
+from its port to the core's synchronizer.
+
+=========================================================================  =========
+Item                                                                       Time
+=========================================================================  =========
+Five core periods less one fabric period                                   545 ps
+Core ready's crossing ``d_r``, bound                                       200 ps
+Excess of the pin's path into the core's synchronizer, ``d_c - d_f``,      150 ps
+bound
+Core clock skew ``s_c``                                                    20 ps
+Sampling window ``W``                                                      70 ps
+Left for the period variation of five core cycles and one fabric cycle     105 ps
+=========================================================================  =========
+
+The 1.1 GHz constraints bound core ready's crossing, from
+``u_core_reset.core_ready`` to ``u_ahb.u_core_ready_sync.first_stage``, to 200
+ps, and the path of ``core_rst_n`` into ``u_core_reset.u_sync.first_stage`` to
+150 ps. Both are counted with clock latency left out and with the first
+stage's setup time inside the bound, so the crossings themselves keep about
+35 ps more. That grade times ``core_rst_n`` from the edge of ``core_clk``
+and not from the port budgets' reference register, so the bound on its path
+covers wire and logic alone. As ``d_f`` cannot be negative, the bound on
+``d_c`` also holds ``d_c - d_f``. With both bounds met, the window closes
+from ``H`` = 11 at every phase of the clocks, as section 6.3 gives.
 
 Neither clock's insertion delay enters the row. ``H`` is counted at the core's
 own synchronizer, which shares the core tree with ``u_core_reset.core_ready``,

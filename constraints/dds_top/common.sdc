@@ -135,8 +135,9 @@ set crossing_bound 909
 
 # Core reset
 # core_rst_n is asynchronous (the specification, section 6.3). It starts on
-# core_clk at 0 ps so that its path to the synchronizer is timed.
-set_input_delay {*}$at_core 0 $async_reset
+# core_clk at 0 ps, at the clock's edge and not at a register's arrival, so
+# that its bounds cover the wire and logic delay alone.
+set_input_delay -clock core_clk 0 $async_reset
 # The bound replaces the setup check of core_rst_n at the synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_reset
 # core_rst_n is asynchronous, so it has no hold check and the bound stands.
@@ -158,3 +159,13 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The clocks are asynchronous, so crossings into fabric_clk have no hold check.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# Core reset and core ready into the fabric side
+# After a second core reset the ERROR window closes from a high time of 11
+# cycles only while core ready's crossing, clock-to-output included, stays
+# within 200 ps and the pin's path into the core's synchronizer within 150 ps
+# (the specification, section 10.5). Both bounds are tighter than those of
+# the crossing group and the asynchronous input, and take their place here.
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_core_reset.core_ready$_SDFF_PP0_}] \
+    -to [get_cells {u_ahb.u_core_ready_sync.first_stage$_DFF_P_}]
+set_max_delay 150 -ignore_clock_latency -from $async_reset -to [get_cells {u_core_reset.u_sync.first_stage$_DFF_P_}]
