@@ -62,7 +62,7 @@ load_ff = 10
 # captured again on a spare keeps the registers' offset.
 [[timing.offset]]
 name   = ["u_hop.strobe_pin*", "u_hop.profile_pin*", "u_hop.phase_reset_pin*", "spare_15_flop*"]
-reason = "the hop input registers hang from a tree net that clocks them ahead of the mean at SS, 49.5 ps ahead of the top registers' mean on extracted wires (the ECO stage's hop lead report, on a database whose clock nets are this level's), so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps about 20 ps of setup, where on the mean it kept about 10 ps behind five hold buffers (the grade's clock record)"
+reason = "the hop input registers hang from a tree net that clocks them ahead of the mean at SS, 65.2 ps ahead of the top registers' mean on extracted wires (the ECO stage's hop lead report, on a database whose clock nets are this level's), so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps about 30 ps of setup, where on the mean it kept about 10 ps behind five hold buffers (the grade's clock record)"
 
 # ----------------------------------------------------------------------------
 # Planted faults

@@ -61,7 +61,7 @@ load_ff = 10
 # hop pins hangs its two flops from the same net.
 [[timing.offset]]
 name   = ["u_hop.strobe_pin*", "u_hop.profile_pin*", "u_hop.phase_reset_pin*", "spare_15_flop*"]
-reason = "the hop input registers hang from a tree net that clocks them ahead of the mean at SS, 49.5 ps ahead of the top registers' mean on the extracted wires of the ECO's database (the ECO stage's hop lead report), so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps setup room. The ECO changes no clock net"
+reason = "the hop input registers hang from a tree net that clocks them ahead of the mean at SS, 65.2 ps ahead of the top registers' mean on the extracted wires of the ECO's database (the ECO stage's hop lead report), so that the hold window of the hop pins is met with at most two small buffers and the 541.7 ps input budget keeps setup room. The ECO changes no clock net"
 
 # ----------------------------------------------------------------------------
 # Frozen release

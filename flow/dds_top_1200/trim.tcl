@@ -25,9 +25,9 @@ report_stage_slack trim_start
 # Hold buffers of the hop inputs
 # ----------------------------------------------------------------------------
 # Hold repair pads in whole buffers against estimated wires and an estimated
-# tree, and on the hop inputs the routed design keeps about 15 ps more hold
-# on extracted wires than the repair's margin, which costs as much setup
-# where these paths have least room. A hold buffer between a hop pin and its register
+# tree, so on extracted wires a hop input can keep about 15 ps more hold than
+# the repair's margin, which costs as much setup where these paths have least
+# room, or fall a buffer short of it. A hold buffer between a hop pin and its register
 # is removed where hold keeps 8 ps at both corners without it, and each
 # one left takes the buffer that leaves the most setup slack at SS within
 # the same margin. 8 ps is 2 ps more than release 2.0.1's hop inputs kept at
