@@ -127,6 +127,36 @@ foreach register $hop_registers {
 }
 puts "trim: [llength $padded] hold buffers of the hop inputs added"
 
+# Profile SRAM inputs
+# Sign-off reads up to about 10 ps less hold than this stage at the inputs of
+# a profile SRAM, whose clock comes down long leaf nets and whose view is
+# typical only (-3.2 ps there for +6.4 ps here on one write data pin). These
+# inputs keep over 400 ps of setup, so each one below 15 ps of hold gets a
+# buffer beside the SRAM.
+set sram_margin 15.0
+set sram_padded 0
+foreach inst [$block getInsts] {
+  if {![string match *u_profile.u_macro [$inst getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set hold [get_property $pin slack_min]
+    if {$hold eq "INF" || $hold >= $sram_margin} { continue }
+    set box [$iterm getBBox]
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name hold_sram -net_name hold_sram
+    set buffer [lsearch -inline -all -not -exact [lmap driver [[$iterm getNet] getITerms] { $driver getInst }] $inst]
+    if {[llength $buffer] != 1 || [llength [$block getInsts]] != $before + 1} {
+      error "trim: no buffer inserted before [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend padded [lindex $buffer 0]
+    incr sram_padded
+  }
+}
+puts "trim: $sram_padded hold buffers of the profile SRAM inputs added"
+
 set resized {}
 foreach register $hop_registers {
   set end [get_pins [$register getName]/D]
