@@ -388,3 +388,33 @@ own in this folder.
      - 0
      - 8,619, 1,144, 1,149, 8,733, 1,169 and 1,169
      - ``release_1.2_2.3.rst``
+   * - 37
+     - ``dds_top_1200``, ``dds_top_1200_eco``
+     - working build of commit ``ab1993e`` with the mended RTL: trim failed FF hold at the 10 hop inputs, the spare check failed on ``spare_02``'s clock, and ECO 2 stopped on its generated names, then on shift hold at its chain link; each mended in the grade top's flow
+     - +22.2
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - not recorded
+     - ``fabric_release.rst``
+   * - 38
+     - ``dds_top_1200``, ``dds_top_1200_eco``
+     - sign-off slack of the working build at ``e8261f2``: hold at FF -3.2 and -3.1 ps at ``u_slice2.u_profile.u_macro/wd_in[82]``, where the trim stage read +6.4 ps; the SRAM inputs padded at ``0309196``, then +2.9 and +2.8 ps
+     - +13.0 and +11.7
+     - 0
+     - -3.2 and -3.1
+     - 0
+     - 0
+     - 1,264.6 (after)
+     - ``fabric_release.rst``
+   * - 39
+     - all six
+     - release run of 1.3 and 2.4 at commit ``0309196``: SIGNOFF PASS at every level, every own check passed, ``make handoff`` passed; two earlier starts stopped by hand (``release_1.3_2.4.rst``, section 1)
+     - +98.1, +14.0, +14.0, +79.9, +13.0 and +11.7
+     - 0
+     - +13.0, +8.3, +8.3, +11.8, +2.9 and +2.8
+     - 0
+     - 0
+     - 8,619, 1,153, 1,157, 8,732, 1,264 and 1,264
+     - ``release_1.3_2.4.rst``

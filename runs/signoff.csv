@@ -34,68 +34,68 @@ dds_channel_1200,wire_length_um,255947
 dds_top,bench_hop_latency_cycles,18
 dds_top,bench_pairs_per_cycle,8
 dds_top,bench_pairs_per_lane_cycle,1
-dds_top,cell_area_um2,1144.14
+dds_top,cell_area_um2,1153.6
 dds_top,channel_gsps,8.80088
 dds_top,core_area_um2,76250.1
 dds_top,die_area_um2,178520
-dds_top,excepted_endpoints,638
-dds_top,exceptions,8
-dds_top,hold_slack_ns,0.004028
-dds_top,max_delays_ns,3.818
+dds_top,excepted_endpoints,642
+dds_top,exceptions,10
+dds_top,hold_slack_ns,0.008372
+dds_top,max_delays_ns,4.168
 dds_top,period_ns,0.909
-dds_top,power_mw,490.292
-dds_top,setup_slack_ns,0.023292
-dds_top,synth_cells,4446
-dds_top,timed_endpoints,13490
-dds_top,wire_length_um,378316
+dds_top,power_mw,490.372
+dds_top,setup_slack_ns,0.01404
+dds_top,synth_cells,4450
+dds_top,timed_endpoints,13494
+dds_top,wire_length_um,377347
 dds_top_1200,bench_hop_latency_cycles,18
 dds_top_1200,bench_pairs_per_cycle,8
 dds_top_1200,bench_pairs_per_lane_cycle,1
-dds_top_1200,cell_area_um2,1169.36
+dds_top_1200,cell_area_um2,1264.57
 dds_top_1200,channel_gsps,9.60384
 dds_top_1200,core_area_um2,76250.1
 dds_top_1200,die_area_um2,178520
 dds_top_1200,excepted_endpoints,640
 dds_top_1200,exceptions,9
-dds_top_1200,hold_slack_ns,0.004965
+dds_top_1200,hold_slack_ns,0.002958
 dds_top_1200,max_delays_ns,4.082
 dds_top_1200,period_ns,0.833
-dds_top_1200,power_mw,521.439
-dds_top_1200,setup_slack_ns,0.028501
-dds_top_1200,synth_cells,4482
-dds_top_1200,timed_endpoints,13490
-dds_top_1200,wire_length_um,378731
+dds_top_1200,power_mw,521.429
+dds_top_1200,setup_slack_ns,0.013003
+dds_top_1200,synth_cells,4483
+dds_top_1200,timed_endpoints,13494
+dds_top_1200,wire_length_um,379190
 dds_top_1200_eco,bench_hop_latency_cycles,18
 dds_top_1200_eco,bench_pairs_per_cycle,8
 dds_top_1200_eco,bench_pairs_per_lane_cycle,1
-dds_top_1200_eco,cell_area_um2,1169.36
+dds_top_1200_eco,cell_area_um2,1264.57
 dds_top_1200_eco,channel_gsps,9.60384
 dds_top_1200_eco,core_area_um2,76250.1
 dds_top_1200_eco,die_area_um2,178520
 dds_top_1200_eco,excepted_endpoints,640
 dds_top_1200_eco,exceptions,9
-dds_top_1200_eco,hold_slack_ns,0.004971
+dds_top_1200_eco,hold_slack_ns,0.002852
 dds_top_1200_eco,max_delays_ns,4.082
 dds_top_1200_eco,period_ns,0.833
-dds_top_1200_eco,power_mw,521.439
-dds_top_1200_eco,setup_slack_ns,0.028162
-dds_top_1200_eco,synth_cells,4485
-dds_top_1200_eco,timed_endpoints,13494
-dds_top_1200_eco,wire_length_um,378914
+dds_top_1200_eco,power_mw,521.429
+dds_top_1200_eco,setup_slack_ns,0.011799
+dds_top_1200_eco,synth_cells,4487
+dds_top_1200_eco,timed_endpoints,13498
+dds_top_1200_eco,wire_length_um,379303
 dds_top_eco,bench_hop_latency_cycles,18
 dds_top_eco,bench_pairs_per_cycle,8
 dds_top_eco,bench_pairs_per_lane_cycle,1
-dds_top_eco,cell_area_um2,1148.5
+dds_top_eco,cell_area_um2,1157.96
 dds_top_eco,channel_gsps,8.80088
 dds_top_eco,core_area_um2,76250.1
 dds_top_eco,die_area_um2,178520
-dds_top_eco,excepted_endpoints,638
-dds_top_eco,exceptions,8
-dds_top_eco,hold_slack_ns,0.004514
-dds_top_eco,max_delays_ns,3.818
+dds_top_eco,excepted_endpoints,642
+dds_top_eco,exceptions,10
+dds_top_eco,hold_slack_ns,0.008372
+dds_top_eco,max_delays_ns,4.168
 dds_top_eco,period_ns,0.909
-dds_top_eco,power_mw,490.292
-dds_top_eco,setup_slack_ns,0.023222
-dds_top_eco,synth_cells,4482
-dds_top_eco,timed_endpoints,13490
-dds_top_eco,wire_length_um,378707
+dds_top_eco,power_mw,490.372
+dds_top_eco,setup_slack_ns,0.01404
+dds_top_eco,synth_cells,4485
+dds_top_eco,timed_endpoints,13494
+dds_top_eco,wire_length_um,377726
