@@ -747,3 +747,71 @@ release 2.3, against +9.1 and +8.9 ps before. The power at TT on the
 ``workload`` test and the static drop of the worse rail at the top are
 490.3 mW and 0.87% in release 1.2 and 521.4 mW and 0.92% in release 2.3,
 within 0.1 mW and 0.01 point of the figures of sections 8 and 13.4.
+
+17. Releases 1.3 and 2.4: fabric reset right after a release
+============================================================
+
+17.1 Change
+-----------
+
+Releases 1.3 and 2.4 rebuild every top of both grades with a register of
+``ahb_hresetn`` in the AHB slave, which holds the fabric reset off after a
+release until the pin's synchronizer reads it high (*Dunefield-DDS
+specification*, section 6.3). ``ahb_hresetn`` may now fall again at any
+time after a release, and the command taken at the first edge completes
+as after any other fall. A chip that stays on releases 1.0 to 2.3 must hold
+the pin high for at least two fabric cycles after each release. A chip
+that integrated release 1.2 moves to 1.3, and one that integrated release
+2.3 moves to 2.4. The function otherwise, the partitions, the port budgets,
+the resets' minimum lengths and the scan ports are those of releases 1.2
+and 2.3, and sections 1 to 16 hold for the new releases apart from what
+this section gives.
+
+17.2 Pins and views
+-------------------
+
+No pin moves: ``scripts/compare_pins.py`` finds all 1,278 signal pins of
+both grades' routed tops at their places of releases 1.2 and 2.3, on the
+same layers, edges and order. Placement, routing and the extracted
+parasitics of every top changed, so every view of the top must be taken
+again: GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF and the SDC
+of both modes. ``make handoff`` builds them in ``build/handoff/dds_top/``
+from ECO 1's database of release 1.3 and in ``build/handoff_1200/dds_top/``
+from ECO 2's database of release 2.4. The partition views of both grades
+are unchanged, byte for byte as those of release 2.3.
+
+The top's chains keep their ports and lengths but are stitched again in
+placement order, so the test program must take their flops and order from
+the new netlist. In release 2.4 ECO 2 stitches the clear register,
+``spare_02_flop0``, into chain 1 as the 207th of its 286 flops, and the
+spare list names the four spares of group ``spare_02`` that it uses.
+
+17.3 Clocks and timing
+----------------------
+
+The insertion delays at the block's pins are given below, measured as in
+section 3, from the release run of 1.3 and 2.4
+(``runs/release_1.3_2.4.rst``), with releases 1.2 and 2.3 in brackets. They
+replace the figures of section 16.4 for the new releases.
+
+=======  ==============  =============  =============  =============
+Release  Clock           SS (ps)        TT (ps)        FF (ps)
+=======  ==============  =============  =============  =============
+1.3      ``core_clk``    504.7 (524.6)  390.5 (405.4)  325.3 (337.4)
+1.3      ``fabric_clk``  223.7 (250.5)  165.3 (183.9)  133.0 (147.3)
+2.4      ``core_clk``    546.4 (513.1)  422.3 (392.7)  351.1 (324.2)
+2.4      ``fabric_clk``  219.7 (234.6)  161.9 (172.6)  129.9 (138.2)
+=======  ==============  =============  =============  =============
+
+In release 1.3 ``core_rst_n`` is timed from the edge of ``core_clk`` with no
+reference register, its path into the core's synchronizer is bounded to
+150 ps and core ready's crossing to the fabric side to 200 ps (section 4),
+and the hand-off SDC carries both bounds. The grade's SDC is unchanged.
+The partitions' register means lie within 9.07 ps of the top's in release
+1.3 and within 7.38 ps in release 2.4. The port budgets are unchanged, and
+every top meets them at SS and FF in both modes. Hold at FF keeps +8.3 ps at
+the top of release 1.3 and +2.8 ps at that of release 2.4, against +4.5
+and +4.9 ps before. The power at TT on the ``workload`` test and the static
+drop of the worse rail at the top are 490.4 mW and 0.87% in release 1.3 and
+521.4 mW and 1.14% in release 2.4 (0.92% in release 2.3), so the two levels
+of the grade add to 2.16% against 3%.

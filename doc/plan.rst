@@ -1109,7 +1109,9 @@ The spare flops of the partition are sinks of the ``core_clk`` tree. In the
 top they were first given to the tree builder too, which then built a
 ``core_clk`` tree with 9 ps more spread at FF and twice the hold buffers, so
 they hang instead on the nearest ungated leaf of the clock of the registers
-around their group once the tree stands. The flops at the hop pins share the
+around their group once the tree stands and its repairs are done. That
+clock is the one of most of the five flops nearest the group, clock gates
+aside, on the placement that routing keeps. The flops at the hop pins share the
 hop input registers' early clock net (section 10.6). No spare flop is in a
 chain, and a used one is stitched into the nearest chain of its domain by
 metal.
@@ -1366,11 +1368,13 @@ group is the nearest ``core_clk`` group with a flop, a NOR2, a NAND2 and an
 inverter unused, by the distance from the inverter of the run word's load
 enable to the group and on to the flag's next-state gate. The group at the
 hop pins is left out. The link joins two neighbouring flops of a top
-``core_clk`` chain on the clock leaf nearest the clear register, and of the
-pairs on that leaf it adds the least wire. On the tape-out database of
-release 2.3 the stage takes the four spares of ``spare_04`` and the link
-between the core reset's drain stages ``drain_line[2]`` and
-``drain_line[0]`` in chain 1.
+``core_clk`` chain on the clock leaf nearest the clear register, leaves
+behind a clock gate aside, and of the pairs on that leaf it adds the least
+wire. The released cells and nets that the change reads are found from the
+RTL registers through the netlist, since synthesis renames its own cells
+with every RTL change. On the tape-out database of release 2.4 the stage
+takes the four spares of ``spare_02`` and the link between
+``u_command.idle_count[4]`` and ``u_command.command_error`` in chain 1.
 
 The partitions and their views, the RTL and the ECO patches, the constraints
 and the benches do not change. Releases 1.0 to 2.2 stay buildable from their

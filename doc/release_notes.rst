@@ -10,19 +10,23 @@ Dunefield-DDS release notes
 1. Releases
 ===========
 
-The block has been released eight times. Releases 1.0, 1.1 and 1.2 are the
-1.1 GHz grade, and releases 2.0, 2.0.1, 2.1, 2.2 and 2.3 add the 1.2 GHz
-grade beside them with the same outline and pins. Release 2.1 is the
-grade's tape-out database, and release 2.2 adds a clear of the hop overrun
-flag to it by a metal-only ECO. Releases 1.2 and 2.3 rebuild every top of
-both grades with routing channels of 11.976 um, within the specification's
-bound of 12 um. Each release is one commit at which a single
+The block has been released ten times. Releases 1.0 to 1.3 are the 1.1 GHz
+grade, and releases 2.0 to 2.4 add the 1.2 GHz grade beside them with the
+same outline and pins. Release 2.1 is the grade's tape-out database, and
+release 2.2 adds a clear of the hop overrun flag to it by a metal-only ECO.
+Releases 1.2 and 2.3 rebuild every top of both grades with routing channels
+of 11.976 um, within the specification's bound of 12 um. Releases 1.3 and
+2.4 rebuild every top with a fabric reset that a fall right after a release
+asserts through its synchronizer. Each release is one commit at which a single
 ``make signoff`` from an empty build rebuilt and signed off every level,
 and ``make handoff`` built the views. The table lists them, newest first.
 
 =======  ===========  ===========================================  ==============================
 Release  Commit       Content                                      Record
 =======  ===========  ===========================================  ==============================
+2.4      ``0309196``  fabric reset right after a release           ``runs/release_1.3_2.4.rst``
+1.3      ``0309196``  fabric reset right after a release, and      ``runs/release_1.3_2.4.rst``
+                      bounds of the ERROR window at ``H`` = 11
 2.3      ``005c912``  routing channels of 11.976 um in the grade   ``runs/release_1.2_2.3.rst``
 1.2      ``005c912``  routing channels of 11.976 um                ``runs/release_1.2_2.3.rst``
 2.2      ``13a0b12``  ECO 2, hop overrun clear in the grade        ``runs/release_2.2.rst``
@@ -34,8 +38,10 @@ Release  Commit       Content                                      Record
 1.0      ``32f1e49``  first release                                ``runs/release_1.0.rst``
 =======  ===========  ===========================================  ==============================
 
-The RTL is frozen at commit ``5aa73f3``, the last change to ``rtl/``. ECO 1
-changes it only through ``eco/reset_reentry_rtl.patch``, and ECO 2 through
+The RTL was frozen at commit ``5aa73f3`` from release 1.0 to 2.3. Releases
+1.3 and 2.4 change it once, at commit ``ab1993e``, with the fabric reset's
+register of the pin in the AHB slave (section 2). ECO 1 changes it only
+through ``eco/reset_reentry_rtl.patch``, and ECO 2 through
 ``eco/overrun_clear_rtl.patch`` applied after it, each to a copy made by
 make. The outline is held by the locked limits: partition
 202.392 x 113.400 um (22,951 um2) and die 849.852 x 210.060 um
@@ -43,7 +49,66 @@ make. The outline is held by the locked limits: partition
 section 8. Releases 1.0 to 2.2 have a die of 849.960 x 210.060 um
 (178,543 um2).
 
-2. Release 2.3, routing channels of the grade's top
+2. Releases 1.3 and 2.4, fabric reset right after a release
+============================================================
+
+Releases 1.3 and 2.4 rebuild every top of both grades with one change to
+the AHB slave. Its fabric reset was the OR of ``ahb_hresetn`` and the pin's
+synchronized copy, which for two fabric edges after a release still reads
+the reset that has ended. A fall of the pin between the first and the second
+edge after a release then reached the registers' synchronous resets and
+the staging clock gates with no synchronizer, and in simulation the command
+taken at the first edge was lost (design review, finding W1). A register of
+the pin now holds the reset off until the synchronizer reads the pin high,
+so every fall is asserted through the synchronizer (specification, section
+6.3). The top bench's ``fabric_reset_alone`` run gains rounds that drop the
+pin again at five phases after a release with a ``PROF_CMD``, a
+``COEF_CMD``, a ``CTRL`` write and, in the grade's ECO 2 level, a ``CTRL``
+write with bit 4 set, and a planted fault that removes the register must
+fail them at every top level. The sign-off crossing entry that exempted
+the pin names the registers behind the OR with a reason that holds for the
+new logic.
+
+Release 1.3 also bounds the crossings on which the ERROR window at ``H`` =
+11 rests at 0.909 ns: core ready's crossing to 200 ps and the path of
+``core_rst_n`` into the core's synchronizer to 150 ps (specification,
+section 10.5; design review, finding W2). The row for ``H`` = 11 stays in
+the band in which the window closes.
+
+The partitions and their views, the ECO patches, the port budgets and the
+pins are those of releases 1.2 and 2.3. The grade top's flow finds ECO 2's
+cells by query, votes its spare flops' clocks on the repaired placement,
+and pads hold at the hop inputs and the profile SRAMs' inputs where it falls
+short (``runs/fabric_release.rst``). A chip that integrated release 1.2 or
+2.3 must take the top's new views (GDS, LEF, Liberty, netlists, SPEF and
+SDC), the new flops and order of the top's chains, the grade's new spare
+list and the new insertion delays (integration notes, section 17).
+
+Releases 1.3 and 2.4 are commit ``0309196``. At that commit one
+``make signoff`` from an empty build in a fresh clone gave SIGNOFF PASS at
+all six levels, and ``make handoff`` built the views of both grades
+(``runs/release_1.3_2.4.rst``). Their results are listed below, with
+releases 1.2 and 2.3 in brackets.
+
+* ``dds_top``: SIGNOFF PASS with 30 checks, setup +14.0 ps at SS and hold
+  +8.3 ps at FF (+23.2 and +4.0 ps).
+* ``dds_top_eco``: SIGNOFF PASS with 31 checks, setup +14.0 ps and hold +8.3 ps
+  (+23.2 and +4.5 ps), power 490.4 mW at TT and a static drop of 0.87%.
+* ``dds_top_1200``: SIGNOFF PASS with 30 checks, setup +13.0 ps and hold
+  +2.9 ps (+28.5 and +4.9 ps), power 521.4 mW and a static drop of 1.14%.
+* ``dds_top_1200_eco``: SIGNOFF PASS with 31 checks, setup +11.7 ps and hold
+  +2.8 ps (+28.1 and +4.9 ps), 13 nets rerouted by sign-off's count (the
+  stage touches 11, as in release 2.3), and wires and vias changed on M2 to
+  M5 and V1 to V4 only. ECO 2 takes the four spares of ``spare_02`` and
+  links the clear register into chain 1.
+* The ``core_clk`` insertion delay is 504.7 ps at SS in release 1.3 (524.6)
+  and 546.4 ps in release 2.4 (513.1), and the partitions lie within 9.07
+  and 7.38 ps of the top's mean.
+* ``dds_channel`` and ``dds_channel_1200``: SIGNOFF PASS with the figures of
+  releases 1.2 and 2.3.
+* ``scripts/compare_pins.py`` finds no pin moved from releases 1.2 and 2.3.
+
+3. Release 2.3, routing channels of the grade's top
 ===================================================
 
 Release 2.3 rebuilds the 1.2 GHz grade's top with routing channels of
@@ -106,11 +171,11 @@ and ``make handoff`` built the views of both grades
 * ``dds_channel_1200``: SIGNOFF PASS with release 2.2's figures, and its
   files and views byte for byte as release 2.2's.
 
-3. Release 1.2, routing channels of the 1.1 GHz grade's top
+4. Release 1.2, routing channels of the 1.1 GHz grade's top
 ===========================================================
 
 Release 1.2 rebuilds the 1.1 GHz grade's top on the floorplan of release
-2.3 (section 2), with routing channels of 11.976 um and a die of
+2.3 (section 3), with routing channels of 11.976 um and a die of
 849.852 x 210.060 um. ``dds_top`` is the new base, built by the scripts of
 release 1.0 with the step rounded down, and ``dds_top_eco`` is ECO 1's
 stage run on that base, which adds its 43 cells and reroutes 171 nets
@@ -142,7 +207,7 @@ run gave its results, listed below.
 * ``dds_channel``: SIGNOFF PASS with release 1.1's figures, and its files
   and views byte for byte as release 2.2's.
 
-4. Release 2.2, hop overrun clear (ECO 2)
+5. Release 2.2, hop overrun clear (ECO 2)
 =========================================
 
 Release 2.2 lets a ``CTRL`` write with bit 4 set clear the hop overrun flag,
@@ -192,7 +257,7 @@ results are listed below.
   routed DEFs and GDS equal to those of a build of release 2.1 (GDS apart
   from header dates).
 
-5. Release 2.1, the grade's tape-out database
+6. Release 2.1, the grade's tape-out database
 =============================================
 
 Release 2.1 adds spare-cell groups to both levels of the 1.2 GHz grade and
@@ -233,7 +298,7 @@ grades. The results are listed below, with the run in
   2.0.1's (the tops' GDS apart from their header dates).
 * ``signoff/pending`` is empty.
 
-6. Release 2.0.1
+7. Release 2.0.1
 ================
 
 Release 2.0.1 mends two faults of the top bench that the grade's clock
@@ -270,10 +335,10 @@ the layouts are the same. The results are listed below, with the run in
   the specification reports the grade's insertion delay and sets no bound
   on it.
 
-7. Release 2.0, the 1.2 GHz grade
+8. Release 2.0, the 1.2 GHz grade
 =================================
 
-7.1 Run
+8.1 Run
 -------
 
 Release 2.0 is commit ``9c5d380``. It adds the 1.2 GHz grade, the block of
@@ -287,7 +352,7 @@ every own check, and ``make handoff`` built the views of release 1.1 and of
 the grade. The run is recorded in ``runs/release_2.0.rst``, with the
 sign-off excerpts in ``runs/dds_channel_1200_signoff.txt`` and
 ``runs/dds_top_1200_signoff.txt`` and the figures in ``runs/signoff.csv``.
-The grade's figures in section 7.2 come from that run unless another run is
+The grade's figures in section 8.2 come from that run unless another run is
 named.
 
 In that run the grade's partition gave SIGNOFF PASS and its top SIGNOFF
@@ -296,7 +361,7 @@ bench's re-entry run failed at the grade's clock ratio on two faults of the
 bench (design review, findings B1 and B2). The bench was held fixed for
 that release, so the run, the gate-level runs of it, coverage and mutants
 stayed in ``signoff/pending``, and the hand-off went on from the grade's
-routed databases. Release 2.0.1 mended the bench (section 6).
+routed databases. Release 2.0.1 mended the bench (section 7).
 
 The results of release 2.0 are listed below.
 
@@ -322,7 +387,7 @@ The results of release 2.0 are listed below.
   and in 35.0 minutes at ``97c04c2`` while the release run shared the
   machine.
 
-7.2 Targets and results
+8.2 Targets and results
 -----------------------
 
 The table gives each target of the grade with its measured result and the
@@ -403,7 +468,7 @@ run that made it. Every figure is from the release 2.0 run at commit
      - sign-off routing check, ``make scan-shift-*_1200``
    * - DRC and LVS
      - clean
-     - clean at both levels (sampled DRC, see section 10)
+     - clean at both levels (sampled DRC, see section 11)
      - sign-off at both levels
    * - Cells
      - as in release 1.1
@@ -418,13 +483,13 @@ run that made it. Every figure is from the release 2.0 run at commit
      - pass
      - partition: all pass, coverage 100%, mutants 30 of 30 and 20 of 20;
        top: the re-entry run failed on two faults of the bench, and the rest
-       stayed open with it (closed in release 2.0.1, section 6)
+       stayed open with it (closed in release 2.0.1, section 7)
      - sign-off at both levels, ``signoff/pending``
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
-8.1 Run
+9.1 Run
 -------
 
 Release 1.1 is commit ``8f9066a``. It is release 1.0 with ECO 1, which
@@ -438,7 +503,7 @@ under its own configuration, and every one of the project's own checks
 passed on both. ``make handoff`` then built the 1.1 views. The run is
 recorded in ``runs/eco_1.rst``, with the sign-off excerpt in
 ``runs/dds_top_eco_signoff.txt`` and the figures in ``runs/signoff.csv``.
-The figures of release 1.1 in section 8.2 come from that run unless another
+The figures of release 1.1 in section 9.2 come from that run unless another
 run is named, and the release 2.0 run reproduced them.
 
 After the release, the ECO's bench patch gained ``core_rst_n`` pulses of
@@ -482,7 +547,7 @@ The results of release 1.1 are listed below.
   minutes at commit ``8a4f606``, which includes the ECO bench with the short
   core reset pulses, and in 28.3 minutes at ``df9efd9``.
 
-8.2 Targets and results
+9.2 Targets and results
 -----------------------
 
 The table gives each target of release 1.1 with its measured result and
@@ -561,7 +626,7 @@ and differ only where the table gives both.
      - ``make scan-shift-*``
    * - DRC and LVS
      - clean
-     - clean at both levels (sampled DRC, see section 10)
+     - clean at both levels (sampled DRC, see section 11)
      - sign-off at both levels
    * - Cells
      - about 70,000 a partition, 28,000 at the top
@@ -578,8 +643,8 @@ and differ only where the table gives both.
        SRAM views)
      - sign-off power check
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is commit ``32f1e49`` (``runs/release_1.0.rst``). Its RTL,
 bench and layout scripts stay as they are, so make still rebuilds its
@@ -591,7 +656,7 @@ to a copy. The outline is fixed at that commit and held by the locked
 limits: partition 202.392 x 113.400 um (22,951 um2), die about 848 x 210 um
 (178,543 um2, 4.04:1), derived in the specification, section 8.
 
-10. Known weaknesses
+11. Known weaknesses
 ====================
 
 The points below were found by the tests, by the sign-off runs or by
@@ -624,11 +689,18 @@ grade.
   top's smallest hold margin is +8.9 ps, on a shift link of the command
   block (release 2.0.1: +6.0 ps on the hop inputs). In release 2.3 they keep
   +7.2 ps, and the top's smallest margin is +4.9 ps, on a path between top
-  registers.
+  registers. In release 2.4 the trim stage gives them +7.9 to +8.8 ps by its
+  own timing, and the top's smallest margin at sign-off is +2.8 ps, on the
+  shift link from the core reset's drain line to its synchronizer.
 * The top's tree stage and the released route stage read the constraints
   before any wire is estimated, so they repair the port paths against a
   reference register some picoseconds off the routed mean. The trim stage
-  mends this on the hop inputs alone.
+  mends this on the hop inputs and the profile SRAMs' inputs alone.
+* At the inputs of the grade top's profile SRAMs, sign-off reads up to about
+  10 ps less hold than the flow's timer, from a leaf net of about 3 kohm and
+  30 fF, with the same parasitics to within 1%. The cause inside the timers
+  was not found. The trim stage pads every such input below 15 ps of hold,
+  which costs nothing, since they keep over 400 ps of setup.
 * ECO 2 is the only metal-only change that has used the grade's spares,
   and only at the top, so the partition's spares, tie nets and stitching
   rule are untested by a change. The spares take 0.64% of the
@@ -664,7 +736,27 @@ The points below hold for both grades unless they name a release.
 
 * Releases 1.0 to 2.2 keep their routing channels of 12.024 um, 0.024 um
   above the specification's bound. A chip that stays on one of them keeps
-  that outline, and only releases 1.2 and 2.3 meet the bound.
+  that outline, and only releases 1.2, 1.3, 2.3 and 2.4 meet the bound.
+* Releases 1.0 to 2.3 keep the fabric reset of section 2, in which a fall of
+  ``ahb_hresetn`` within two fabric edges of a release can lose the command
+  taken at the first edge and reach registers with no synchronizer. A chip
+  that stays on one of them must hold the pin high for at least two fabric
+  cycles after each release.
+* The fabric release rounds run without wire delays. They show the lost
+  command of the old reset, but not the metastability of a fall at an edge,
+  so the new register's safety rests on the argument of the specification,
+  section 6.3, and on the crossing entry's reason, which sign-off lists and
+  does not verify. The plain ``CTRL`` rounds pass on the old RTL too, since
+  the core holds its run word clear after the second release, so a run word
+  that completed looks like one that was lost.
+* The rebuilt tops of releases 1.3 and 2.4 keep less setup than 1.2 and 2.3:
+  +14.0 ps at 1.1 GHz on the ``hop_strobe`` input (+23.2 ps) and +11.7 ps at
+  the grade on a scan input path of channel 0 (+28.1 ps). Hold at FF rose to
+  +8.3 ps at 1.1 GHz (+4.5 ps) and fell to +2.8 ps at the grade (+4.9 ps).
+* At 0.909 ns the 105 ps left at ``H`` = 11 for the period variation of five
+  core cycles and one fabric cycle is an allowance, as the grade's 76 ps at
+  ``H`` = 12 is, and the 70 ps sampling window and 20 ps of skew in each
+  domain are estimates.
 * In releases 1.0 and 1.1 the hop inputs close with about 8 to 10 ps of
   setup at SS, and in release 1.2 with +23.6 ps, while their hold at FF
   fell from about +15 to +4.0 ps. Their hold at FF needs four buffers, which the 590 ps budget leaves little room for; two
@@ -674,7 +766,8 @@ The points below hold for both grades unless they name a release.
   turned off. The hold margin kept at FF is +13.0 ps in the partition and
   +9.1 ps at the top in release 1.1, and +11.9 ps and +8.9 ps in the
   grade's release 2.2. The new placement of releases 1.2 and 2.3 leaves
-  +4.5 ps and +4.9 ps at the top.
+  +4.5 ps and +4.9 ps at the top, and that of releases 1.3 and 2.4 +8.3 ps
+  and +2.8 ps.
 * The SRAMs are the kit's abstracts with typical-only views and no layout, so
   every figure that involves them is an estimate.
 * The sign-off DRC deck samples windows: 51 of the partition's 252 and 374 of
@@ -708,7 +801,7 @@ The points below hold for both grades unless they name a release.
   +22.5 ps against the 200 ps scan budget (``runs/closure.rst``), and
   +63.5 ps in release 1.2.
 
-11. Repository and commands
+12. Repository and commands
 ===========================
 
 The main folders are listed below.
